@@ -1,0 +1,768 @@
+.. ============================================================================
+.. specification.rst : Kalispella-V0F block specification
+.. ============================================================================
+
+==============================
+Kalispella-V0F specification
+==============================
+
+1. Design
+=========
+
+Kalispella-V0F finds neutral V0 decays (K0S, Lambda and anti-Lambda) among
+the fitted tracks of one detector readout sector. The online reconstruction
+processor carries 36 of these engines, one per sector. The block is a flat
+ASAP7 hard macro (level ``v0f``, top module ``v0f``) closed at 1.1 GHz
+(909 ps) at the SS corner (0.63 V, 100 C, 5% OCV), with hold also closed at
+FF. It holds about 50,000 placed cells (an estimate) and ten SRAM macros.
+
+Tracks enter on the west edge, one per cycle. The track loader computes each
+track's transverse circle and writes the track and its circle to banks of its
+charge. The pair generator tests every opposite-charge combination of an
+event for transverse circle separation and queues the survivors. The lane
+scheduler feeds the Newton lanes, which find the 3D point of closest approach
+of both helices by Gauss-Newton steps. The selection unit applies the
+geometric and mass windows to every converged pair, and the result writer
+drains the accepted candidates and one trailer per event on the east edge.
+Settings and counters are reached over APB from the south edge.
+
+The lane count ``LANES`` is a parameter of the top, 1 or 2. It is set once
+from the placed cell count (section 13).
+
+2. Ports
+========
+
+Every output comes from a register. The ports are listed below.
+
+========================  =====  =====  ======  ===============================
+port                      dir    width  edge    meaning
+========================  =====  =====  ======  ===============================
+``clk``                   in     1      south   core clock, 909 ps
+``rst_n``                 in     1      south   core reset, low active
+``pclk``                  in     1      south   APB clock, 10 ns
+``presetn``               in     1      south   APB reset, low active
+``trk_valid``             in     1      west    track word valid
+``trk_ready``             out    1      west    track word accepted
+``trk_data``              in     128    west    track word (section 3.2)
+``trk_last``              in     1      west    last track of the event
+``res_valid``             out    1      east    result record valid
+``res_ready``             in     1      east    result record accepted
+``res_data``              out    64     east    result record (section 3.6)
+``res_last``              out    1      east    record is the event trailer
+``apb_sel``               in     1      south   APB select
+``apb_enable``            in     1      south   APB enable
+``apb_write``             in     1      south   APB write
+``apb_addr``              in     12     south   APB byte address
+``apb_wdata``             in     32     south   APB write data
+``apb_rdata``             out    32     south   APB read data
+``apb_ready``             out    1      south   APB ready
+``apb_slverr``            out    1      south   APB error
+``scan_en``               in     1      south   scan shift enable
+``scan_in``               in     8      south   scan chain inputs
+``scan_out``              out    8      south   scan chain outputs
+========================  =====  =====  ======  ===============================
+
+A transfer on the track and result streams happens at a rising edge of
+``clk`` where valid and ready are both high. The behaviour seen at the ports,
+during and after reset and where requests meet, is given in the interface
+specification.
+
+3. Formats
+==========
+
+3.1 Number conventions
+----------------------
+
+Fixed-point fields are two's complement unless stated. A product of fixed-point
+values truncates toward zero, written ``trunc(v / 2^k)``: the magnitude is
+shifted right and the sign kept. ``v >>> k`` is an arithmetic shift right
+(floor), used only where stated. ``clamp(v, n)`` limits a signed value to
+``-(2^(n-1) - 1) .. 2^(n-1) - 1``. Lengths are in units of 2 um unless stated.
+
+3.2 Track word
+--------------
+
+The track word is 128 bits. The loader stores it unchanged.
+
+=========  ==============  =====  ========================================
+bits       field           type   unit
+=========  ==============  =====  ========================================
+19:0       ``x``           s20    2 um
+39:20      ``y``           s20    2 um
+59:40      ``z``           s20    2 um
+75:60      ``cos_phi``     s16    Q1.15, transverse direction
+91:76      ``sin_phi``     s16    Q1.15, transverse direction
+107:92     ``tan_lambda``  s16    Q4.12
+123:108    ``q_over_pt``   s16    2^-12 c/GeV, sign is the charge
+127:124    reserved        -      stored, never read
+=========  ==============  =====  ========================================
+
+A track with ``q_over_pt`` greater than zero is positive and one below zero is
+negative. A track with ``q_over_pt`` equal to zero is dropped. The direction is
+taken as given and is not normalized.
+
+3.3 Step float
+--------------
+
+The step arithmetic uses a 24-bit coarse-exponent float, the format of the
+reference coarse-exponent floating-point package (qfp) narrowed from 32 to 24
+bits. A value ``a`` has a sign ``s`` (bit 23), an exponent ``e`` (bits 22:21)
+and a magnitude ``m`` (bits 20:0), and stands for ::
+
+    a = (-1)^s * m * 2^(8e - 24)
+
+The exponent moves the point in steps of 8 bits. Every value is held on a grid
+of 2^-24, and its grid integer is ::
+
+    G(a) = (-1)^s * m * 2^(8e)
+
+so that ``|G(a)| < 2^45``. Lengths in this format are in units of 512 um
+(256 times the track LSB), curvatures in units of 1/512 um, and angles and
+directions are plain numbers.
+
+The normal form of an integer ``v`` on the grid, ``norm(v)``, is defined as
+follows:
+
+1. If ``|v| >= 2^45``, the result saturates to ``m = 2^21 - 1``, ``e = 3``.
+2. Otherwise ``e`` is the smallest of 0 to 3 with ``|v| >> 8e < 2^21``, and
+   ``m = |v| >> 8e``. Low bits are dropped, which truncates toward zero.
+3. The sign is that of ``v``. Zero is encoded as all bits zero.
+
+Every value that the block produces is in normal form, so that for ``e > 0`` the
+magnitude is at least 2^13. The constants used in the step are
+``ONE = 0x210000`` (1.0) and ``TWO = 0x220000`` (2.0). ``NEG(a)`` inverts the
+sign of a nonzero value. Magnitudes are compared as ``|G(a)|``.
+
+The float operations are defined on grid integers:
+
+====================  ==========================================================
+operation             result
+====================  ==========================================================
+``MUL(a, b)``         ``norm(p(a, b))``
+``DOT(a, b, c, d)``   ``norm(p(a, b) + p(c, d))``, one fused two-product step
+``ADD(a, b)``         ``norm(G(a) + G(b))``
+``SUB(a, b)``         ``ADD(a, NEG(b))``
+``HALF(a)``           ``norm(trunc(G(a) / 2))``
+====================  ==========================================================
+
+The product term is ``p(a, b) = trunc(G(a) * G(b) / 2^24)``, with its
+magnitude then limited to ``2^45 - 1``. Each product of a ``DOT`` is truncated
+and limited on its own, the two are added exactly, and the sum is normalized
+once. ``ADD(a, b)`` equals ``DOT(a, ONE, b, ONE)``.
+
+Fixed-point inputs enter the float format exactly, as ``norm`` of the grid
+integer below. No bits are lost for any input value.
+
+=================================  ==================
+input                              grid integer
+=================================  ==================
+``x``, ``y``, ``z``                ``value * 2^16``
+``cos_phi``, ``sin_phi``           ``value * 2^9``
+``tan_lambda``                     ``value * 2^12``
+``q_over_pt``                      ``value * 2^12``
+=================================  ==================
+
+3.4 Circle word
+---------------
+
+The circle bank holds one 64-bit word for each stored track, at the same index
+as its track word.
+
+=======  ============  =====  ============================================
+bits     field         type   unit
+=======  ============  =====  ============================================
+21:0     ``center_x``  s22    16 um
+43:22    ``center_y``  s22    16 um
+63:44    ``radius``    u20    16 um, all ones when saturated
+=======  ============  =====  ============================================
+
+3.5 Pair FIFO word
+------------------
+
+The pair FIFO holds 32-bit words of two kinds. A pair word names one surviving
+combination, and its bits 29:16 are zero.
+
+=======  ===================
+bits     pair word
+=======  ===================
+31       0
+30       bank set
+15:8     positive index
+7:0      negative index
+=======  ===================
+
+A token closes an event and carries its counts.
+
+=======  ===================================================
+bits     token
+=======  ===================================================
+31       1
+30       bank set
+29:21    positive tracks stored (0 to 256)
+20:12    negative tracks stored (0 to 256)
+11:6     tracks dropped for zero q/pT, saturating at 63
+5:0      tracks dropped past 256 of one charge, saturating at 63
+=======  ===================================================
+
+3.6 Result records
+------------------
+
+The result stream carries 64-bit records. Candidate records of one event come
+first, in an order that is free, and the event's trailer follows them with
+``res_last`` high. Bit 63 tells the two kinds apart.
+
+=======  ===================================================================
+bits     candidate record (``res_last`` = 0)
+=======  ===================================================================
+63       0
+62       anti-Lambda window passed
+61       Lambda window passed
+60       K0S window passed
+59:52    positive track index
+51:44    negative track index
+43:41    steps taken (1 to 6)
+40:27    vertex x from the primary vertex, ``clamp(trunc(Qx / 64), 14)``, 128 um
+26:13    vertex y from the primary vertex, ``clamp(trunc(Qy / 64), 14)``, 128 um
+12:0     squared distance of closest approach, ``min(D2 >> 4, 8191)``, 64 um^2
+=======  ===================================================================
+
+=======  ===================================================================
+bits     trailer (``res_last`` = 1)
+=======  ===================================================================
+63       1
+62:47    event number, counted from 0 after ``rst_n``, wraps at 2^16
+46:31    candidate records of the event, saturating at 65535
+30:22    positive tracks stored
+21:13    negative tracks stored
+12:7     tracks dropped for zero q/pT, saturating at 63
+6:1      tracks dropped past 256 of one charge, saturating at 63
+0        0
+=======  ===================================================================
+
+``Qx``, ``Qy`` and ``D2`` are defined in section 8.
+
+4. Track loader
+===============
+
+The loader accepts one track word per cycle. Tracks of an event are stored in
+bank set 0 or 1, and events alternate between the sets, starting with set 0
+after reset. A positive track is stored at the next free index of the
+positive banks of the set, and a negative one in the negative banks, from
+index 0. A track whose ``q_over_pt`` is zero, and every track of one charge
+past the 256th of its event, is dropped and counted. The track with
+``trk_last`` ends the event, whether it is stored or dropped.
+
+For each stored track the loader writes the unchanged word to the track bank
+and the circle below to the circle bank, at the same index. With ``w`` the
+magnitude of ``q_over_pt`` (1 to 32768) and ``F`` the field scale setting::
+
+    inv      = floor(2^28 / w)
+    r_full   = floor(inv * F / 2^11)
+    radius   = min(r_full, 2^20 - 1)
+    dx       = trunc(radius * sin_phi / 2^15)
+    dy       = trunc(radius * cos_phi / 2^15)
+    x16      = x >>> 3
+    y16      = y >>> 3
+
+A positive track turns counterclockwise, and its center lies to the left of
+its direction: ``center_x = x16 - dx``, ``center_y = y16 + dy``. A negative
+track has ``center_x = x16 + dx``, ``center_y = y16 - dy``. The radius is
+saturated when ``r_full >= 2^20 - 1``. The reciprocal is an exact integer
+quotient, computed by a pipelined unit that accepts one operand per cycle.
+With ``pT`` in GeV and the field ``B`` in tesla, ``radius * 16 um`` equals
+``pT / (0.3 B)`` when ``F = 62500 / (9.6 B)``, for example 13021 at 0.5 T.
+
+An event is handed to the pair generator once its last track and last circle
+are written. A bank set stays in use from the first track of its event until
+the lane scheduler has finished the event's token (section 6.5). While both
+sets are in use the loader holds ``trk_ready`` low. It also holds
+``trk_ready`` low between events while a settings update is pending (section
+10.3), but never inside an event.
+
+5. Pair generator
+=================
+
+For each event, in the order the loader hands them over, the pair generator
+walks every combination of a positive index ``i`` (outer, ascending) and a
+negative index ``j`` (inner, ascending) and tests one combination per cycle,
+unless the pair FIFO is full. With the two circle words and ``cut`` the pair
+cut setting (16 um units)::
+
+    dxc  = center_x(i) - center_x(j)
+    dyc  = center_y(i) - center_y(j)
+    d2   = dxc^2 + dyc^2
+    sum  = radius(i) + radius(j) + cut
+    dif  = |radius(i) - radius(j)| - cut
+
+The pair survives when either radius is saturated, or when ``d2 <= sum^2`` and
+either ``dif <= 0`` or ``d2 >= dif^2``. All of these are exact integers.
+Survivors are pushed into the pair FIFO in walk order as pair words. After the
+last combination of the event (or at once, when the event has no track of one
+charge) a token with the event's counts is pushed, so every event gives a
+trailer. Once the token is pushed the circle banks of the set are no longer
+read.
+
+6. Lane scheduler and Newton lanes
+==================================
+
+6.1 Pair staging
+----------------
+
+The scheduler pops the pair FIFO in order. For a pair word it reads the
+positive track word (index 1 below) and the negative track word (index 2)
+from the track banks of the word's set, and computes the pair constants::
+
+    q1 = q_over_pt(1), q2 = q_over_pt(2), t1 = tan_lambda(1), t2 = tan_lambda(2)
+    kappa1 = MUL(q1, CURVATURE_SCALE)
+    kappa2 = MUL(q2, CURVATURE_SCALE)
+    A      = ADD(ONE, MUL(t1, t1))
+    C      = ADD(ONE, MUL(t2, t2))
+    X      = MUL(t1, t2)
+
+where the track fields are taken into the float format as in section 3.3.
+The staged pair waits for a free context and a free result credit (section
+6.5), and then starts with both arc lengths ``s1 = s2 = 0``.
+
+6.2 Step
+--------
+
+A step evaluates both helices at their arc lengths, forms the Gauss-Newton
+update and tests for convergence. For each helix, with ``c0``, ``n0``, ``t``,
+``x0``, ``y0``, ``z0`` its track fields in float form, ``kappa`` its curvature
+and ``s`` its arc length::
+
+    theta = MUL(kappa, s)
+    q     = MUL(theta, theta)
+    h     = SUB(ONE, HALF(q))
+    w     = HALF(MUL(s, theta))
+    cs    = DOT(c0, h, n0, NEG(theta))
+    sn    = DOT(n0, h, c0, theta)
+    px    = ADD(x0, DOT(s, c0, w, NEG(n0)))
+    py    = ADD(y0, DOT(s, n0, w, c0))
+    pz    = ADD(z0, MUL(t, s))
+
+``cs`` and ``sn`` are the direction after a second-order rotation by ``theta``
+(cos by ``1 - theta^2/2``, sin by ``theta``), and ``px``, ``py``, ``pz`` the
+point at arc length ``s`` to the same order. Then, with suffixes 1 and 2 for
+the two helices::
+
+    rx   = SUB(px1, px2)
+    ry   = SUB(py1, py2)
+    rz   = SUB(pz1, pz2)
+    B    = ADD(DOT(cs1, cs2, sn1, sn2), X)
+    d1   = ADD(DOT(cs1, rx, sn1, ry), MUL(t1, rz))
+    d2   = ADD(DOT(cs2, rx, sn2, ry), MUL(t2, rz))
+    det  = DOT(A, C, B, NEG(B))
+    n1   = DOT(C, NEG(d1), B, d2)
+    n2   = DOT(B, NEG(d1), A, d2)
+    y0   = SEED(det)
+    e    = MUL(det, y0)
+    g    = SUB(TWO, e)
+    y1   = MUL(y0, g)
+    step1 = MUL(n1, y1)
+    step2 = MUL(n2, y1)
+    s1'  = ADD(s1, step1)
+    s2'  = ADD(s2, step2)
+
+This is the Gauss-Newton update for the residual ``r = P1(s1) - P2(s2)``, with
+the normal matrix ``[[A, -B], [-B, C]]`` and unit transverse directions, so
+that the tangent's squared length is ``1 + tan_lambda^2``.
+
+``SEED(det)`` is the reciprocal seed. With ``v = G(det)``: if ``v <= 0`` the
+seed is zero. Otherwise ``k`` is the position of the leading one of ``v``
+(0 to 44), ``f`` is the 11 bits below it (``(v >> (k - 11)) & 2047`` for
+``k >= 11``, else ``(v << (11 - k)) & 2047``), the table gives
+``T(f) = floor(2^24 / (2^12 + 2f + 1))`` (12 bits, 2048 to 4095), and the seed
+is ``norm(T(f) << (36 - k))`` for ``k <= 36``, else ``norm(T(f) >> (k - 36))``.
+One Newton-Raphson iteration (``e``, ``g``, ``y1``) follows the seed.
+
+6.3 End of a pair
+-----------------
+
+The outcome of step ``k`` (1 to 6) is decided in this order:
+
+1. If ``G(det) < G(DETERMINANT_FLOOR)``, the pair ends as singular and gives
+   no record.
+2. If ``|G(step1)| < |G(STEP_THRESHOLD)|`` and
+   ``|G(step2)| < |G(STEP_THRESHOLD)|``, the pair has converged. It goes to the
+   selection unit with ``px``, ``py``, ``pz``, ``cs`` and ``sn`` of both helices
+   as evaluated in this step, the raw ``tan_lambda`` and ``q_over_pt`` of both
+   tracks, both indices and ``k``.
+3. If ``k = 6``, the pair ends as not converged and gives no record.
+4. Otherwise the next step starts from ``s1'`` and ``s2'``.
+
+The record of a converged pair is evaluated at the arc lengths that its last
+step started from, not at ``s1'`` and ``s2'``. They differ by less than the
+step threshold in each arc length, which sets the accuracy of the record, and
+no further helix evaluation is made. A pair that reaches the sixth step
+without converging gives no record.
+
+6.4 Lane schedule
+-----------------
+
+A lane is a modulo-scheduled datapath with an initiation interval of 8 cycles
+and five contexts, each owning one issue slot in a 40-cycle rotation. Every
+step has the same latency from issue to write-back, at most 40 cycles, so a
+step issued in cycle ``t`` writes back by ``t + 39``, before its context
+issues again at ``t + 40``. The lane's eight 21x21 multiplier arrays each
+issue one product, or pair with a neighbour as a fused ``DOT`` unit. The
+modulo reservation table, the fixed latency and the operation schedule are
+given in section 6.6. With two lanes, lane 1 runs 4 cycles behind lane 0.
+
+6.5 Events, credits and order
+-----------------------------
+
+Each admitted pair takes one result credit, which it returns when it ends
+without a record or when its record has left the block. A token takes one
+credit for the trailer. The scheduler starts no pair of the next event until
+every pair of the current event has ended, and it then passes the token to
+the selection unit, which sends the trailer after the event's records. The
+bank set of the event is released to the loader at the same time. Pairs of
+one event finish in an order that depends on their step counts, so candidate
+records within an event come in an order that is free.
+
+6.6 Modulo reservation table
+----------------------------
+
+(Written with the lane's RTL.)
+
+7. Floating-point throughput
+============================
+
+Each lane issues one step every 8 cycles, so a pair that needs ``n`` steps costs
+``8n / LANES`` cycles of lane time. The drain at each event boundary costs up to
+24 issue slots, which the sustained workload of the testbench amortizes over
+events of at least 1,000 step slots. The share of issue slots that carry a
+step over such a workload must be at least 95%.
+
+8. Selection unit
+=================
+
+The selection unit takes one converged pair every 4 cycles. Positions and
+directions are first taken to fixed point with truncation toward zero, for
+each track ``i``::
+
+    X_i = clamp(trunc(G(px_i) / 2^16), 22)      2 um
+    Y_i = clamp(trunc(G(py_i) / 2^16), 22)
+    Z_i = clamp(trunc(G(pz_i) / 2^16), 22)
+    C_i = clamp(trunc(G(cs_i) / 2^12), 14)      Q.12
+    S_i = clamp(trunc(G(sn_i) / 2^12), 14)
+    T_i = tan_lambda_i                          Q4.12
+    w_i = |q_over_pt_i|
+
+Distance of closest approach, with ``DCA_CUT`` in 2 um units::
+
+    D2 = (X1 - X2)^2 + (Y1 - Y2)^2 + (Z1 - Z2)^2
+    dca_ok = D2 <= DCA_CUT^2
+
+Decay vertex relative to the primary vertex (``VERTEX_X``, ``VERTEX_Y``,
+``VERTEX_Z``, signed, 2 um units), and the transverse decay radius window
+(``RADIUS_MIN`` and ``RADIUS_MAX`` in 32 um units)::
+
+    Qx = trunc((X1 + X2) / 2) - VERTEX_X      (Qy, Qz alike)
+    R2 = Qx^2 + Qy^2
+    radius_ok = (16 RADIUS_MIN)^2 <= R2 <= (16 RADIUS_MAX)^2
+
+Momenta are scaled by ``W = w1 w2`` so that no reciprocal is needed. Each
+track's momentum in GeV times ``W / 2^12`` is ::
+
+    M_i = (trunc(C_i w_j / 2^12), trunc(S_i w_j / 2^12), trunc(T_i w_j / 2^12))
+
+with ``j`` the other track. Pointing, with ``P = M_1 + M_2``, ``Qp = trunc(Q / 16)``
+(each component) and ``POINTING_COS2`` the squared cosine limit in Q0.16::
+
+    dot = P . Qp
+    pp  = (P . P) >> 10
+    qq  = (Qp . Qp) >> 10
+    dd  = dot >> 10
+    point_ok = dot > 0 and dd^2 * 2^16 >= POINTING_COS2 * pp * qq
+
+Invariant mass, for each hypothesis with daughter masses ``(mp, mn)`` on the
+positive and negative track and window ``[LOW, HIGH]`` (squared masses in
+Q2.14 GeV^2):
+
+============  ================  ================  ===========================
+hypothesis    positive track    negative track    window
+============  ================  ================  ===========================
+K0S           pion              pion              ``K0S_LOW``, ``K0S_HIGH``
+Lambda        proton            pion              ``LAMBDA_LOW``, ``LAMBDA_HIGH``
+anti-Lambda   pion              proton            ``LAMBDA_LOW``, ``LAMBDA_HIGH``
+============  ================  ================  ===========================
+
+The squared daughter masses are fixed: pion 319 and proton 14423 (Q2.14). Then ::
+
+    N_i  = M_i . M_i
+    Dp   = M_1 . M_2
+    Wt   = (W * W) >> 24
+    ms(m2)  = (Wt * m2) >> 14
+    e1   = (N_1 + ms(mp)) >> 16
+    e2   = (N_2 + ms(mn)) >> 16
+    K(b) = trunc(Wt * (b - mp - mn) / 2^15)
+    qb   = trunc((Dp + K(b)) / 2^16)
+    high_ok = q_high >= 0 and e1 e2 <= q_high^2
+    low_ok  = q_low <= 0 or e1 e2 >= q_low^2
+
+These follow from ``M^2 = mp + mn + 2 (E1 E2 - p1 . p2)`` with both sides
+squared. A hypothesis passes when ``high_ok`` and ``low_ok`` both hold. A
+candidate is accepted when ``dca_ok``, ``radius_ok`` and ``point_ok`` hold and
+at least one hypothesis passes, and it then gives one candidate record
+(section 3.6).
+
+9. Result writer
+================
+
+Records are queued in the result FIFO (256 words) and drained on the result
+stream. The FIFO is a single-port SRAM, so a write and a read cannot share a
+cycle, and writes win. A register queue of four records ahead of the output
+keeps the stream at one record per cycle between writes. ``res_ready`` loads
+the output register directly. Because every pair holds a credit, the FIFO
+never overflows and the lanes never stall on the result path.
+
+10. Register file
+=================
+
+10.1 Access
+-----------
+
+The register file is an APB target with zero wait states in the ``pclk``
+domain. Addresses are byte addresses of 32-bit registers, and bits 1:0 of
+``apb_addr`` are ignored. A read of an address that is not listed returns
+zero with ``apb_slverr`` high. A write to an unlisted address or to a
+read-only register changes nothing and gives ``apb_slverr``.
+
+10.2 Register map
+-----------------
+
+The registers are listed below, with their reset values.
+
+=======  ======================  ====  ==========  ===============================
+offset   name                    type  reset       content
+=======  ======================  ====  ==========  ===============================
+0x000    ``ID``                  RO    0x5630460L  ``L`` is ``LANES``
+0x004    ``CONTROL``             RW    0           bit 0 ``APPLY``, bit 1 ``SNAPSHOT``
+0x010    ``FIELD_SCALE``         RW    13021       u16, section 4
+0x014    ``CURVATURE_SCALE``     RW    0x000508    step float, 1/(512 um) per c/GeV
+0x018    ``PAIR_CUT``            RW    64          u16, 16 um
+0x01C    ``STEP_THRESHOLD``      RW    0x010000    step float, 512 um units
+0x020    ``DETERMINANT_FLOOR``   RW    0x004000    step float
+0x024    ``DCA_CUT``             RW    250         u16, 2 um
+0x028    ``RADIUS_MIN``          RW    16          u16, 32 um
+0x02C    ``RADIUS_MAX``          RW    31250       u16, 32 um
+0x030    ``POINTING_COS2``       RW    64233       u16, Q0.16
+0x034    ``VERTEX_X``            RW    0           s16, 2 um
+0x038    ``VERTEX_Y``            RW    0           s16, 2 um
+0x03C    ``VERTEX_Z``            RW    0           s16, 2 um
+0x040    ``K0S_LOW``             RW    3737        u16, Q2.14 GeV^2
+0x044    ``K0S_HIGH``            RW    4389        u16, Q2.14 GeV^2
+0x048    ``LAMBDA_LOW``          RW    20030       u16, Q2.14 GeV^2
+0x04C    ``LAMBDA_HIGH``         RW    20761       u16, Q2.14 GeV^2
+0x080    ``EVENTS``              RO    0           trailers written
+0x084    ``TRACKS``              RO    0           tracks stored
+0x088    ``DROPPED``             RO    0           tracks dropped
+0x08C    ``PAIRS``               RO    0           pairs pushed to the pair FIFO
+0x090    ``STEPS``               RO    0           steps issued, all lanes
+0x094    ``CANDIDATES``          RO    0           candidate records written
+0x098    ``REJECTED``            RO    0           pairs ended without a record
+0x09C    ``CYCLES``              RO    0           ``clk`` cycles since ``rst_n``
+=======  ======================  ====  ==========  ===============================
+
+Unused high bits of a register read as zero and are ignored on write. The
+settings are staged in the ``pclk`` domain and reach the core only through an
+apply. The counters are 32 bits, wrap, and are read from the last snapshot.
+
+10.3 Apply and snapshot
+-----------------------
+
+Writing 1 to ``APPLY`` starts an apply. The staged settings are held stable
+and passed to the core through a four-phase handshake (request and
+acknowledge as levels). The core copies them into a pending set within three
+``clk`` cycles of seeing the synchronized request. ``APPLY`` reads 1 until the
+handshake has returned to idle. The pending set becomes the working set in the
+first cycle in which no event is inside the engine. An event is inside from
+its first track to its trailer. Meanwhile the loader closes ``trk_ready`` once
+the event that it is loading has ended, so the event in progress finishes
+under the old settings and the next one starts under the new.
+
+Writing 1 to ``SNAPSHOT`` copies every counter in one ``clk`` cycle into
+snapshot registers, through a four-phase handshake of its own, and
+``SNAPSHOT`` reads 1 until it has returned to idle. The counter registers then
+read the copied values. While ``APPLY`` reads 1, writes to the settings and to
+``APPLY`` are ignored with ``apb_slverr``, and so are writes to ``SNAPSHOT``
+while it reads 1.
+
+11. Clocks, resets and modes
+============================
+
+11.1 Clocks
+-----------
+
+The block has two clocks, asynchronous to each other.
+
+=========  =========  ==========  ==========  ==================================
+clock      port       func        shift       domain
+=========  =========  ==========  ==========  ==================================
+``clk``    ``clk``    909 ps      10 ns       everything but the APB side
+``pclk``   ``pclk``   10 ns       10 ns       register file APB side
+=========  =========  ==========  ==========  ==================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
+modes. Crossings between the domains are the four-phase handshakes and the
+data buses that they hold stable.
+
+11.2 Resets
+-----------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+passes a two-stage synchronizer, and every register uses a synchronous reset.
+The ready output of a domain (``trk_ready``, ``apb_ready``) falls one cycle
+before the reset reaches the rest of the logic, so no handshake completes on or
+after the edge that resets it. A transfer accepted in the cycles between the
+assertion of the reset pin and that edge is discarded.
+
+============  ======================================  =============================
+reset         effect                                  minimum low time
+============  ======================================  =============================
+``rst_n``     engine emptied: tracks, pairs and       100 ``clk`` cycles and
+              records in flight are discarded,        8 ``pclk`` cycles
+              ``res_valid`` low, event number and
+              counters zero, working and pending
+              settings back to their reset values
+``presetn``   APB side back to reset values,          8 ``pclk`` cycles
+              staged settings included, handshakes
+              in progress return to idle, the core
+              keeps running with its working set
+============  ======================================  =============================
+
+After ``rst_n`` alone the settings programmed on the APB side are not in use
+until the next apply. The snapshot registers have no reset and change only on a
+new snapshot, so a ``rst_n`` that meets a snapshot cannot mix old and cleared
+bits in a value that APB reads.
+
+11.3 Modes
+----------
+
+============  ================  ============  ==================================
+mode          SDC               case          purpose
+============  ================  ============  ==================================
+``func``      functional        scan_en = 0   mission mode at 1.1 GHz
+``shift``     scan shift        scan_en = 1   shift every chain at 100 MHz
+============  ================  ============  ==================================
+
+12. Memories
+============
+
+The ten SRAMs are ASAP7 abstract SRAMs, each behind a wrapper and a
+registered port. Address, data and enables come from the port's request
+register, and read data is captured in a register next to the macro, so a read
+requested in cycle ``t`` gives its data in cycle ``t + 3``. Their Liberty is
+typical-only, so their timing carries a 10% derate and every figure that
+rests on it is an estimate.
+
+=============================  ====================  ==============  ===============  ==============
+instances                      macro                 size (um)       written by       read by
+=============================  ====================  ==============  ===============  ==============
+``u_track_{pos,neg}{0,1}``     ``fakeram_256x128``   16.72 x 84.00   loader           lane scheduler
+``u_circle_{pos,neg}{0,1}``    ``fakeram_256x64``    16.72 x 42.00   loader           pair generator
+``u_pair_fifo``                ``fakeram7_256x32``   8.36 x 42.00    pair generator   lane scheduler
+``u_result_fifo``              ``fakeram_256x64``    16.72 x 42.00   selection unit   result writer
+=============================  ====================  ==============  ===============  ==============
+
+13. Lane count
+==============
+
+(Set from the first synthesis.)
+
+14. Unit boundaries
+===================
+
+14.1 Hierarchy
+--------------
+
+The top ``v0f`` holds the reset synchronizers, the eight bank ports
+(``sram_port``), the pair FIFO (``sram_fifo``) and the units below. The lanes
+sit inside the lane scheduler, and the result FIFO inside the result writer.
+
+=====================  ====================  ==========================================
+instance               module                content
+=====================  ====================  ==========================================
+``u_track_loader``     ``track_loader``      skid buffer, reciprocal, circle, bank writes
+``u_pair_generator``   ``pair_generator``    combination walk, separation test
+``u_pair_fifo``        ``sram_fifo``         pair FIFO, reads win
+``u_lane_scheduler``   ``lane_scheduler``    staging, contexts, credits, ``newton_lane``
+``u_selection_unit``   ``selection_unit``    windows, records, trailers
+``u_result_writer``    ``result_writer``     ``u_result_fifo`` (writes win), output register
+``u_register_file``    ``register_file``     APB, settings, counters, handshakes
+=====================  ====================  ==========================================
+
+14.2 Common signals
+-------------------
+
+Every unit has ``clk``, ``reset`` (the registered core reset, high active, one
+cycle after the synchronizer output) and ``test_enable`` (``scan_en``, for its
+clock gates). A unit with a ready output to a port also has ``reset_early``,
+the synchronizer output itself. The four banks of one kind are numbered by
+``{set, charge}``: 0 is positive set 0, 1 negative set 0, 2 positive set 1 and
+3 negative set 1. Bank port requester ``a`` is the writer and ``b`` the
+reader. A request given in cycle ``t`` returns read data in cycle ``t + 3``.
+Pulses named ``count_*`` increment the counters of section 10.2 by one.
+
+14.3 Signals between units
+--------------------------
+
+The signals between units are listed below. ``settings`` is the working set
+(``v0f_pkg::settings_t``).
+
+==============================  =======================  =======================  ==========================================
+signal                          from                     to                       meaning
+==============================  =======================  =======================  ==========================================
+``track_write_enable[3:0]``     loader                   track bank ports (a)     write one bank
+``track_write_address[7:0]``    loader                   track bank ports (a)     index
+``track_write_data[127:0]``     loader                   track bank ports (a)     track word
+``circle_write_enable[3:0]``    loader                   circle bank ports (a)    write one bank
+``circle_write_address[7:0]``   loader                   circle bank ports (a)    index
+``circle_write_data[63:0]``     loader                   circle bank ports (a)    circle word
+``event_valid``                 loader                   pair generator           an event is stored, with its summary
+``event_summary``               loader                   pair generator           ``event_summary_t``
+``event_ready``                 pair generator           loader                   summary taken
+``circle_read_enable[3:0]``     pair generator           circle bank ports (b)    read one bank
+``circle_read_address_pos``     pair generator           positive circle banks    index ``i``
+``circle_read_address_neg``     pair generator           negative circle banks    index ``j``
+``circle_read_data[3:0]``       circle bank ports        pair generator           64 bits each
+``pair_push_*``                 pair generator           pair FIFO                valid, data, ready
+``pair_pop_*``                  pair FIFO                lane scheduler           valid, data, ready
+``track_read_enable[3:0]``      lane scheduler           track bank ports (b)     read one bank
+``track_read_address_pos``      lane scheduler           positive track banks     index 1
+``track_read_address_neg``      lane scheduler           negative track banks     index 2
+``track_read_data[3:0]``        track bank ports         lane scheduler           128 bits each
+``candidate_valid``             lane scheduler           selection unit           a converged pair
+``candidate``                   lane scheduler           selection unit           ``candidate_t``
+``event_end_valid``             lane scheduler           selection unit           every pair of the event has ended
+``event_end_summary``           lane scheduler           selection unit           ``event_summary_t`` of the token
+``record_valid``                selection unit           result writer            one record
+``record_data[63:0]``           selection unit           result writer            bit 63 marks the trailer
+``set_release``                 selection unit           loader                   the trailer of a set's event is written
+``set_release_index``           selection unit           loader                   that set
+``credit_return_selection``     selection unit           lane scheduler           a candidate failed the windows
+``credit_return_writer``        result writer            lane scheduler           a record left on the result stream
+``engine_empty``                loader                   register file            no event is inside the engine
+``update_pending``              register file            loader                   a pending set waits for the boundary
+``settings``                    register file            all units                working set
+==============================  =======================  =======================  ==========================================
+
+The rules below hold on these signals:
+
+* ``candidate_valid`` and ``event_end_valid`` are single-cycle pulses, never
+  high in the same cycle, at least 4 cycles apart. ``event_end_valid`` comes
+  after the last candidate of its event.
+* The selection unit takes every pulse, and the result writer takes every
+  record, with no ready. The credits make room for them.
+* The lane scheduler holds ``RESULT_CREDITS = 256`` credits after reset and
+  takes one for each pair it admits and one for each token. It gets one back
+  from its own lanes for each pair that ends without a record, and one on
+  each ``credit_return_*`` pulse. The result writer holds 256 FIFO words and
+  four queue registers, so a record always finds room.
+* ``count_*`` pulses: ``count_track_stored``, ``count_track_dropped`` (loader),
+  ``count_pair`` (pair generator), ``count_step`` and ``count_rejected_lane``
+  (lane scheduler), ``count_candidate``, ``count_rejected_selection`` and
+  ``count_event`` (selection unit). Two of them may meet in one cycle.
+
