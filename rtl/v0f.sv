@@ -300,9 +300,12 @@ module v0f
     .count_pair              (count_pair)
   );
 
+  // Two queue words give one pop every two cycles, well above the rate at
+  // which the lanes take pairs.
   sram_fifo #(
-    .WIDTH      (32),
-    .WRITES_WIN (1'b0)
+    .WIDTH       (32),
+    .WRITES_WIN  (1'b0),
+    .QUEUE_DEPTH (2)
   ) u_pair_fifo (
     .clk         (clk),
     .reset       (reset),
