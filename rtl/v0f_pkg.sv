@@ -24,6 +24,26 @@ package v0f_pkg;
     logic [15:0] lambda_high;
   } settings_t;
 
+  // settings after reset, in the field order of settings_t
+  localparam settings_t SETTINGS_RESET = {
+    16'd13021,     // field_scale
+    24'h000508,    // curvature_scale
+    16'd64,        // pair_cut
+    24'h010000,    // step_threshold
+    24'h004000,    // determinant_floor
+    16'd250,       // dca_cut
+    16'd16,        // radius_min
+    16'd31250,     // radius_max
+    16'd64233,     // pointing_cos2
+    16'd0,         // vertex_x
+    16'd0,         // vertex_y
+    16'd0,         // vertex_z
+    16'd3737,      // k0s_low
+    16'd4389,      // k0s_high
+    16'd20030,     // lambda_low
+    16'd20761      // lambda_high
+  };
+
   // end-of-event summary, carried by the pair FIFO token
   typedef struct packed {
     logic       bank_set;
