@@ -18,6 +18,7 @@ module result_writer (
   output logic        credit_return_writer
 );
 
+  logic        fifo_push_ready;
   logic        fifo_pop_valid;
   logic [63:0] fifo_pop_data;
   logic        output_load;
@@ -27,7 +28,7 @@ module result_writer (
   logic        taken_q;
 
   // Credits held by the lane scheduler guarantee room for every record, so
-  // the FIFO's push ready is left open.
+  // the FIFO's push ready is only checked.
   sram_fifo #(
     .WIDTH       (64),
     .WRITES_WIN  (1'b1),
@@ -38,11 +39,17 @@ module result_writer (
     .test_enable (test_enable),
     .push_valid  (record_valid),
     .push_data   (record_data),
-    .push_ready  (),
+    .push_ready  (fifo_push_ready),
     .pop_valid   (fifo_pop_valid),
     .pop_data    (fifo_pop_data),
     .pop_ready   (output_load)
   );
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!record_valid || fifo_push_ready);
+    end
+  end
 
   // Port ready goes straight to the load enable. A registered copy would
   // offer a taken record again, or skip one, whenever it changes.
