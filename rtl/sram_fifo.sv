@@ -49,8 +49,8 @@ module sram_fifo #(
   // loses only to a read that the queue has room for.
   generate
     if (WRITES_WIN) begin : g_writes_win
-      assign read_issue = ~reset & stored_any & slot_free & ~push_valid;
       assign push_ready = ~reset & ~stored_full;
+      assign read_issue = ~reset & stored_any & slot_free & ~(push_valid & push_ready);
     end else begin : g_reads_win
       assign read_issue = ~reset & stored_any & slot_free;
       assign push_ready = ~reset & ~stored_full & ~read_issue;
