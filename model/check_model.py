@@ -8,6 +8,7 @@ import random
 import sys
 import traceback
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tracks

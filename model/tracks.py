@@ -196,8 +196,11 @@ def boost(four, beta):
 
 
 def decay(kind, momentum, random):
-    """Lab momenta of the positive and negative daughter of a two-body decay."""
-    mass, mass_positive, mass_negative = DECAYS[kind]
+    """Lab momenta of the positive and negative daughter of a two-body decay.
+
+    kind is a name of DECAYS or a tuple of the three masses.
+    """
+    mass, mass_positive, mass_negative = DECAYS[kind] if isinstance(kind, str) else kind
     m2 = mass * mass
     p_star = math.sqrt((m2 - (mass_positive + mass_negative) ** 2)
                        * (m2 - (mass_positive - mass_negative) ** 2)) / (2.0 * mass)
