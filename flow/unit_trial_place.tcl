@@ -1,0 +1,102 @@
+# ============================================================================
+# unit_trial_place.tcl : placement and stage timing of one fused unit
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set netlist      $::env(TRIAL_NETLIST)
+set reports      $::env(TRIAL_REPORTS)
+set sdc          $::env(TRIAL_SDC)
+
+# ----------------------------------------------------------------------------
+# Kit and netlist
+# ----------------------------------------------------------------------------
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach view {
+    AO_LVT_SS_nldm_211120.lib.gz
+    INVBUF_LVT_SS_nldm_220122.lib.gz
+    OA_LVT_SS_nldm_211120.lib.gz
+    SEQ_LVT_SS_nldm_220123.lib
+    SIMPLE_LVT_SS_nldm_211120.lib.gz
+} {
+    read_liberty $lib_dir/asap7sc7p5t_$view
+}
+suppress_message STA 1212
+
+read_verilog $netlist
+link_design step_fused_unit
+
+# Every flop becomes the scan flop it will be in the block, so its setup
+# time and clock-to-output are the ones timed here. The scan pins stay
+# open because the trial has no chain.
+set flops [get_cells -filter "ref_name == DFFHQNx1_ASAP7_75t_L"]
+foreach flop $flops {
+    replace_cell $flop SDFHx1_ASAP7_75t_L
+}
+puts "scan flops: [llength $flops]"
+
+read_sdc $sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+initialize_floorplan -utilization 53 -aspect_ratio 1.0 -core_space 1.08 -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+place_pins -hor_layers M4 -ver_layers M5
+source $platform_dir/setRC.tcl
+
+global_placement -density 0.60 -timing_driven
+estimate_parasitics -placement
+puts "placed worst slack: [format %.1f [sta::worst_slack -max]]"
+
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Stages by the register that ends the path, as the synthesized names give
+# them: operand select, compressor tree, product term, sum and normalization.
+set stages {
+    select  {*select_*}
+    tree    {*tree_*}
+    term    {*term_low* *term_high* *sign_low* *sign_high*}
+    sum     {*result_low* *result_high*}
+    control {*residue_q* *fused_q* *u_gate.enable*}
+}
+
+set handle [open $reports/stage_slack.txt w]
+puts $handle [format "%-8s %6s %9s  %s" stage flops slack endpoint]
+foreach {stage patterns} $stages {
+    set pins {}
+    foreach pattern $patterns {
+        set pins [concat $pins [get_pins -quiet $pattern/D]]
+    }
+    if {[llength $pins] == 0} {
+        error "stage $stage matches no register"
+    }
+    set path [find_timing_paths -to $pins -path_delay max]
+    puts $handle [format "%-8s %6d %9.1f  %s" $stage [llength $pins] \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+close $handle
+
+report_worst_slack -max > $reports/worst_slack.txt
+report_tns >> $reports/worst_slack.txt
+report_design_area >> $reports/worst_slack.txt
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/worst_path.txt
+foreach {stage patterns} $stages {
+    set pins {}
+    foreach pattern $patterns {
+        set pins [concat $pins [get_pins -quiet $pattern/D]]
+    }
+    report_checks -path_delay max -to $pins -fields {fanout} -digits 1 > $reports/path_$stage.txt
+}
+tee -quiet -file $reports/cell_usage.txt {report_cell_usage}

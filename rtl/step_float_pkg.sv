@@ -1,0 +1,165 @@
+// ============================================================================
+// step_float_pkg.sv : 24-bit step float and its shared arithmetic
+// ============================================================================
+
+package step_float_pkg;
+
+  localparam logic [23:0] STEP_ONE = 24'h210000;
+
+  // Booth radix-4 digits of a 21-bit multiplier, 11 digits
+  typedef struct packed {
+    logic [10:0] negative;
+    logic [10:0] two;
+    logic [10:0] one;
+  } booth_t;
+
+  // grid magnitude m * 2^(8e) of a value
+  function automatic logic [44:0] grid_magnitude(input logic [23:0] value);
+    logic [3:0]  exponent_onehot;
+    logic [20:0] mantissa;
+    exponent_onehot = 4'b0001 << value[22:21];
+    mantissa        = value[20:0];
+    grid_magnitude  = ({45{exponent_onehot[0]}} & {24'd0, mantissa})
+                    | ({45{exponent_onehot[1]}} & {16'd0, mantissa, 8'd0})
+                    | ({45{exponent_onehot[2]}} & {8'd0, mantissa, 16'd0})
+                    | ({45{exponent_onehot[3]}} & {mantissa, 24'd0});
+  endfunction
+
+  function automatic booth_t booth_encode(input logic [20:0] multiplier);
+    logic [22:0] padded;
+    padded = {1'b0, multiplier, 1'b0};
+    for (int j = 0; j < 11; j++) begin
+      booth_encode.one[j]      = padded[2*j+1] ^ padded[2*j];
+      booth_encode.two[j]      = (padded[2*j+2] & ~padded[2*j+1] & ~padded[2*j])
+                               | (~padded[2*j+2] & padded[2*j+1] & padded[2*j]);
+      booth_encode.negative[j] = padded[2*j+2];
+    end
+  endfunction
+
+  // product term trunc(G(a) G(b) / 2^24) limited to 2^45 - 1, from the
+  // 42-bit mantissa product and the one-hot exponent sum
+  function automatic logic [44:0] product_magnitude(
+    input logic [41:0] mantissa_product,
+    input logic [6:0]  shift_onehot
+  );
+    logic overflow;
+    overflow = (shift_onehot[4] & (|mantissa_product[41:37]))
+             | (shift_onehot[5] & (|mantissa_product[41:29]))
+             | (shift_onehot[6] & (|mantissa_product[41:21]));
+    product_magnitude = ({45{shift_onehot[0]}} & {27'd0, mantissa_product[41:24]})
+                      | ({45{shift_onehot[1]}} & {19'd0, mantissa_product[41:16]})
+                      | ({45{shift_onehot[2]}} & {11'd0, mantissa_product[41:8]})
+                      | ({45{shift_onehot[3]}} & {3'd0, mantissa_product})
+                      | ({45{shift_onehot[4]}} & {mantissa_product[36:0], 8'd0})
+                      | ({45{shift_onehot[5]}} & {mantissa_product[28:0], 16'd0})
+                      | ({45{shift_onehot[6]}} & {mantissa_product[20:0], 24'd0})
+                      | {45{overflow}};
+  endfunction
+
+  // normal form of one sign-magnitude term below 2^45
+  function automatic logic [23:0] normalize_term(
+    input logic        sign,
+    input logic [44:0] magnitude
+  );
+    if (|magnitude[44:37]) begin
+      normalize_term = {sign, 2'd3, magnitude[44:24]};
+    end else if (|magnitude[36:29]) begin
+      normalize_term = {sign, 2'd2, magnitude[36:16]};
+    end else if (|magnitude[28:21]) begin
+      normalize_term = {sign, 2'd1, magnitude[28:8]};
+    end else begin
+      normalize_term = {sign & (|magnitude[20:0]), 2'd0, magnitude[20:0]};
+    end
+  endfunction
+
+  // Normal form of the exact sum of two sign-magnitude terms. The exponent
+  // of each candidate (sum, a - b, b - a) is found from the operands and the
+  // adders' internal carries, so it settles with the sum bits instead of
+  // after them.
+  function automatic logic [23:0] sum_normalize(
+    input logic        sign_a,
+    input logic [44:0] magnitude_a,
+    input logic        sign_b,
+    input logic [44:0] magnitude_b
+  );
+    localparam int BOUNDARY [3] = '{21, 29, 37};
+    logic [45:0] total;
+    logic [45:0] forward;
+    logic [45:0] reverse;
+    logic [2:0]  total_above;
+    logic [2:0]  forward_above;
+    logic [2:0]  reverse_above;
+    logic [45:0] chosen;
+    logic [2:0]  above;
+    logic        sign;
+
+    total   = {1'b0, magnitude_a} + {1'b0, magnitude_b};
+    forward = {1'b0, magnitude_a} - {1'b0, magnitude_b};
+    reverse = {1'b0, magnitude_b} - {1'b0, magnitude_a};
+
+    for (int i = 0; i < 3; i++) begin
+      logic [44:0] high_a;
+      logic [44:0] high_b;
+      logic [44:0] width_mask;
+      logic        carry;
+      logic        borrow;
+      logic        borrow_reverse;
+      logic        equal;
+      logic        a_next;
+      logic        b_next;
+      high_a         = magnitude_a >> BOUNDARY[i];
+      high_b         = magnitude_b >> BOUNDARY[i];
+      width_mask     = {45{1'b1}} >> BOUNDARY[i];
+      carry          = total[BOUNDARY[i]] ^ magnitude_a[BOUNDARY[i]] ^ magnitude_b[BOUNDARY[i]];
+      borrow         = forward[BOUNDARY[i]] ^ magnitude_a[BOUNDARY[i]] ^ magnitude_b[BOUNDARY[i]];
+      borrow_reverse = reverse[BOUNDARY[i]] ^ magnitude_a[BOUNDARY[i]] ^ magnitude_b[BOUNDARY[i]];
+      equal          = high_a == high_b;
+      // x == y + 1 exactly when x + ~y is zero, which needs no carry chain
+      a_next = (((high_a ^ ~high_b) ^ ((high_a | ~high_b) << 1)) & width_mask) == '0;
+      b_next = (((high_b ^ ~high_a) ^ ((high_b | ~high_a) << 1)) & width_mask) == '0;
+      total_above[i]   = (|high_a) | (|high_b) | carry;
+      forward_above[i] = ~((equal & ~borrow) | (a_next & borrow));
+      reverse_above[i] = ~((equal & ~borrow_reverse) | (b_next & borrow_reverse));
+    end
+
+    if (sign_a == sign_b) begin
+      chosen = total;
+      above  = total_above;
+      sign   = sign_a;
+    end else if (forward[45]) begin
+      chosen = reverse;
+      above  = reverse_above;
+      sign   = sign_b;
+    end else begin
+      chosen = forward;
+      above  = forward_above;
+      sign   = sign_a;
+    end
+
+    if (sign_a == sign_b && total[45]) begin
+      sum_normalize = {sign, 2'd3, 21'h1fffff};
+    end else if (above[2]) begin
+      sum_normalize = {sign, 2'd3, chosen[44:24]};
+    end else if (above[1]) begin
+      sum_normalize = {sign, 2'd2, chosen[36:16]};
+    end else if (above[0]) begin
+      sum_normalize = {sign, 2'd1, chosen[28:8]};
+    end else begin
+      sum_normalize = {sign & (|chosen[20:0]), 2'd0, chosen[20:0]};
+    end
+  endfunction
+
+  // HALF(a) of a value in normal form
+  function automatic logic [23:0] half(input logic [23:0] value);
+    logic [20:0] mantissa;
+    logic [1:0]  exponent;
+    mantissa = value[20:0];
+    exponent = value[22:21];
+    if (exponent != 2'd0 && mantissa[20:14] == 7'd0) begin
+      half = {value[23], exponent - 2'd1, mantissa[13:0], 7'd0};
+    end else begin
+      half = {value[23] & (|mantissa[20:1]), exponent, 1'b0, mantissa[20:1]};
+    end
+  endfunction
+
+endpackage
