@@ -491,19 +491,24 @@ anti-Lambda   pion              proton            ``LAMBDA_LOW``, ``LAMBDA_HIGH`
 
 The squared daughter masses are fixed: pion 319 and proton 14423 (Q2.14). Then ::
 
-    N_i  = M_i . M_i
-    Dp   = M_1 . M_2
-    Wt   = (W * W) >> 24
+    N_i     = M_i . M_i
+    Dp      = M_1 . M_2
+    Wt      = (W * W) >> 24
     ms(m2)  = (Wt * m2) >> 14
-    e1   = (N_1 + ms(mp)) >> 16
-    e2   = (N_2 + ms(mn)) >> 16
-    K(b) = trunc(Wt * (b - mp - mn) / 2^15)
-    qb   = trunc((Dp + K(b)) / 2^16)
+    sh      = max(0, bitlen(max(N_1, N_2) + ms(14423)) - 26)
+    e1      = (N_1 + ms(mp)) >> sh
+    e2      = (N_2 + ms(mn)) >> sh
+    K(b)    = trunc(Wt * (b - mp - mn) / 2^15)
+    qb      = min(max(trunc((Dp + K(b)) / 2^sh), -2^26), 2^26)
     high_ok = q_high >= 0 and e1 e2 <= q_high^2
     low_ok  = q_low <= 0 or e1 e2 >= q_low^2
 
 These follow from ``M^2 = mp + mn + 2 (E1 E2 - p1 . p2)`` with both sides
-squared. A hypothesis passes when ``high_ok`` and ``low_ok`` both hold. A
+squared. ``bitlen(v)`` is the number of bits of ``v`` (zero for zero). The
+shift ``sh`` is one for the whole candidate and brings the largest energy term,
+that of a proton on the faster track, to 26 bits, so that the test keeps its
+precision at every momentum. Every ``e`` then fits in 26 bits, and a ``qb``
+outside 27 bits decides its compare alone, which the limit keeps. A hypothesis passes when ``high_ok`` and ``low_ok`` both hold. A
 candidate is accepted when ``dca_ok``, ``radius_ok`` and ``point_ok`` hold and
 at least one hypothesis passes, and it then gives one candidate record
 (section 3.6).
@@ -543,7 +548,7 @@ offset   name                    type  reset       content
 0x010    ``FIELD_SCALE``         RW    13021       u16, section 4
 0x014    ``CURVATURE_SCALE``     RW    0x000508    step float, 1/(512 um) per c/GeV
 0x018    ``PAIR_CUT``            RW    64          u16, 16 um
-0x01C    ``STEP_THRESHOLD``      RW    0x010000    step float, 512 um units
+0x01C    ``STEP_THRESHOLD``      RW    0x040000    step float, 512 um units
 0x020    ``DETERMINANT_FLOOR``   RW    0x004000    step float
 0x024    ``DCA_CUT``             RW    250         u16, 2 um
 0x028    ``RADIUS_MIN``          RW    16          u16, 32 um

@@ -707,7 +707,7 @@ def apply_case():
     case.change(1, "DCA_CUT", 12)
     case.change(1, "K0S_LOW", 3950)
     case.change(1, "K0S_HIGH", 4150)
-    case.change(2, "STEP_THRESHOLD", 0x040000)
+    case.change(2, "STEP_THRESHOLD", 0x020000)
     case.change(2, "RADIUS_MIN", 1500)
     case.change(2, "LAMBDA_LOW", 20200)
     case.change(2, "LAMBDA_HIGH", 21000)

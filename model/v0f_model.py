@@ -133,7 +133,7 @@ REGISTERS = [
     ("FIELD_SCALE",       0x010, "u16",   13021),
     ("CURVATURE_SCALE",   0x014, "float", 0x000508),
     ("PAIR_CUT",          0x018, "u16",   64),
-    ("STEP_THRESHOLD",    0x01C, "float", 0x010000),
+    ("STEP_THRESHOLD",    0x01C, "float", 0x040000),
     ("DETERMINANT_FLOOR", 0x020, "float", 0x004000),
     ("DCA_CUT",           0x024, "u16",   250),
     ("RADIUS_MIN",        0x028, "u16",   16),
@@ -545,13 +545,14 @@ def select(candidate, settings):
     Wt = (W * W) >> 24
     mass = {}
     mask = 0
+    shift = max(0, (max(N) + ((Wt * PROTON_MASS2) >> 14)).bit_length() - 26)
     for name, mass_positive, mass_negative, low_name, high_name, bit in HYPOTHESES:
-        e1 = (N[0] + ((Wt * mass_positive) >> 14)) >> 16
-        e2 = (N[1] + ((Wt * mass_negative) >> 14)) >> 16
+        e1 = (N[0] + ((Wt * mass_positive) >> 14)) >> shift
+        e2 = (N[1] + ((Wt * mass_negative) >> 14)) >> shift
         bounds = []
         for limit in (settings[low_name], settings[high_name]):
             K = trunc_shift(Wt * (limit - mass_positive - mass_negative), 15)
-            bounds.append(trunc_shift(Dp + K, 16))
+            bounds.append(min(max(trunc_shift(Dp + K, shift), -(1 << 26)), 1 << 26))
         q_low, q_high = bounds
         high_ok = q_high >= 0 and e1 * e2 <= q_high * q_high
         low_ok = q_low <= 0 or e1 * e2 >= q_low * q_low
