@@ -29,7 +29,7 @@ package v0f_pkg;
     16'd13021,     // field_scale
     24'h000508,    // curvature_scale
     16'd64,        // pair_cut
-    24'h010000,    // step_threshold
+    24'h040000,    // step_threshold
     24'h004000,    // determinant_floor
     16'd250,       // dca_cut
     16'd16,        // radius_min
