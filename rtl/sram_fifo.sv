@@ -59,6 +59,8 @@ module sram_fifo #(
 
   assign push_fire = push_valid & push_ready;
 
+  // The read requester carries the push data too, so the port's request
+  // register takes them without a select.
   sram_port #(
     .WIDTH (WIDTH)
   ) u_port (
@@ -71,7 +73,7 @@ module sram_fifo #(
     .b_enable     (read_issue),
     .b_write      (1'b0),
     .b_address    (read_address_q),
-    .b_write_data ('0),
+    .b_write_data (push_data),
     .read_data    (read_data)
   );
 

@@ -162,6 +162,9 @@ module v0f
   // Track banks, index {set, charge}
   // --------------------------------------------------------------------------
 
+  // A reader's write data are tied to the writer's, so that the port's
+  // request register takes them without a select. A read ignores them.
+
   sram_port #(.WIDTH(128)) u_track_pos0 (
     .clk          (clk),
     .test_enable  (scan_en),
@@ -172,7 +175,7 @@ module v0f
     .b_enable     (track_read_enable[0]),
     .b_write      (1'b0),
     .b_address    (track_read_address_pos),
-    .b_write_data ('0),
+    .b_write_data (track_write_data),
     .read_data    (track_read_data[0])
   );
 
@@ -186,7 +189,7 @@ module v0f
     .b_enable     (track_read_enable[1]),
     .b_write      (1'b0),
     .b_address    (track_read_address_neg),
-    .b_write_data ('0),
+    .b_write_data (track_write_data),
     .read_data    (track_read_data[1])
   );
 
@@ -200,7 +203,7 @@ module v0f
     .b_enable     (track_read_enable[2]),
     .b_write      (1'b0),
     .b_address    (track_read_address_pos),
-    .b_write_data ('0),
+    .b_write_data (track_write_data),
     .read_data    (track_read_data[2])
   );
 
@@ -214,7 +217,7 @@ module v0f
     .b_enable     (track_read_enable[3]),
     .b_write      (1'b0),
     .b_address    (track_read_address_neg),
-    .b_write_data ('0),
+    .b_write_data (track_write_data),
     .read_data    (track_read_data[3])
   );
 
@@ -232,7 +235,7 @@ module v0f
     .b_enable     (circle_read_enable[0]),
     .b_write      (1'b0),
     .b_address    (circle_read_address_pos),
-    .b_write_data ('0),
+    .b_write_data (circle_write_data),
     .read_data    (circle_read_data[0])
   );
 
@@ -246,7 +249,7 @@ module v0f
     .b_enable     (circle_read_enable[1]),
     .b_write      (1'b0),
     .b_address    (circle_read_address_neg),
-    .b_write_data ('0),
+    .b_write_data (circle_write_data),
     .read_data    (circle_read_data[1])
   );
 
@@ -260,7 +263,7 @@ module v0f
     .b_enable     (circle_read_enable[2]),
     .b_write      (1'b0),
     .b_address    (circle_read_address_pos),
-    .b_write_data ('0),
+    .b_write_data (circle_write_data),
     .read_data    (circle_read_data[2])
   );
 
@@ -274,7 +277,7 @@ module v0f
     .b_enable     (circle_read_enable[3]),
     .b_write      (1'b0),
     .b_address    (circle_read_address_neg),
-    .b_write_data ('0),
+    .b_write_data (circle_write_data),
     .read_data    (circle_read_data[3])
   );
 
