@@ -64,8 +64,9 @@ A record is transferred at a rising edge of ``clk`` where ``res_valid`` and
 and keeps ``res_data`` and ``res_last`` unchanged until the transfer, except
 across a ``rst_n`` reset. ``res_ready`` may follow any pattern (single-cycle
 pulses and gaps included), and every record is transferred exactly once. The
-block can give one record per cycle, with a gap in a cycle where the result
-FIFO takes a write while its output queue is empty.
+block can give one record per cycle, with at most one idle cycle for each
+record written into the result FIFO, because the FIFO's single port takes
+the write instead of a read.
 
 2.2 Order
 ---------
@@ -170,9 +171,9 @@ the reset reaches the logic until the reset ends.
 cycles. After it rises the core leaves reset within 3 ``clk`` cycles, and
 ``trk_ready`` rises within 8 more. A track offered in the first cycle in which
 ``trk_ready`` is high is taken and processed normally. Event numbers restart
-at 0, the counters restart at 0 (read after the next snapshot), and the
-working and pending settings return to their reset values, so the settings
-staged on the APB side take effect only after the next apply. An apply or
+at 0, the counters restart at 0 (read after the next snapshot), the working
+settings return to their reset values and a pending update is dropped, so the
+settings staged on the APB side take effect only after the next apply. An apply or
 snapshot in progress on the APB side completes normally, the snapshot then
 returning the values counted after the reset.
 

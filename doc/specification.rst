@@ -630,8 +630,9 @@ reset         effect                                  minimum low time
 ``rst_n``     engine emptied: tracks, pairs and       100 ``clk`` cycles and
               records in flight are discarded,        8 ``pclk`` cycles
               ``res_valid`` low, event number and
-              counters zero, working and pending
-              settings back to their reset values
+              counters zero, working settings
+              back to their reset values, a
+              pending update dropped
 ``presetn``   APB side back to reset values,          8 ``pclk`` cycles
               staged settings included, handshakes
               in progress return to idle, the core
