@@ -321,7 +321,10 @@ from the track banks of the word's set, and computes the pair constants::
 
 where the track fields are taken into the float format as in section 3.3.
 The staged pair waits for a free context and a free result credit (section
-6.5), and then starts with both arc lengths ``s1 = s2 = 0``.
+6.5), and then starts with both arc lengths ``s1 = s2 = 0``. The scheduler
+computes the constants with a multiplier of its own, a pair every 5 cycles,
+and holds up to two staged pairs, so that the contexts of both lanes refill
+quickly at the start of an event.
 
 6.2 Step
 --------
@@ -355,26 +358,31 @@ the two helices::
     det  = DOT(A, C, B, NEG(B))
     n1   = DOT(C, NEG(d1), B, d2)
     n2   = DOT(B, NEG(d1), A, d2)
-    y0   = SEED(det)
-    e    = MUL(det, y0)
-    g    = SUB(TWO, e)
-    y1   = MUL(y0, g)
-    step1 = MUL(n1, y1)
-    step2 = MUL(n2, y1)
-    s1'  = ADD(s1, step1)
-    s2'  = ADD(s2, step2)
+    y     = SEED(det)
+    step1 = MUL(n1, y)
+    step2 = MUL(n2, y)
+    s1'   = ADD(s1, step1)
+    s2'   = ADD(s2, step2)
 
 This is the Gauss-Newton update for the residual ``r = P1(s1) - P2(s2)``, with
 the normal matrix ``[[A, -B], [-B, C]]`` and unit transverse directions, so
 that the tangent's squared length is ``1 + tan_lambda^2``.
 
-``SEED(det)`` is the reciprocal seed. With ``v = G(det)``: if ``v <= 0`` the
-seed is zero. Otherwise ``k`` is the position of the leading one of ``v``
-(0 to 44), ``f`` is the 11 bits below it (``(v >> (k - 11)) & 2047`` for
-``k >= 11``, else ``(v << (11 - k)) & 2047``), the table gives
-``T(f) = floor(2^24 / (2^12 + 2f + 1))`` (12 bits, 2048 to 4095), and the seed
-is ``norm(T(f) << (36 - k))`` for ``k <= 36``, else ``norm(T(f) >> (k - 36))``.
-One Newton-Raphson iteration (``e``, ``g``, ``y1``) follows the seed.
+``SEED(det)`` is the reciprocal of the determinant, interpolated in a table.
+With ``v = G(det)``: if ``v <= 0`` the seed is zero. Otherwise ``k`` is the
+position of the leading one of ``v`` (0 to 44) and ``f`` the 20 bits below it
+(``(v >> (k - 20)) & (2^20 - 1)`` for ``k >= 20``, else
+``(v << (20 - k)) & (2^20 - 1)``). With ``i = f >> 13``, ``r = f & 8191`` and
+the table ``Y(j) = floor(2^24 / (128 + j))`` for ``j`` from 0 to 128 ::
+
+    y_int = (Y(i) * 2^13 - (Y(i) - Y(i + 1)) * r) >> 13
+    SEED  = norm(y_int << (31 - k))     for k <= 31
+    SEED  = norm(y_int >> (k - 31))     for k > 31
+
+``y_int`` is ``2^17`` over the normalized determinant to a relative error
+below ``2^-15``, so the step uses the seed directly, with no Newton-Raphson
+iteration. The iteration would add two products and a sum to the critical
+chain of section 6.6, which does not fit the 40-cycle rotation.
 
 6.3 End of a pair
 -----------------
@@ -402,12 +410,12 @@ without converging gives no record.
 
 A lane is a modulo-scheduled datapath with an initiation interval of 8 cycles
 and five contexts, each owning one issue slot in a 40-cycle rotation. Every
-step has the same latency from issue to write-back, at most 40 cycles, so a
-step issued in cycle ``t`` writes back by ``t + 39``, before its context
-issues again at ``t + 40``. The lane's eight 21x21 multiplier arrays each
-issue one product, or pair with a neighbour as a fused ``DOT`` unit. The
-modulo reservation table, the fixed latency and the operation schedule are
-given in section 6.6. With two lanes, lane 1 runs 4 cycles behind lane 0.
+step writes back exactly 36 cycles after its issue, before its context issues
+again at 40. The lane's eight 21x21 multiplier arrays each issue one product,
+or pair with a neighbour as a fused ``DOT`` unit, and two adders take every
+``ADD`` and ``SUB``. The modulo reservation table, the fixed latency and the
+operation schedule are given in section 6.6. With two lanes, lane 1 runs 4
+cycles behind lane 0.
 
 6.5 Events, credits and order
 -----------------------------
@@ -421,10 +429,154 @@ bank set of the event is released to the loader at the same time. Pairs of
 one event finish in an order that depends on their step counts, so candidate
 records within an event come in an order that is free.
 
+A pair is admitted only in the slot that its lane offers (section 6.6), and
+only while a credit is free, so with every credit taken the lanes idle but
+never stall a step in flight. The event's end pulse follows three cycles in
+which neither a candidate nor another end pulse was sent, which keeps the
+pulses of section 14.3 four cycles apart also for events without pairs.
+
 6.6 Modulo reservation table
 ----------------------------
 
-(Written with the lane's RTL.)
+Every operation of a step starts in a fixed cycle counted from the step's
+issue, and the cycle modulo 8 is its residue. Each unit starts at most one
+operation in a residue, so the five steps in flight never meet on a unit.
+The units, their pipeline stages and their latencies are listed below. An
+operation's result can be selected by the next operation from the cycle
+after its last stage, which is its start plus its latency.
+
+========  ============================================================  =======
+unit      stages, one cycle each                                        latency
+========  ============================================================  =======
+array     select (operand multiplexer, Booth encoding, exponent sum),   4
+          tree (partial products, carry-save tree), term (carry
+          propagation, alignment, limit), sum (exact sum of the pair's
+          two terms, normalization)
+adder     select (operand multiplexer, ``HALF``, ``NEG``, alignment),   2
+          sum (exact sum, normalization)
+seed      leading one, table, interpolation, output                     4
+========  ============================================================  =======
+
+The product takes four stages because the trial placement of one fused unit
+at SS did not close a 21x21 product with its alignment, sum and normalization
+in three cycles of 909 ps. Arrays ``2u`` and ``2u + 1`` form fused unit ``u``,
+which adds their two terms in its sum stage for a ``DOT`` and normalizes each
+term alone for two ``MUL``. A value is kept in a register of the unit that
+made it for 8 cycles, until the next step makes it again.
+
+The reservation table gives the result of the operation that each unit
+starts in each residue. Of the 64 product slots 40 are used, and the two
+adders are busy in every residue.
+
+=======  ==========  ========  ==========  =======  ============  =======  =========  =========
+unit     0           1         2           3        4             5        6          7
+=======  ==========  ========  ==========  =======  ============  =======  =========  =========
+array 0  ``theta1``  ``d2_z``  ``d1_dot``  ``sn2``  ``s_theta2``  .        .          ``b_dot``
+array 1  ``theta2``  ``d1_z``  ``d1_dot``  ``sn2``  .             .        .          ``b_dot``
+array 2  .           .         ``n1``      ``cs1``  .             .        .          .
+array 3  ``dz1``     .         ``n1``      ``cs1``  ``s_theta1``  .        .          .
+array 4  ``dy1``     ``dx1``   ``d2_dot``  ``sn1``  .             ``det``  .          .
+array 5  ``dy1``     ``dx1``   ``d2_dot``  ``sn1``  .             ``det``  .          ``dz2``
+array 6  ``dx2``     ``dy2``   ``n2``      ``cs2``  .             ``q1``   ``step1``  .
+array 7  ``dx2``     ``dy2``   ``n2``      ``cs2``  .             ``q2``   ``step2``  .
+adder 0  ``ry``      ``h1``    ``s2'``     ``pz2``  ``py1``       ``pz1``  ``py2``    ``rz``
+adder 1  ``d2``      ``h2``    ``s1'``     ``B``    ``px2``       ``px1``  ``d1``     ``rx``
+seed     .           ``y``     .           .        .             .        .          .
+=======  ==========  ========  ==========  =======  ============  =======  =========  =========
+
+The schedule below lists every operation with its start and ready cycles, in
+the order of its start. Operands are given in the order of the array ports,
+so some products and sums appear swapped against section 6.2, which leaves
+every result unchanged. ``s_theta`` is ``MUL(s, theta)``, ``dx``, ``dy`` and
+``dz`` are the terms of ``px``, ``py`` and ``pz`` added to the track
+position, ``b_dot``, ``d1_dot`` and ``d2_dot`` the ``DOT`` terms of ``B``,
+``d1`` and ``d2``, ``d1_z`` and ``d2_z`` their ``MUL`` terms, and ``y`` the
+seed. Track fields carry the helix number (``c01`` is ``c0`` of helix 1).
+
+============  ==========================================  ===========  =====  =====
+result        operation                                   unit         start  ready
+============  ==========================================  ===========  =====  =====
+``theta1``    ``MUL(s1, kappa1)``                         array 0          0      4
+``theta2``    ``MUL(kappa2, s2)``                         array 1          0      4
+``s_theta2``  ``MUL(theta2, s2)``                         array 0          4      8
+``s_theta1``  ``MUL(s1, theta1)``                         array 3          4      8
+``q1``        ``MUL(theta1, theta1)``                     array 6          5      9
+``q2``        ``MUL(theta2, theta2)``                     array 7          5      9
+``dz2``       ``MUL(s2, t2)``                             array 5          7     11
+``dz1``       ``MUL(s1, t1)``                             array 3          8     12
+``dy1``       ``DOT(s1, n01, HALF(s_theta1), c01)``       arrays 4, 5      8     12
+``dx2``       ``DOT(s2, c02, HALF(s_theta2), NEG(n02))``  arrays 6, 7      8     12
+``h1``        ``ADD(ONE, NEG(HALF(q1)))``                 adder 0          9     11
+``h2``        ``ADD(ONE, NEG(HALF(q2)))``                 adder 1          9     11
+``dx1``       ``DOT(s1, c01, HALF(s_theta1), NEG(n01))``  arrays 4, 5      9     13
+``dy2``       ``DOT(HALF(s_theta2), c02, s2, n02)``       arrays 6, 7      9     13
+``pz2``       ``ADD(z02, dz2)``                           adder 0         11     13
+``sn2``       ``DOT(theta2, c02, n02, h2)``               arrays 0, 1     11     15
+``cs1``       ``DOT(c01, h1, n01, NEG(theta1))``          arrays 2, 3     11     15
+``sn1``       ``DOT(h1, n01, theta1, c01)``               arrays 4, 5     11     15
+``cs2``       ``DOT(h2, c02, NEG(theta2), n02)``          arrays 6, 7     11     15
+``py1``       ``ADD(y01, dy1)``                           adder 0         12     14
+``px2``       ``ADD(x02, dx2)``                           adder 1         12     14
+``pz1``       ``ADD(dz1, z01)``                           adder 0         13     15
+``px1``       ``ADD(dx1, x01)``                           adder 1         13     15
+``py2``       ``ADD(dy2, y02)``                           adder 0         14     16
+``rz``        ``ADD(pz1, NEG(pz2))``                      adder 0         15     17
+``rx``        ``ADD(px1, NEG(px2))``                      adder 1         15     17
+``b_dot``     ``DOT(cs2, cs1, sn1, sn2)``                 arrays 0, 1     15     19
+``ry``        ``ADD(py1, NEG(py2))``                      adder 0         16     18
+``d2_z``      ``MUL(t2, rz)``                             array 0         17     21
+``d1_z``      ``MUL(t1, rz)``                             array 1         17     21
+``d1_dot``    ``DOT(rx, cs1, sn1, ry)``                   arrays 0, 1     18     22
+``d2_dot``    ``DOT(rx, cs2, sn2, ry)``                   arrays 4, 5     18     22
+``B``         ``ADD(X, b_dot)``                           adder 1         19     21
+``det``       ``DOT(A, C, B, NEG(B))``                    arrays 4, 5     21     25
+``d1``        ``ADD(d1_z, d1_dot)``                       adder 1         22     24
+``d2``        ``ADD(d2_z, d2_dot)``                       adder 1         24     26
+``y``         ``SEED(det)``                               seed            25     29
+``n1``        ``DOT(B, d2, NEG(d1), C)``                  arrays 2, 3     26     30
+``n2``        ``DOT(A, d2, NEG(d1), B)``                  arrays 6, 7     26     30
+``step1``     ``MUL(n1, y)``                              array 6         30     34
+``step2``     ``MUL(n2, y)``                              array 7         30     34
+``s2'``       ``ADD(s2, step2)``                          adder 0         34     36
+``s1'``       ``ADD(s1, step1)``                          adder 1         34     36
+============  ==========================================  ===========  =====  =====
+
+The context of a step, its track fields and the results of the step move
+through the cycles listed below. The context ring has five stages, and stage
+``j`` holds the context whose step is in cycles ``8j`` to ``8j + 7``, so the
+context values (``s``, ``kappa``, ``A``, ``C``, ``X``) are read from the
+stage that matches the cycle.
+
+=======  ==================================================================
+cycle    event
+=======  ==================================================================
+0        step issued from ring stage 0 (``count_step`` in cycle 1)
+3        track banks read at both indices of the pair
+6        track words returned, taken into float form
+7        track fields ready, held to cycle 14
+32       ``det`` tested against ``DETERMINANT_FLOOR``
+34       ``step1`` and ``step2`` tested against ``STEP_THRESHOLD``
+35       outcome decided (section 6.3)
+36       write-back: outcome, candidate fields and ``s1'``, ``s2'``, and a
+         credit returned for a pair that ended without a record
+37       ``candidate_valid`` for a converged pair, ``count_rejected_lane``
+         for a pair that ended without a record
+38       the slot is offered when the pair ended or the stage was empty,
+         and the scheduler admits a staged pair if a credit is free
+39       ring turns: stage 4 returns to stage 0 with ``s1'``, ``s2'`` and
+         one more step, or with the admitted pair at ``s1 = s2 = 0``
+=======  ==================================================================
+
+A value that is read later than 8 cycles after it is ready passes into
+copies that load with it, each holding it one interval longer. The candidate
+fields (``px``, ``py``, ``pz``, ``cs``, ``sn`` of both helices) have two
+copies, ``t1`` and ``t2`` one, and the raw ``tan_lambda`` and ``q_over_pt`` of
+the candidate record three. The lane checks its table when it is elaborated,
+and an assertion fails when two operations meet on one array, adder or seed
+in one residue, when an operand is selected before it is ready or after its
+last copy, or when a result misses its test or the write-back. A second
+assertion fails when a write-back does not come exactly 36 cycles after its
+issue.
 
 7. Floating-point throughput
 ============================
