@@ -132,20 +132,22 @@ def check_float():
         lost = sum(G(function(value)) != value << shift for value in values)
         equal("exact conversion %s" % function.__name__, lost, 0)
 
-    # reciprocal seed and one Newton-Raphson iteration
-    equal("SEED ONE", model.SEED(ONE), norm(4095 << 12))
+    # interpolated reciprocal seed
+    equal("SEED ONE", model.SEED(ONE), ONE)
     equal("SEED zero", model.SEED(0), 0)
     equal("SEED negative", model.SEED(NEG(ONE)), 0)
-    equal("SEED table top", model.SEED(norm(1 << 36)), norm(4095))
-    equal("SEED table bottom", model.SEED(norm((1 << 37) - 1)), norm(2048))
+    equal("SEED table top", model.SEED(norm(1 << 31)), norm(1 << 17))
+    equal("SEED just below two", model.SEED(norm((1 << 25) - 1)), norm((((1 << 24) // 255) * 8192 - ((1 << 24) // 255 - (1 << 24) // 256) * 8191 >> 13) << 7))
+    # error against 1/det, less the output's own grid step
     worst = 0.0
     for _ in range(5000):
         det = norm(int(2 ** generator.uniform(14, 26)))
-        y0 = model.SEED(det)
-        y1 = MUL(y0, SUB(TWO, MUL(det, y0)))
-        worst = max(worst, abs(G(y1) * G(det) / 2.0 ** 48 - 1.0))
-    print("reciprocal after one iteration, det 2^-10 to 4: worst relative error %.2e" % worst)
-    check("reciprocal accuracy", worst < 2.0 ** -12, "worst %.3e" % worst)
+        y = model.SEED(det)
+        exact = 2.0 ** 48 / G(det)
+        grid = 2.0 ** (8 * ((y >> 21) & 3))
+        worst = max(worst, (abs(G(y) - exact) - grid) / exact)
+    print("interpolated reciprocal, det 2^-10 to 4: worst relative error beyond the output grid %.2e" % worst)
+    check("reciprocal accuracy", worst < 2.0 ** -15, "worst %.3e" % worst)
 
 
 # ============================================================================

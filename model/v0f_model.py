@@ -88,19 +88,26 @@ def HALF(a):
     return norm(trunc_shift(G(a), 1))
 
 
+SEED_TABLE = [(1 << 24) // (128 + index) for index in range(129)]
+
+
 def SEED(det):
     value = G(det)
     if value <= 0:
         return 0
     leading = value.bit_length() - 1
-    if leading >= 11:
-        fraction = (value >> (leading - 11)) & 2047
+    if leading >= 20:
+        fraction = (value >> (leading - 20)) & 0xFFFFF
     else:
-        fraction = (value << (11 - leading)) & 2047
-    table = (1 << 24) // ((1 << 12) + 2 * fraction + 1)
-    if leading <= 36:
-        return norm(table << (36 - leading))
-    return norm(table >> (leading - 36))
+        fraction = (value << (20 - leading)) & 0xFFFFF
+    index = fraction >> 13
+    remainder = fraction & 8191
+    upper = SEED_TABLE[index]
+    lower = SEED_TABLE[index + 1]
+    interpolated = (upper * 8192 - (upper - lower) * remainder) >> 13
+    if leading <= 31:
+        return norm(interpolated << (31 - leading))
+    return norm(interpolated >> (leading - 31))
 
 
 def to_real(word):
@@ -375,17 +382,14 @@ def step(constants, s1, s2):
     n1 = DOT(C, NEG(d1), B, d2)
     n2 = DOT(B, NEG(d1), A, d2)
 
-    y0 = SEED(det)
-    e = MUL(det, y0)
-    g = SUB(TWO, e)
-    y1 = MUL(y0, g)
-    step1 = MUL(n1, y1)
-    step2 = MUL(n2, y1)
+    y = SEED(det)
+    step1 = MUL(n1, y)
+    step2 = MUL(n2, y)
 
     return {
         "s1": s1, "s2": s2, "point1": point1, "point2": point2,
         "rx": rx, "ry": ry, "rz": rz, "B": B, "d1": d1, "d2": d2,
-        "det": det, "n1": n1, "n2": n2, "y0": y0, "e": e, "g": g, "y1": y1,
+        "det": det, "n1": n1, "n2": n2, "y": y,
         "step1": step1, "step2": step2,
         "s1_next": ADD(s1, step1), "s2_next": ADD(s2, step2),
     }
