@@ -6,13 +6,13 @@ ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD   ?= $(ROOT)/build/lane/trial
 THREADS ?= 3
 
-RTL := $(addprefix $(RTL_DIR)/, \
-	step_float_pkg.sv clock_gate.sv step_multiplier_array.sv step_fused_unit.sv)
-
 export RTL_DIR        ?= $(ROOT)/rtl
 export TRIAL_NETLIST  := $(BUILD)/fused_unit.v
 export TRIAL_REPORTS  := $(BUILD)/reports
 export TRIAL_SDC      := $(ROOT)/flow/unit_trial.sdc
+
+RTL := $(addprefix $(RTL_DIR)/, \
+	step_float_pkg.sv clock_gate.sv step_multiplier_array.sv step_fused_unit.sv)
 
 .PHONY: trial clean
 

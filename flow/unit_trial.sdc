@@ -19,7 +19,9 @@ set_timing_derate -early 0.95
 # Sources are value registers elsewhere in the lane: clock to output and
 # about 100 ps of wire. Results feed other units' select stages, which are
 # timed in the lane, so only a nominal output delay is set here.
-set data_inputs [get_ports {sources* reset test_enable}]
+set_case_analysis 0 [get_ports test_enable]
+
+set data_inputs [get_ports {sources* reset}]
 set_input_delay 150 -clock clk $data_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L $data_inputs
 set_output_delay 100 -clock clk [all_outputs]

@@ -29,13 +29,36 @@ read_verilog $netlist
 link_design step_fused_unit
 
 # Every flop becomes the scan flop it will be in the block, so its setup
-# time and clock-to-output are the ones timed here. The scan pins stay
-# open because the trial has no chain.
-set flops [get_cells -filter "ref_name == DFFHQNx1_ASAP7_75t_L"]
-foreach flop $flops {
-    replace_cell $flop SDFHx1_ASAP7_75t_L
+# time, clock to output and input load are the ones timed here. SE hangs on
+# test_enable, which the SDC holds low, and SI on the flop's own D net, as
+# until the chains are stitched.
+set block       [ord::get_db_block]
+set db          [ord::get_db]
+set scan_enable [[$block findBTerm test_enable] getNet]
+set swapped     0
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_L$} [[$inst getMaster] getName] -> drive]} {
+        continue
+    }
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_L] $name]
+    dict for {pin net} $nets {
+        [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect $scan_enable
+    [$flop findITerm SI] connect [dict get $nets D]
+    incr swapped
 }
-puts "scan flops: [llength $flops]"
+set plain [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
+if {$plain > 0 || $swapped == 0} {
+    error "scan swap left $plain plain flops after $swapped swaps"
+}
+puts "scan flops: $swapped"
 
 read_sdc $sdc
 

@@ -213,10 +213,10 @@ module pair_constants
       x_q <= result;
     end
     if (progress_q[SQUARE1 + PIPELINE]) begin
-      a_q <= sum_normalize(1'b0, grid_magnitude(STEP_ONE), 1'b0, square_q);
+      a_q <= sum_normalize(1'b0, grid_magnitude(STEP_ONE), 1'b0, square_q, 1'b1);
     end
     if (progress_q[SQUARE2 + PIPELINE]) begin
-      c_q <= sum_normalize(1'b0, grid_magnitude(STEP_ONE), 1'b0, square_q);
+      c_q <= sum_normalize(1'b0, grid_magnitude(STEP_ONE), 1'b0, square_q, 1'b1);
     end
   end
 

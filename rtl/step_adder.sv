@@ -80,7 +80,7 @@ module step_adder
   // ==========================================================================
 
   assign sum = sum_normalize(select_sign_a_q, select_magnitude_a_q,
-                             select_sign_b_q, select_magnitude_b_q);
+                             select_sign_b_q, select_magnitude_b_q, 1'b1);
 
   // results kept by the residue their operation started in
   for (genvar r = 0; r < 8; r++) begin : g_result

@@ -72,26 +72,38 @@ package step_float_pkg;
     end
   endfunction
 
-  // Normal form of the exact sum of two sign-magnitude terms. The exponent
-  // of each candidate (sum, a - b, b - a) is found from the operands and the
-  // adders' internal carries, so it settles with the sum bits instead of
-  // after them.
+  // Normal form of the exact sum of two sign-magnitude terms, or of the
+  // first term alone when pair is low. The exponent of each candidate (sum,
+  // a - b, b - a, a) is found from the operands and the adders' internal
+  // carries, and a zero result from the operands, so the selection settles
+  // with the sum bits instead of after them.
   function automatic logic [23:0] sum_normalize(
     input logic        sign_a,
     input logic [44:0] magnitude_a,
     input logic        sign_b,
-    input logic [44:0] magnitude_b
+    input logic [44:0] magnitude_b,
+    input logic        pair
   );
     localparam int BOUNDARY [3] = '{21, 29, 37};
-    logic [45:0] total;
-    logic [45:0] forward;
-    logic [45:0] reverse;
-    logic [2:0]  total_above;
-    logic [2:0]  forward_above;
-    logic [2:0]  reverse_above;
-    logic [45:0] chosen;
-    logic [2:0]  above;
-    logic        sign;
+    logic [45:0]      total;
+    logic [45:0]      forward;
+    logic [45:0]      reverse;
+    logic [2:0]       total_above;
+    logic [2:0]       forward_above;
+    logic [2:0]       reverse_above;
+    logic [2:0]       single_above;
+    logic             same;
+    logic             take_total;
+    logic             take_forward;
+    logic             take_reverse;
+    logic             take_single;
+    logic             saturate;
+    logic             zero;
+    logic [3:0][3:0]  window;
+    logic [3:0][45:0] candidate;
+    logic [3:0]       take;
+    logic [20:0]      mantissa;
+    logic [1:0]       exponent;
 
     total   = {1'b0, magnitude_a} + {1'b0, magnitude_b};
     forward = {1'b0, magnitude_a} - {1'b0, magnitude_b};
@@ -120,33 +132,41 @@ package step_float_pkg;
       total_above[i]   = (|high_a) | (|high_b) | carry;
       forward_above[i] = ~((equal & ~borrow) | (a_next & borrow));
       reverse_above[i] = ~((equal & ~borrow_reverse) | (b_next & borrow_reverse));
+      single_above[i]  = |high_a;
     end
 
-    if (sign_a == sign_b) begin
-      chosen = total;
-      above  = total_above;
-      sign   = sign_a;
-    end else if (forward[45]) begin
-      chosen = reverse;
-      above  = reverse_above;
-      sign   = sign_b;
-    end else begin
-      chosen = forward;
-      above  = forward_above;
-      sign   = sign_a;
+    same         = sign_a == sign_b;
+    take_total   = pair & same;
+    take_forward = pair & ~same & ~forward[45];
+    take_reverse = pair & ~same & forward[45];
+    take_single  = ~pair;
+    saturate     = take_total & total[45];
+    zero         = (pair & same) ? (magnitude_a == '0 && magnitude_b == '0)
+                 : pair          ? (magnitude_a == magnitude_b)
+                 :                 (magnitude_a == '0);
+
+    candidate = {{1'b0, magnitude_a}, reverse, forward, total};
+    take      = {take_single, take_reverse, take_forward, take_total};
+    for (int c = 0; c < 4; c++) begin
+      logic [2:0] above;
+      above     = c == 0 ? total_above : c == 1 ? forward_above : c == 2 ? reverse_above : single_above;
+      window[c] = {above[2], above[1] & ~above[2], above[0] & ~above[1], ~above[0]} & {4{take[c]}};
     end
 
-    if (sign_a == sign_b && total[45]) begin
-      sum_normalize = {sign, 2'd3, 21'h1fffff};
-    end else if (above[2]) begin
-      sum_normalize = {sign, 2'd3, chosen[44:24]};
-    end else if (above[1]) begin
-      sum_normalize = {sign, 2'd2, chosen[36:16]};
-    end else if (above[0]) begin
-      sum_normalize = {sign, 2'd1, chosen[28:8]};
-    end else begin
-      sum_normalize = {sign & (|chosen[20:0]), 2'd0, chosen[20:0]};
+    mantissa = '0;
+    exponent = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int w = 0; w < 4; w++) begin
+        mantissa = mantissa | ({21{window[c][w]}} & candidate[c][8*w +: 21]);
+        exponent = exponent | ({2{window[c][w]}} & 2'(w));
+      end
     end
+    if (saturate) begin
+      mantissa = '1;
+      exponent = 2'd3;
+    end
+
+    sum_normalize = {(take_reverse ? sign_b : sign_a) & ~zero, exponent, mantissa};
   endfunction
 
   // HALF(a) of a value in normal form

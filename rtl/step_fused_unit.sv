@@ -37,7 +37,6 @@ module step_fused_unit
   logic        sign_high;
   logic [7:0]  residue_q;
   logic        fused_q;
-  logic [44:0] addend;
   logic [23:0] sum_low;
   logic [23:0] sum_high;
 
@@ -91,9 +90,10 @@ module step_fused_unit
     fused_q <= |(residue_q & {FUSED[5:0], FUSED[7:6]});
   end
 
-  // sum stage
-  assign addend   = fused_q ? term_high : '0;
-  assign sum_low  = sum_normalize(sign_low, term_low, sign_high, addend);
+  // Sum stage. Both terms always enter the adders, and the pairing only
+  // selects among their results, so the buffering of fused_q, which reaches
+  // every result bit, runs beside the carry chains.
+  assign sum_low  = sum_normalize(sign_low, term_low, sign_high, term_high, fused_q);
   assign sum_high = normalize_term(sign_high, term_high);
 
   // results kept by the residue their operation started in
