@@ -241,8 +241,8 @@ module pair_generator
     pair_cut_q <= settings.pair_cut;
   end
 
-  // |r(i) - r(j)| - cut is the larger of the two excesses. A difference at
-  // or below zero passes, and it is kept as zero so that its test holds.
+  // |r(i) - r(j)| - cut is the larger of the two excesses, chosen in the
+  // next stage.
   assign radius_excess_forward  = 22'(radius_positive) - 22'(radius_negative) - 22'(pair_cut_q);
   assign radius_excess_backward = 22'(radius_negative) - 22'(radius_positive) - 22'(pair_cut_q);
 
@@ -251,7 +251,8 @@ module pair_generator
   logic [21:0]  term_delta_x_q;
   logic [21:0]  term_delta_y_q;
   logic [21:0]  term_sum_q;
-  logic [19:0]  term_difference_q;
+  logic [20:0]  term_excess_forward_q;
+  logic [20:0]  term_excess_backward_q;
   logic         term_saturated_q;
   logic         term_clk;
 
@@ -275,15 +276,18 @@ module pair_generator
     term_delta_x_q     <= delta_x_forward[22] ? delta_x_backward[21:0] : delta_x_forward[21:0];
     term_delta_y_q     <= delta_y_forward[22] ? delta_y_backward[21:0] : delta_y_forward[21:0];
     term_sum_q         <= 22'(radius_positive) + 22'(radius_negative) + 22'(pair_cut_q);
-    term_saturated_q   <= (&radius_positive) | (&radius_negative);
-    if (!radius_excess_forward[21]) begin
-      term_difference_q <= radius_excess_forward[19:0];
-    end else if (!radius_excess_backward[21]) begin
-      term_difference_q <= radius_excess_backward[19:0];
-    end else begin
-      term_difference_q <= 20'd0;
-    end
+    term_saturated_q       <= (&radius_positive) | (&radius_negative);
+    term_excess_forward_q  <= {radius_excess_forward[21], radius_excess_forward[19:0]};
+    term_excess_backward_q <= {radius_excess_backward[21], radius_excess_backward[19:0]};
   end
+
+  // Each excess keeps its sign above 20 bits of value. At most one is above
+  // zero, and both are zero when they meet. A difference at or below zero
+  // passes, and it is kept as zero so that its test holds.
+  logic [19:0] term_difference;
+
+  assign term_difference = (term_excess_forward_q[19:0] & {20{~term_excess_forward_q[20]}})
+                         | (term_excess_backward_q[19:0] & {20{~term_excess_backward_q[20]}});
 
   // ==========================================================================
   // Squares
@@ -339,7 +343,7 @@ module pair_generator
     .ROWS  (22),
     .WIDTH (44)
   ) u_difference_tree (
-    .rows  (square_rows(22'(term_difference_q))),
+    .rows  (square_rows(22'(term_difference))),
     .sum   (difference_square_sum),
     .carry (difference_square_carry)
   );
