@@ -49,12 +49,8 @@ package lane_schedule_pkg;
   localparam int VALUES  = 63;
   localparam int SOURCES = VALUES * COPIES;
 
-  localparam value_e CANDIDATE_VALUES [10] = '{
-    V_PX1, V_PY1, V_PZ1, V_CS1, V_SN1, V_PX2, V_PY2, V_PZ2, V_CS2, V_SN2
-  };
-
   function automatic bit is_context(value_e value);
-    return value inside {V_S1, V_S2, V_KAPPA1, V_KAPPA2, V_A, V_C, V_X};
+    return value >= V_S1 && value <= V_X;
   endfunction
 
   function automatic bit is_track(value_e value);
@@ -101,79 +97,91 @@ package lane_schedule_pkg;
 
   typedef enum logic [1:0] {MULTIPLY, DOT, ADD, SEED} kind_e;
 
-  typedef struct packed {
-    value_e value;
-    logic   negate;
-    logic   half;
-  } operand_t;
-
-  typedef struct packed {
-    kind_e         kind;
-    logic [2:0]    unit;
-    logic          high;
-    logic [5:0]    start;
-    value_e        result;
-    operand_t [3:0] operand;
-  } operation_t;
+  // An operand is its value with a negate and a half flag. An operation is
+  // kind, unit, high array, start cycle, result and four operands, 50 bits.
+  localparam int OPERAND_BITS   = 8;
+  localparam int OPERATION_BITS = 18 + 4 * OPERAND_BITS;
 
   localparam logic LOW  = 1'b0;
   localparam logic HIGH = 1'b1;
 
-  function automatic operand_t use_value(value_e value);
-    return '{value: value, negate: 1'b0, half: 1'b0};
+  function automatic logic [7:0] use_value(value_e value);
+    return {value, 1'b0, 1'b0};
   endfunction
 
-  function automatic operand_t negate(value_e value);
-    return '{value: value, negate: 1'b1, half: 1'b0};
+  function automatic logic [7:0] negate(value_e value);
+    return {value, 1'b1, 1'b0};
   endfunction
 
-  function automatic operand_t half_of(value_e value);
-    return '{value: value, negate: 1'b0, half: 1'b1};
+  function automatic logic [7:0] half_of(value_e value);
+    return {value, 1'b0, 1'b1};
   endfunction
 
-  function automatic operand_t negate_half(value_e value);
-    return '{value: value, negate: 1'b1, half: 1'b1};
+  function automatic logic [7:0] negate_half(value_e value);
+    return {value, 1'b1, 1'b1};
+  endfunction
+
+  function automatic value_e operand_value(logic [7:0] operand);
+    return value_e'(operand[7:2]);
+  endfunction
+
+  function automatic logic operand_negate(logic [7:0] operand);
+    return operand[1];
+  endfunction
+
+  function automatic logic operand_half(logic [7:0] operand);
+    return operand[0];
   endfunction
 
   // operands a, b go to the low array (operand a to its first port), c, d to
   // the high array; a single product uses a, b on the array it names
-  function automatic operation_t multiply(int unit, logic high, int start, value_e result,
-                                          operand_t a, operand_t b);
-    return '{kind: MULTIPLY, unit: 3'(unit), high: high, start: 6'(start), result: result,
-             operand: '{3: a, 2: b, 1: '0, 0: '0}};
+  function automatic logic [49:0] multiply(int unit, logic high, int start, value_e result,
+                                           logic [7:0] a, logic [7:0] b);
+    return {MULTIPLY, 3'(unit), high, 6'(start), result, a, b, 16'd0};
   endfunction
 
-  function automatic operation_t dot(int unit, int start, value_e result,
-                                     operand_t a, operand_t b, operand_t c, operand_t d);
-    return '{kind: DOT, unit: 3'(unit), high: LOW, start: 6'(start), result: result,
-             operand: '{3: a, 2: b, 1: c, 0: d}};
+  function automatic logic [49:0] dot(int unit, int start, value_e result,
+                                      logic [7:0] a, logic [7:0] b, logic [7:0] c, logic [7:0] d);
+    return {DOT, 3'(unit), LOW, 6'(start), result, a, b, c, d};
   endfunction
 
-  function automatic operation_t add(int unit, int start, value_e result,
-                                     operand_t a, operand_t b);
-    return '{kind: ADD, unit: 3'(unit), high: LOW, start: 6'(start), result: result,
-             operand: '{3: a, 2: b, 1: '0, 0: '0}};
+  function automatic logic [49:0] add(int unit, int start, value_e result,
+                                      logic [7:0] a, logic [7:0] b);
+    return {ADD, 3'(unit), LOW, 6'(start), result, a, b, 16'd0};
   endfunction
 
-  function automatic operation_t seed(int start, value_e result, operand_t a);
-    return '{kind: SEED, unit: '0, high: LOW, start: 6'(start), result: result,
-             operand: '{3: a, 2: '0, 1: '0, 0: '0}};
+  function automatic logic [49:0] seed(int start, value_e result, logic [7:0] a);
+    return {SEED, 3'd0, LOW, 6'(start), result, a, 24'd0};
   endfunction
 
-  function automatic operand_t operand_of(operation_t operation, int index);
-    return operation.operand[3 - index];
+  function automatic kind_e kind_of(logic [49:0] operation);
+    return kind_e'(operation[49:48]);
   endfunction
 
-  function automatic int start_of(operation_t operation);
-    return int'(operation.start);
+  function automatic int unit_of(logic [49:0] operation);
+    return int'(operation[47:45]);
   endfunction
 
-  function automatic int residue_of(operation_t operation);
-    return int'(operation.start) % INTERVAL;
+  function automatic logic high_of(logic [49:0] operation);
+    return operation[44];
   endfunction
 
-  function automatic int unit_of(operation_t operation);
-    return int'(operation.unit);
+  function automatic int start_of(logic [49:0] operation);
+    return int'(operation[43:38]);
+  endfunction
+
+  function automatic int residue_of(logic [49:0] operation);
+    return int'(operation[43:38]) % INTERVAL;
+  endfunction
+
+  function automatic value_e result_of(logic [49:0] operation);
+    return value_e'(operation[37:32]);
+  endfunction
+
+  function automatic logic [7:0] operand_of(logic [49:0] operation, int index);
+    logic [31:0] operands;
+    operands = operation[31:0];
+    return operands[8 * (3 - index) +: 8];
   endfunction
 
   function automatic int operand_count(kind_e kind);
@@ -190,7 +198,7 @@ package lane_schedule_pkg;
 
   localparam int OPERATIONS = 43;
 
-  localparam operation_t SCHEDULE [OPERATIONS] = '{
+  localparam logic [OPERATIONS*OPERATION_BITS-1:0] SCHEDULE = {
     multiply (0, LOW,   0, V_THETA1, use_value (V_S1),     use_value (V_KAPPA1)),
     multiply (0, HIGH,  0, V_THETA2, use_value (V_KAPPA2), use_value (V_S2)),
     multiply (1, HIGH,  4, V_ST1,    use_value (V_S1),     use_value (V_THETA1)),
@@ -250,6 +258,11 @@ package lane_schedule_pkg;
     add      (0,       34, V_S2NEXT, use_value (V_S2),     use_value (V_STEP2))
   };
 
+  // operation i of the table, in the order written above
+  function automatic logic [49:0] operation(int i);
+    return SCHEDULE[(OPERATIONS - 1 - i) * OPERATION_BITS +: OPERATION_BITS];
+  endfunction
+
   // ==========================================================================
   // Derived timing
   // ==========================================================================
@@ -264,7 +277,7 @@ package lane_schedule_pkg;
 
   function automatic int producer(value_e value);
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (SCHEDULE[i].result == value) begin
+      if (result_of(operation(i)) == value) begin
         return i;
       end
     end
@@ -273,13 +286,15 @@ package lane_schedule_pkg;
 
   // first cycle in which a value can be selected
   function automatic int ready(value_e value);
+    logic [49:0] made;
     if (value == V_ONE || is_context(value)) begin
       return 0;
     end
     if (is_track(value)) begin
       return TRACK_READY;
     end
-    return start_of(SCHEDULE[producer(value)]) + latency(SCHEDULE[producer(value)].kind);
+    made = operation(producer(value));
+    return start_of(made) + latency(kind_of(made));
   endfunction
 
   // cycle of the residue in which a value register loads, counted from issue
@@ -305,12 +320,8 @@ package lane_schedule_pkg;
   endfunction
 
   function automatic bit is_candidate(value_e value);
-    for (int i = 0; i < 10; i++) begin
-      if (CANDIDATE_VALUES[i] == value) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
+    return value == V_PX1 || value == V_PY1 || value == V_PZ1 || value == V_CS1 || value == V_SN1
+        || value == V_PX2 || value == V_PY2 || value == V_PZ2 || value == V_CS2 || value == V_SN2;
   endfunction
 
   // copies a result or track register needs behind it
@@ -318,10 +329,10 @@ package lane_schedule_pkg;
     int needed;
     needed = 0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      for (int k = 0; k < operand_count(SCHEDULE[i].kind); k++) begin
-        if (operand_of(SCHEDULE[i], k).value == value &&
-            copy_of(value, start_of(SCHEDULE[i])) > needed) begin
-          needed = copy_of(value, start_of(SCHEDULE[i]));
+      for (int k = 0; k < operand_count(kind_of(operation(i))); k++) begin
+        if (operand_value(operand_of(operation(i), k)) == value &&
+            copy_of(value, start_of(operation(i))) > needed) begin
+          needed = copy_of(value, start_of(operation(i)));
         end
       end
     end
@@ -347,123 +358,145 @@ package lane_schedule_pkg;
   // Selects of each unit, by the residue an operation starts in
   // ==========================================================================
 
-  function automatic bit on_array(operation_t operation, int unit, logic high);
-    return unit_of(operation) == unit &&
-           (operation.kind == DOT || (operation.kind == MULTIPLY && operation.high == high));
+  // A source table holds one 9-bit source per residue, residue 0 lowest.
+
+  function automatic bit on_array(logic [49:0] entry, int unit, logic high);
+    return unit_of(entry) == unit &&
+           (kind_of(entry) == DOT || (kind_of(entry) == MULTIPLY && high_of(entry) == high));
   endfunction
 
   function automatic logic [7:0] array_active(int unit, logic high);
-    array_active = '0;
+    logic [7:0] active;
+    active = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (on_array(SCHEDULE[i], unit, high)) begin
-        array_active[residue_of(SCHEDULE[i])] = 1'b1;
+      if (on_array(operation(i), unit, high)) begin
+        active[residue_of(operation(i))] = 1'b1;
       end
     end
+    return active;
   endfunction
 
   // port 0 takes the first operand of the array's product, port 1 the second
-  function automatic operand_t array_operand(operation_t operation, logic high, int port);
-    if (operation.kind == DOT && high) begin
-      return operand_of(operation, 2 + port);
+  function automatic logic [7:0] array_operand(logic [49:0] entry, logic high, int port);
+    if (kind_of(entry) == DOT && high) begin
+      return operand_of(entry, 2 + port);
     end
-    return operand_of(operation, port);
+    return operand_of(entry, port);
   endfunction
 
-  function automatic logic [7:0][8:0] array_source(int unit, logic high, int port);
-    array_source = '0;
+  function automatic logic [71:0] array_source(int unit, logic high, int port);
+    logic [71:0] selects;
+    selects = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (on_array(SCHEDULE[i], unit, high)) begin
-        array_source[residue_of(SCHEDULE[i])] =
-          source(array_operand(SCHEDULE[i], high, port).value, start_of(SCHEDULE[i]));
+      if (on_array(operation(i), unit, high)) begin
+        selects[9 * residue_of(operation(i)) +: 9] =
+          source(operand_value(array_operand(operation(i), high, port)), start_of(operation(i)));
       end
     end
+    return selects;
   endfunction
 
   function automatic logic [7:0] array_half(int unit, logic high, int port);
-    array_half = '0;
+    logic [7:0] halves;
+    halves = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (on_array(SCHEDULE[i], unit, high)) begin
-        array_half[residue_of(SCHEDULE[i])] = array_operand(SCHEDULE[i], high, port).half;
+      if (on_array(operation(i), unit, high)) begin
+        halves[residue_of(operation(i))] = operand_half(array_operand(operation(i), high, port));
       end
     end
+    return halves;
   endfunction
 
   function automatic logic [7:0] array_negate(int unit, logic high);
-    array_negate = '0;
+    logic [7:0] negates;
+    negates = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (on_array(SCHEDULE[i], unit, high)) begin
-        array_negate[residue_of(SCHEDULE[i])] =
-          array_operand(SCHEDULE[i], high, 0).negate ^ array_operand(SCHEDULE[i], high, 1).negate;
+      if (on_array(operation(i), unit, high)) begin
+        negates[residue_of(operation(i))] = operand_negate(array_operand(operation(i), high, 0))
+                                          ^ operand_negate(array_operand(operation(i), high, 1));
       end
     end
+    return negates;
   endfunction
 
   function automatic logic [7:0] fused_residues(int unit);
-    fused_residues = '0;
+    logic [7:0] fused;
+    fused = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (SCHEDULE[i].kind == DOT && unit_of(SCHEDULE[i]) == unit) begin
-        fused_residues[residue_of(SCHEDULE[i])] = 1'b1;
+      if (kind_of(operation(i)) == DOT && unit_of(operation(i)) == unit) begin
+        fused[residue_of(operation(i))] = 1'b1;
       end
     end
+    return fused;
   endfunction
 
   // results leave a fused unit on the low side unless a single product ran
   // on the high array
   function automatic logic [7:0] kept_results(int unit, logic high);
-    kept_results = '0;
+    logic [7:0] kept;
+    kept = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (unit_of(SCHEDULE[i]) == unit &&
-          ((SCHEDULE[i].kind == DOT && !high) ||
-           (SCHEDULE[i].kind == MULTIPLY && SCHEDULE[i].high == high))) begin
-        kept_results[residue_of(SCHEDULE[i])] = 1'b1;
+      if (unit_of(operation(i)) == unit &&
+          ((kind_of(operation(i)) == DOT && !high) ||
+           (kind_of(operation(i)) == MULTIPLY && high_of(operation(i)) == high))) begin
+        kept[residue_of(operation(i))] = 1'b1;
       end
     end
+    return kept;
   endfunction
 
-  function automatic bit on_adder(operation_t operation, int unit);
-    return operation.kind == ADD && unit_of(operation) == unit;
+  function automatic bit on_adder(logic [49:0] entry, int unit);
+    return kind_of(entry) == ADD && unit_of(entry) == unit;
   endfunction
 
   function automatic logic [7:0] adder_active(int unit);
-    adder_active = '0;
+    logic [7:0] active;
+    active = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (on_adder(SCHEDULE[i], unit)) begin
-        adder_active[residue_of(SCHEDULE[i])] = 1'b1;
+      if (on_adder(operation(i), unit)) begin
+        active[residue_of(operation(i))] = 1'b1;
       end
     end
+    return active;
   endfunction
 
-  function automatic logic [7:0][8:0] adder_source(int unit, int port);
-    adder_source = '0;
+  function automatic logic [71:0] adder_source(int unit, int port);
+    logic [71:0] selects;
+    selects = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (on_adder(SCHEDULE[i], unit)) begin
-        adder_source[residue_of(SCHEDULE[i])] =
-          source(operand_of(SCHEDULE[i], port).value, start_of(SCHEDULE[i]));
+      if (on_adder(operation(i), unit)) begin
+        selects[9 * residue_of(operation(i)) +: 9] =
+          source(operand_value(operand_of(operation(i), port)), start_of(operation(i)));
       end
     end
+    return selects;
   endfunction
 
   function automatic logic [7:0] adder_half(int unit);
-    adder_half = '0;
+    logic [7:0] halves;
+    halves = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (on_adder(SCHEDULE[i], unit)) begin
-        adder_half[residue_of(SCHEDULE[i])] = operand_of(SCHEDULE[i], 1).half;
+      if (on_adder(operation(i), unit)) begin
+        halves[residue_of(operation(i))] = operand_half(operand_of(operation(i), 1));
       end
     end
+    return halves;
   endfunction
 
   function automatic logic [7:0] adder_negate(int unit);
-    adder_negate = '0;
+    logic [7:0] negates;
+    negates = '0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (on_adder(SCHEDULE[i], unit)) begin
-        adder_negate[residue_of(SCHEDULE[i])] = operand_of(SCHEDULE[i], 1).negate;
+      if (on_adder(operation(i), unit)) begin
+        negates[residue_of(operation(i))] = operand_negate(operand_of(operation(i), 1));
       end
     end
+    return negates;
   endfunction
 
   function automatic int seed_operation();
     for (int i = 0; i < OPERATIONS; i++) begin
-      if (SCHEDULE[i].kind == SEED) begin
+      if (kind_of(operation(i)) == SEED) begin
         return i;
       end
     end
@@ -477,23 +510,23 @@ package lane_schedule_pkg;
   // Counts the faults of the table: two operations on one array, adder or
   // the seed in one residue, an operand selected before it is ready or past
   // its last copy, an operation on a unit that does not exist, and a result
-  // that misses the write-back or the rotation.
+  // that misses its test, the write-back or the rotation.
   function automatic int schedule_faults();
     int faults;
     faults = 0;
     for (int i = 0; i < OPERATIONS; i++) begin
-      operation_t first;
-      first = SCHEDULE[i];
-      if ((first.kind == ADD && unit_of(first) >= ADDERS) ||
-          (first.kind inside {MULTIPLY, DOT} && unit_of(first) >= FUSED_UNITS)) begin
+      logic [49:0] first;
+      first = operation(i);
+      if ((kind_of(first) == ADD && unit_of(first) >= ADDERS) ||
+          ((kind_of(first) == MULTIPLY || kind_of(first) == DOT) && unit_of(first) >= FUSED_UNITS)) begin
         faults++;
       end
-      if (first.kind == ADD && operand_of(first, 0).negate) begin
+      if (kind_of(first) == ADD && operand_negate(operand_of(first, 0))) begin
         faults++;
       end
       for (int j = i + 1; j < OPERATIONS; j++) begin
-        operation_t second;
-        second = SCHEDULE[j];
+        logic [49:0] second;
+        second = operation(j);
         if (residue_of(first) == residue_of(second)) begin
           for (int unit = 0; unit < FUSED_UNITS; unit++) begin
             for (int side = 0; side < 2; side++) begin
@@ -507,17 +540,17 @@ package lane_schedule_pkg;
               faults++;
             end
           end
-          if (first.kind == SEED && second.kind == SEED) begin
+          if (kind_of(first) == SEED && kind_of(second) == SEED) begin
             faults++;
           end
         end
-        if (first.result == second.result) begin
+        if (result_of(first) == result_of(second)) begin
           faults++;
         end
       end
-      for (int k = 0; k < operand_count(first.kind); k++) begin
+      for (int k = 0; k < operand_count(kind_of(first)); k++) begin
         value_e value;
-        value = operand_of(first, k).value;
+        value = operand_value(operand_of(first, k));
         if (!is_context(value) && value != V_ONE && !is_track(value) && producer(value) < 0) begin
           faults++;
         end else if (start_of(first) < ready(value) || copy_of(value, start_of(first)) >= COPIES) begin
@@ -531,8 +564,8 @@ package lane_schedule_pkg;
     if (ready(V_S1NEXT) > WRITEBACK || ready(V_S2NEXT) > WRITEBACK || WRITEBACK > ROTATION) begin
       faults++;
     end
-    for (int i = 0; i < 10; i++) begin
-      if (ready(CANDIDATE_VALUES[i]) > WRITEBACK) begin
+    for (int v = 0; v < VALUES; v++) begin
+      if (is_candidate(value_e'(v)) && ready(value_e'(v)) > WRITEBACK) begin
         faults++;
       end
     end

@@ -87,8 +87,8 @@ module lane_scheduler
   logic                    constants_ready;
   logic                    constants_done;
   logic [1:0]              constants_flight_q;
-  logic [7:0]              flight_positive_index_q [2];
-  logic [7:0]              flight_negative_index_q [2];
+  logic [1:0][7:0]         flight_positive_index_q;
+  logic [1:0][7:0]         flight_negative_index_q;
   logic                    flight_tail_q;
   logic                    flight_head_q;
   logic [23:0]             kappa1;
@@ -97,7 +97,7 @@ module lane_scheduler
   logic [23:0]             pair_c;
   logic [23:0]             pair_x;
 
-  pair_constants_t         staged_q [2];
+  pair_constants_t [1:0]   staged_q;
   logic                    staged_head_q;
   logic [1:0]              staged_count_q;
   logic                    staged_pop;
@@ -115,7 +115,7 @@ module lane_scheduler
   logic [LANES-1:0]        lane_writeback;
   logic [LANES-1:0]        lane_ended;
   logic [LANES-1:0]        lane_record;
-  candidate_t              lane_candidate [LANES];
+  candidate_t [LANES-1:0]  lane_candidate;
   logic [LANES-1:0]        lane_busy;
   logic [LANES-1:0]        lane_decision;
   logic [LANES-1:0]        lane_rejected;
@@ -304,15 +304,9 @@ module lane_scheduler
 
   always_ff @(posedge clk) begin
     if (constants_done) begin
-      staged_q[staged_head_q ^ staged_count_q[0]] <= '{
-        positive_index: flight_positive_index_q[flight_head_q],
-        negative_index: flight_negative_index_q[flight_head_q],
-        kappa1:         kappa1,
-        kappa2:         kappa2,
-        a:              pair_a,
-        c:              pair_c,
-        x:              pair_x
-      };
+      staged_q[staged_head_q ^ staged_count_q[0]] <= {flight_positive_index_q[flight_head_q],
+                                                      flight_negative_index_q[flight_head_q],
+                                                      kappa1, kappa2, pair_a, pair_c, pair_x};
     end
   end
 
@@ -453,11 +447,11 @@ module lane_scheduler
     !(lane_read_request != '0 && fetch_read));
 
   assert property (@(posedge clk) disable iff (reset)
-    event_end_valid |-> !$past(candidate_valid || event_end_valid, 1)
-                     && !$past(candidate_valid || event_end_valid, 2)
-                     && !$past(candidate_valid || event_end_valid, 3));
+    !event_end_valid || (!$past(candidate_valid || event_end_valid, 1)
+                      && !$past(candidate_valid || event_end_valid, 2)
+                      && !$past(candidate_valid || event_end_valid, 3)));
 
   assert property (@(posedge clk) disable iff (reset)
-    constants_done |-> staged_count_q < 2'd2);
+    !constants_done || staged_count_q < 2'd2);
 
 endmodule

@@ -93,7 +93,7 @@ module newton_lane
   endfunction
 
   logic [7:0]                           residue_q;
-  context_t                             context_q [CONTEXTS];
+  context_t [CONTEXTS-1:0]              context_q;
   context_t                             next_context;
   track_fields_t                        track_q;
   logic [RAW_COPIES:1][63:0]            raw_copy_q;
@@ -132,8 +132,8 @@ module newton_lane
 
   always_comb begin
     next_context       = context_q[CONTEXTS-1];
-    next_context.s1    = value_bus[V_S1NEXT][copy_of(V_S1NEXT, ROTATION)];
-    next_context.s2    = value_bus[V_S2NEXT][copy_of(V_S2NEXT, ROTATION)];
+    next_context.s1    = value_bus[int'(V_S1NEXT)][copy_of(V_S1NEXT, ROTATION)];
+    next_context.s2    = value_bus[int'(V_S2NEXT)][copy_of(V_S2NEXT, ROTATION)];
     next_context.steps = context_q[CONTEXTS-1].steps + 3'd1;
     if (!slot_continues) begin
       next_context.valid = admit;
@@ -155,14 +155,19 @@ module newton_lane
     );
 
     context_t stage_q;
+    context_t stage_next;
+
+    if (k == 0) begin : g_first
+      assign stage_next = next_context;
+    end else begin : g_next
+      assign stage_next = context_q[k-1];
+    end
 
     always_ff @(posedge ring_clk[k]) begin
       if (reset) begin
         stage_q.valid <= 1'b0;
-      end else if (k == 0) begin
-        stage_q <= next_context;
       end else begin
-        stage_q <= context_q[k-1];
+        stage_q <= stage_next;
       end
     end
 
@@ -254,8 +259,9 @@ module newton_lane
     );
   end
 
-  localparam operation_t SEED_OPERATION = SCHEDULE[seed_operation()];
-  localparam value_e     SEED_INPUT     = operand_of(SEED_OPERATION, 0).value;
+  localparam logic [49:0] SEED_OPERATION = operation(seed_operation());
+  localparam value_e      SEED_INPUT     = operand_value(operand_of(SEED_OPERATION, 0));
+  localparam int          SEED_COPY      = copy_of(value_e'(SEED_INPUT), start_of(SEED_OPERATION));
 
   reciprocal_seed #(
     .START (residue_of(SEED_OPERATION)),
@@ -264,7 +270,7 @@ module newton_lane
     .clk         (clk),
     .reset       (reset),
     .test_enable (test_enable),
-    .determinant (value_bus[SEED_INPUT][copy_of(SEED_INPUT, start_of(SEED_OPERATION))]),
+    .determinant (value_bus[int'(SEED_INPUT)][SEED_COPY]),
     .seed        (seed_value)
   );
 
@@ -288,16 +294,18 @@ module newton_lane
       if (is_track(VALUE)) begin : g_track
         assign register_value = track_value(track_q, VALUE);
       end else begin : g_result
-        localparam operation_t OPERATION = SCHEDULE[producer(VALUE)];
-        localparam int         RESIDUE   = residue_of(OPERATION);
-        if (OPERATION.kind == ADD) begin : g_adder
-          assign register_value = adder_sum[OPERATION.unit][RESIDUE];
-        end else if (OPERATION.kind == SEED) begin : g_seed
+        localparam logic [49:0] OPERATION = operation(producer(VALUE));
+        localparam kind_e       KIND      = kind_of(OPERATION);
+        localparam int          UNIT      = unit_of(OPERATION);
+        localparam int          RESIDUE   = residue_of(OPERATION);
+        if (KIND == ADD) begin : g_adder
+          assign register_value = adder_sum[UNIT][RESIDUE];
+        end else if (KIND == SEED) begin : g_seed
           assign register_value = seed_value;
-        end else if (OPERATION.kind == MULTIPLY && OPERATION.high) begin : g_high
-          assign register_value = fused_high[OPERATION.unit][RESIDUE];
+        end else if (KIND == MULTIPLY && high_of(OPERATION)) begin : g_high
+          assign register_value = fused_high[UNIT][RESIDUE];
         end else begin : g_low
-          assign register_value = fused_low[OPERATION.unit][RESIDUE];
+          assign register_value = fused_low[UNIT][RESIDUE];
         end
       end
 
@@ -342,12 +350,12 @@ module newton_lane
 
   always_ff @(posedge clk) begin
     if (residue_q[FLOOR_TEST % INTERVAL]) begin
-      floor_singular_q <= signed_below(value_bus[V_DET][copy_of(V_DET, FLOOR_TEST)],
+      floor_singular_q <= signed_below(value_bus[int'(V_DET)][copy_of(V_DET, FLOOR_TEST)],
                                        determinant_floor);
     end
     if (residue_q[STEP_TEST % INTERVAL]) begin
-      step_converged_q <= magnitude_below(value_bus[V_STEP1][copy_of(V_STEP1, STEP_TEST)], step_threshold)
-                        & magnitude_below(value_bus[V_STEP2][copy_of(V_STEP2, STEP_TEST)], step_threshold);
+      step_converged_q <= magnitude_below(value_bus[int'(V_STEP1)][copy_of(V_STEP1, STEP_TEST)], step_threshold)
+                        & magnitude_below(value_bus[int'(V_STEP2)][copy_of(V_STEP2, STEP_TEST)], step_threshold);
     end
   end
 
@@ -375,16 +383,16 @@ module newton_lane
     writeback_candidate.positive_index = context_q[WRITEBACK / INTERVAL].pair.positive_index;
     writeback_candidate.negative_index = context_q[WRITEBACK / INTERVAL].pair.negative_index;
     writeback_candidate.steps          = context_q[WRITEBACK / INTERVAL].steps + 3'd1;
-    writeback_candidate.position_x_pos = value_bus[V_PX1][copy_of(V_PX1, WRITEBACK)];
-    writeback_candidate.position_y_pos = value_bus[V_PY1][copy_of(V_PY1, WRITEBACK)];
-    writeback_candidate.position_z_pos = value_bus[V_PZ1][copy_of(V_PZ1, WRITEBACK)];
-    writeback_candidate.cos_phi_pos    = value_bus[V_CS1][copy_of(V_CS1, WRITEBACK)];
-    writeback_candidate.sin_phi_pos    = value_bus[V_SN1][copy_of(V_SN1, WRITEBACK)];
-    writeback_candidate.position_x_neg = value_bus[V_PX2][copy_of(V_PX2, WRITEBACK)];
-    writeback_candidate.position_y_neg = value_bus[V_PY2][copy_of(V_PY2, WRITEBACK)];
-    writeback_candidate.position_z_neg = value_bus[V_PZ2][copy_of(V_PZ2, WRITEBACK)];
-    writeback_candidate.cos_phi_neg    = value_bus[V_CS2][copy_of(V_CS2, WRITEBACK)];
-    writeback_candidate.sin_phi_neg    = value_bus[V_SN2][copy_of(V_SN2, WRITEBACK)];
+    writeback_candidate.position_x_pos = value_bus[int'(V_PX1)][copy_of(V_PX1, WRITEBACK)];
+    writeback_candidate.position_y_pos = value_bus[int'(V_PY1)][copy_of(V_PY1, WRITEBACK)];
+    writeback_candidate.position_z_pos = value_bus[int'(V_PZ1)][copy_of(V_PZ1, WRITEBACK)];
+    writeback_candidate.cos_phi_pos    = value_bus[int'(V_CS1)][copy_of(V_CS1, WRITEBACK)];
+    writeback_candidate.sin_phi_pos    = value_bus[int'(V_SN1)][copy_of(V_SN1, WRITEBACK)];
+    writeback_candidate.position_x_neg = value_bus[int'(V_PX2)][copy_of(V_PX2, WRITEBACK)];
+    writeback_candidate.position_y_neg = value_bus[int'(V_PY2)][copy_of(V_PY2, WRITEBACK)];
+    writeback_candidate.position_z_neg = value_bus[int'(V_PZ2)][copy_of(V_PZ2, WRITEBACK)];
+    writeback_candidate.cos_phi_neg    = value_bus[int'(V_CS2)][copy_of(V_CS2, WRITEBACK)];
+    writeback_candidate.sin_phi_neg    = value_bus[int'(V_SN2)][copy_of(V_SN2, WRITEBACK)];
     {writeback_candidate.tan_lambda_pos, writeback_candidate.tan_lambda_neg,
      writeback_candidate.q_over_pt_pos, writeback_candidate.q_over_pt_neg} = raw_copy_q[RAW_COPIES];
   end
@@ -403,6 +411,6 @@ module newton_lane
     writeback == $past(step_issued && !reset, WRITEBACK));
 
   assert property (@(posedge clk) disable iff (reset)
-    admit |-> $past(admit_window));
+    !admit || $past(admit_window));
 
 endmodule

@@ -15,29 +15,30 @@ module reciprocal_seed
   output logic [23:0] seed
 );
 
-  // Y(j) = floor(2^24 / (128 + j)) and its forward difference
-  function automatic logic [17:0] base(input int j);
-    base = 18'((1 << 24) / (128 + j));
+  // Y(j) = floor(2^24 / (128 + j)) and its forward difference, entry j at
+  // bits 18j and 10j of the two tables
+  function automatic logic [17:0] base(int j);
+    return 18'((1 << 24) / (128 + j));
   endfunction
 
-  function automatic logic [9:0] slope(input int j);
-    slope = 10'(base(j) - base(j + 1));
-  endfunction
-
-  localparam logic [127:0][17:0] BASE  = base_table();
-  localparam logic [127:0][9:0]  SLOPE = slope_table();
-
-  function automatic logic [127:0][17:0] base_table();
+  function automatic logic [2303:0] base_table();
+    logic [2303:0] entries;
     for (int j = 0; j < 128; j++) begin
-      base_table[j] = base(j);
+      entries[18 * j +: 18] = base(j);
     end
+    return entries;
   endfunction
 
-  function automatic logic [127:0][9:0] slope_table();
+  function automatic logic [1279:0] slope_table();
+    logic [1279:0] entries;
     for (int j = 0; j < 128; j++) begin
-      slope_table[j] = slope(j);
+      entries[10 * j +: 10] = 10'(base(j) - base(j + 1));
     end
+    return entries;
   endfunction
+
+  localparam logic [2303:0] BASE  = base_table();
+  localparam logic [1279:0] SLOPE = slope_table();
 
   logic [7:0]  residue_q;
   logic [4:0]  leading_one;
@@ -131,8 +132,8 @@ module reciprocal_seed
     table_positive_q  <= leading_positive_q;
     table_position_q  <= leading_position_q;
     table_remainder_q <= leading_fraction_q[12:0];
-    table_base_q      <= BASE[leading_fraction_q[19:13]];
-    table_slope_q     <= SLOPE[leading_fraction_q[19:13]];
+    table_base_q      <= BASE[18 * leading_fraction_q[19:13] +: 18];
+    table_slope_q     <= SLOPE[10 * leading_fraction_q[19:13] +: 10];
   end
 
   // ==========================================================================

@@ -7,8 +7,8 @@ module step_adder
 #(
   parameter int              SOURCES  = 1,
   parameter logic [7:0]      ACTIVE   = '0,
-  parameter logic [7:0][8:0] SOURCE_A = '0,
-  parameter logic [7:0][8:0] SOURCE_B = '0,
+  parameter logic [71:0]     SOURCE_A = '0,
+  parameter logic [71:0]     SOURCE_B = '0,
   parameter logic [7:0]      HALF_B   = '0,
   parameter logic [7:0]      NEGATE_B = '0,
   parameter logic [7:0]      KEEP     = '0,
@@ -52,8 +52,8 @@ module step_adder
     negate_b  = 1'b0;
     for (int r = 0; r < 8; r++) begin
       if (ACTIVE[r] && residue_q[r]) begin
-        operand_a = operand_a | sources[SOURCE_A[r]];
-        operand_b = operand_b | (HALF_B[r] ? half(sources[SOURCE_B[r]]) : sources[SOURCE_B[r]]);
+        operand_a = operand_a | sources[SOURCE_A[9*r +: 9]];
+        operand_b = operand_b | (HALF_B[r] ? half(sources[SOURCE_B[9*r +: 9]]) : sources[SOURCE_B[9*r +: 9]]);
         negate_b  = negate_b | NEGATE_B[r];
       end
     end

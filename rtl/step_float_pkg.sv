@@ -6,13 +6,6 @@ package step_float_pkg;
 
   localparam logic [23:0] STEP_ONE = 24'h210000;
 
-  // Booth radix-4 digits of a 21-bit multiplier, 11 digits
-  typedef struct packed {
-    logic [10:0] negative;
-    logic [10:0] two;
-    logic [10:0] one;
-  } booth_t;
-
   // grid magnitude m * 2^(8e) of a value
   function automatic logic [44:0] grid_magnitude(input logic [23:0] value);
     logic [3:0]  exponent_onehot;
@@ -25,15 +18,21 @@ package step_float_pkg;
                     | ({45{exponent_onehot[3]}} & {mantissa, 24'd0});
   endfunction
 
-  function automatic booth_t booth_encode(input logic [20:0] multiplier);
+  // Booth radix-4 digits of a 21-bit multiplier, as negative, two and one
+  // flags of its 11 digits
+  function automatic logic [32:0] booth_encode(input logic [20:0] multiplier);
     logic [22:0] padded;
+    logic [10:0] one;
+    logic [10:0] two;
+    logic [10:0] negative;
     padded = {1'b0, multiplier, 1'b0};
     for (int j = 0; j < 11; j++) begin
-      booth_encode.one[j]      = padded[2*j+1] ^ padded[2*j];
-      booth_encode.two[j]      = (padded[2*j+2] & ~padded[2*j+1] & ~padded[2*j])
-                               | (~padded[2*j+2] & padded[2*j+1] & padded[2*j]);
-      booth_encode.negative[j] = padded[2*j+2];
+      one[j]      = padded[2*j+1] ^ padded[2*j];
+      two[j]      = (padded[2*j+2] & ~padded[2*j+1] & ~padded[2*j])
+                  | (~padded[2*j+2] & padded[2*j+1] & padded[2*j]);
+      negative[j] = padded[2*j+2];
     end
+    return {negative, two, one};
   endfunction
 
   // product term trunc(G(a) G(b) / 2^24) limited to 2^45 - 1, from the
@@ -84,7 +83,6 @@ package step_float_pkg;
     input logic [44:0] magnitude_b,
     input logic        pair
   );
-    localparam int BOUNDARY [3] = '{21, 29, 37};
     logic [45:0]      total;
     logic [45:0]      forward;
     logic [45:0]      reverse;
@@ -99,8 +97,8 @@ package step_float_pkg;
     logic             take_single;
     logic             saturate;
     logic             zero;
-    logic [3:0][3:0]  window;
-    logic [3:0][45:0] candidate;
+    logic [15:0]      window;
+    logic [183:0]     candidate;
     logic [3:0]       take;
     logic [20:0]      mantissa;
     logic [1:0]       exponent;
@@ -109,7 +107,9 @@ package step_float_pkg;
     forward = {1'b0, magnitude_a} - {1'b0, magnitude_b};
     reverse = {1'b0, magnitude_b} - {1'b0, magnitude_a};
 
+    // exponent boundaries at bits 21, 29 and 37
     for (int i = 0; i < 3; i++) begin
+      int          boundary;
       logic [44:0] high_a;
       logic [44:0] high_b;
       logic [44:0] width_mask;
@@ -119,12 +119,13 @@ package step_float_pkg;
       logic        equal;
       logic        a_next;
       logic        b_next;
-      high_a         = magnitude_a >> BOUNDARY[i];
-      high_b         = magnitude_b >> BOUNDARY[i];
-      width_mask     = {45{1'b1}} >> BOUNDARY[i];
-      carry          = total[BOUNDARY[i]] ^ magnitude_a[BOUNDARY[i]] ^ magnitude_b[BOUNDARY[i]];
-      borrow         = forward[BOUNDARY[i]] ^ magnitude_a[BOUNDARY[i]] ^ magnitude_b[BOUNDARY[i]];
-      borrow_reverse = reverse[BOUNDARY[i]] ^ magnitude_a[BOUNDARY[i]] ^ magnitude_b[BOUNDARY[i]];
+      boundary       = 21 + 8 * i;
+      high_a         = magnitude_a >> boundary;
+      high_b         = magnitude_b >> boundary;
+      width_mask     = {45{1'b1}} >> boundary;
+      carry          = total[boundary] ^ magnitude_a[boundary] ^ magnitude_b[boundary];
+      borrow         = forward[boundary] ^ magnitude_a[boundary] ^ magnitude_b[boundary];
+      borrow_reverse = reverse[boundary] ^ magnitude_a[boundary] ^ magnitude_b[boundary];
       equal          = high_a == high_b;
       // x == y + 1 exactly when x + ~y is zero, which needs no carry chain
       a_next = (((high_a ^ ~high_b) ^ ((high_a | ~high_b) << 1)) & width_mask) == '0;
@@ -147,18 +148,23 @@ package step_float_pkg;
 
     candidate = {{1'b0, magnitude_a}, reverse, forward, total};
     take      = {take_single, take_reverse, take_forward, take_total};
+    // window w of candidate c is bit 4c + w
     for (int c = 0; c < 4; c++) begin
       logic [2:0] above;
-      above     = c == 0 ? total_above : c == 1 ? forward_above : c == 2 ? reverse_above : single_above;
-      window[c] = {above[2], above[1] & ~above[2], above[0] & ~above[1], ~above[0]} & {4{take[c]}};
+      logic       taken;
+      above = c == 0 ? total_above : c == 1 ? forward_above : c == 2 ? reverse_above : single_above;
+      taken = take[c];
+      window[4*c +: 4] = {above[2], above[1] & ~above[2], above[0] & ~above[1], ~above[0]} & {4{taken}};
     end
 
     mantissa = '0;
     exponent = '0;
     for (int c = 0; c < 4; c++) begin
       for (int w = 0; w < 4; w++) begin
-        mantissa = mantissa | ({21{window[c][w]}} & candidate[c][8*w +: 21]);
-        exponent = exponent | ({2{window[c][w]}} & 2'(w));
+        logic chosen;
+        chosen   = window[4*c + w];
+        mantissa = mantissa | ({21{chosen}} & candidate[46*c + 8*w +: 21]);
+        exponent = exponent | ({2{chosen}} & 2'(w));
       end
     end
     if (saturate) begin

@@ -7,8 +7,8 @@ module step_multiplier_array
 #(
   parameter int              SOURCES  = 1,
   parameter logic [7:0]      ACTIVE   = '0,
-  parameter logic [7:0][8:0] SOURCE_A = '0,
-  parameter logic [7:0][8:0] SOURCE_B = '0,
+  parameter logic [71:0]     SOURCE_A = '0,
+  parameter logic [71:0]     SOURCE_B = '0,
   parameter logic [7:0]      HALF_A   = '0,
   parameter logic [7:0]      HALF_B   = '0,
   parameter logic [7:0]      NEGATE   = '0,
@@ -38,7 +38,9 @@ module step_multiplier_array
   logic        term_clk;
 
   logic [20:0] select_mantissa_q;
-  booth_t      select_booth_q;
+  logic [10:0] select_one_q;
+  logic [10:0] select_two_q;
+  logic [10:0] select_negative_q;
   logic        select_sign_q;
   logic [6:0]  select_shift_q;
 
@@ -109,8 +111,8 @@ module step_multiplier_array
     negate    = 1'b0;
     for (int r = 0; r < 8; r++) begin
       if (ACTIVE[r] && residue_q[r]) begin
-        operand_a = operand_a | (HALF_A[r] ? half(sources[SOURCE_A[r]]) : sources[SOURCE_A[r]]);
-        operand_b = operand_b | (HALF_B[r] ? half(sources[SOURCE_B[r]]) : sources[SOURCE_B[r]]);
+        operand_a = operand_a | (HALF_A[r] ? half(sources[SOURCE_A[9*r +: 9]]) : sources[SOURCE_A[9*r +: 9]]);
+        operand_b = operand_b | (HALF_B[r] ? half(sources[SOURCE_B[9*r +: 9]]) : sources[SOURCE_B[9*r +: 9]]);
         negate    = negate | NEGATE[r];
       end
     end
@@ -120,7 +122,7 @@ module step_multiplier_array
 
   always_ff @(posedge select_clk) begin
     select_mantissa_q <= operand_a[20:0];
-    select_booth_q    <= booth_encode(operand_b[20:0]);
+    {select_negative_q, select_two_q, select_one_q} <= booth_encode(operand_b[20:0]);
     select_sign_q     <= operand_a[23] ^ operand_b[23] ^ negate;
     select_shift_q    <= 7'b1 << exponent_sum;
   end
@@ -133,13 +135,18 @@ module step_multiplier_array
   // two's-complement increments with the offset in the last row
   always_comb begin
     logic [21:0] multiple;
+    logic        one;
+    logic        two;
+    logic        negative;
     rows[11] = BOOTH_OFFSET;
     for (int j = 0; j < 11; j++) begin
-      multiple = ({22{select_booth_q.one[j]}} & {1'b0, select_mantissa_q})
-               | ({22{select_booth_q.two[j]}} & {select_mantissa_q, 1'b0});
-      multiple = multiple ^ {22{select_booth_q.negative[j]}};
-      rows[j]  = ({19'd0, ~select_booth_q.negative[j], multiple}) << (2 * j);
-      rows[11] = rows[11] | ({41'd0, select_booth_q.negative[j]} << (2 * j));
+      one      = select_one_q[j];
+      two      = select_two_q[j];
+      negative = select_negative_q[j];
+      multiple = ({22{one}} & {1'b0, select_mantissa_q}) | ({22{two}} & {select_mantissa_q, 1'b0});
+      multiple = multiple ^ {22{negative}};
+      rows[j]  = {19'd0, ~negative, multiple} << (2 * j);
+      rows[11] = rows[11] | ({41'd0, negative} << (2 * j));
     end
   end
 

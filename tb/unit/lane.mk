@@ -3,8 +3,10 @@
 # ============================================================================
 
 # make -f tb/unit/lane.mk lane-unit builds every bench below on Verilator,
-# writes its cases from the model and runs it. A run passes only on its
-# closing RESULT PASS line.
+# writes its cases from the model and runs it, and runs the scheduler bench
+# once more on Icarus for the four-state view. A run passes only on its
+# closing RESULT PASS line. Icarus skips the concurrent assertions, which it
+# does not support, with -gsupported-assertions.
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -32,9 +34,9 @@ SCHED_RUNS     := scheduler_1:1:30:40:reset scheduler_2:2:30:40:floor \
                   scheduler_1:3:4:250:reset scheduler_2:3:4:250:reset \
                   scheduler_slow:4:4:250:reset
 
-.PHONY: lane-unit operation-runs lane-runs scheduler-runs
+.PHONY: lane-unit operation-runs lane-runs scheduler-runs scheduler-icarus
 
-lane-unit: operation-runs lane-runs scheduler-runs
+lane-unit: operation-runs lane-runs scheduler-runs scheduler-icarus
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -55,6 +57,12 @@ $(UNIT_DIR)/lane/bench: tb/unit/newton_lane_tb.sv $(LANE_RTL) $(MODELS)
 $(UNIT_DIR)/scheduler_%/bench: tb/unit/lane_scheduler_tb.sv $(SCHED_RTL) $(MODELS)
 	@mkdir -p $(@D)
 	$(VERILATOR) --top-module lane_scheduler_tb $(SCHED_PARAMETERS) -Mdir $(@D)/obj -o ../bench \
+	    $(SCHED_RTL) $(MODELS) $< > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+$(UNIT_DIR)/icarus/bench.vvp: tb/unit/lane_scheduler_tb.sv $(SCHED_RTL) $(MODELS)
+	@mkdir -p $(@D)
+	iverilog -g2012 -gsupported-assertions -o $@ -s lane_scheduler_tb \
 	    $(SCHED_RTL) $(MODELS) $< > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
@@ -98,3 +106,11 @@ scheduler-runs: $(UNIT_DIR)/scheduler_1/bench $(UNIT_DIR)/scheduler_2/bench $(UN
 	  grep -qx 'RESULT PASS' $$log || { tail -20 $$log; exit 1; }; \
 	  echo "$$bench seed $$seed: $$(grep -E '^(lane scheduler|slot use)' $$log | tr '\n' ' ')"; \
 	done
+
+scheduler-icarus: $(UNIT_DIR)/icarus/bench.vvp
+	cases=$(UNIT_DIR)/cases/icarus; mkdir -p $$cases; \
+	$(CASES) scheduler 5 6 20 reset $$cases > /dev/null; \
+	log=$(UNIT_DIR)/icarus/seed5.log; \
+	timeout 900 vvp -n $< +cases=$$cases +events=6 +seed=5 > $$log 2>&1 || true; \
+	grep -qx 'RESULT PASS' $$log || { tail -20 $$log; exit 1; }; \
+	echo "scheduler on Icarus seed 5: $$(grep '^lane scheduler' $$log)"
