@@ -1,0 +1,66 @@
+# ============================================================================
+# sim.mk : build and runs of the top-level testbench
+# ============================================================================
+
+BENCH_DIR     := build/bench
+BENCH_JOBS    := 3
+BENCH_PERIOD  := 0.909
+BENCH_SEED    := 1
+BENCH_INIT    := 0
+BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_MODELS  := $(wildcard tb/models/*.v)
+BENCH_SOURCES := tb/v0f_tb.sv
+BENCH_BINARY  := $(BENCH_DIR)/obj/v0f_tb
+
+# The generated model is split so that the C++ compiles on all jobs. Values
+# that the design leaves uninitialized start at zero, as in the sign-off
+# runs, or random with BENCH_INIT=2 (all ones with 1).
+BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps --top-module v0f_tb \
+                 -Wno-fatal -Wno-lint -Wno-style \
+                 --x-assign unique --x-initial unique \
+                 --output-split 20000 --output-split-cfuncs 20000 -j $(BENCH_JOBS)
+BENCH_RUNTIME := +verilator+quiet +verilator+seed+$(BENCH_SEED) +verilator+rand+reset+$(BENCH_INIT)
+
+# One run from the repository root: it passes when it exits cleanly, its
+# last line is BENCH PASS and no line reports a failure. Lines that start
+# with a dash are the simulator's own report after the finish.
+define bench_run
+log=$(BENCH_DIR)/$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g').log; \
+start=$$(date +%s.%N); \
+code=0; \
+$(BENCH_BINARY) $$plusargs $(BENCH_RUNTIME) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || code=$$?; \
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+   && ! grep -qE 'BENCH FAIL|%Error|%Fatal|Assertion failed' $$log; then \
+  printf 'PASS  %-40s %6.2f s\n' "$$plusargs" $$seconds; \
+else \
+  printf 'FAIL  %-40s %6.2f s  (%s)\n' "$$plusargs" $$seconds $$log; \
+  grep -m 5 -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $$log || tail -n 3 $$log; \
+  status=1; \
+fi
+endef
+
+.PHONY: sim sim-one
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
+	mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) \
+	  -o v0f_tb > $(BENCH_DIR)/build.log 2>&1 || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
+
+# every run of design.json
+sim: $(BENCH_BINARY)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/runs.txt
+	@status=0; total_start=$$(date +%s.%N); \
+	while read -r plusargs; do \
+	  $(bench_run); \
+	done < $(BENCH_DIR)/runs.txt; \
+	printf 'total %.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$status
+
+# one run: make sim-one TEST=reset_core [SEED=3]
+sim-one: $(BENCH_BINARY)
+	@test -n "$(TEST)" || (echo "sim-one needs TEST=name"; exit 1)
+	@status=0; plusargs="+test=$(TEST)$(if $(SEED), +seed=$(SEED))"; \
+	$(bench_run); \
+	exit $$status
