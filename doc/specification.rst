@@ -459,7 +459,9 @@ seed      leading one, table, interpolation, output                     4
 
 The product takes four stages because the trial placement of one fused unit
 at SS did not close a 21x21 product with its alignment, sum and normalization
-in three cycles of 909 ps. Arrays ``2u`` and ``2u + 1`` form fused unit ``u``,
+in three cycles of 909 ps. Every unit keeps a one-hot residue register of its
+own, so the operand selects, the pairing flag and the result enables of a
+unit come from registers next to it and fan out to that unit alone. Arrays ``2u`` and ``2u + 1`` form fused unit ``u``,
 which adds their two terms in its sum stage for a ``DOT`` and normalizes each
 term alone for two ``MUL``. A value is kept in a register of the unit that
 made it for 8 cycles, until the next step makes it again.
