@@ -1,0 +1,154 @@
+# ============================================================================
+# Makefile : V0 decay finder build, physical flow and checks
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+
+# ============================================================================
+# Design
+# ============================================================================
+
+DESIGN_JSON ?= design.json
+
+design_key   = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1)))
+DESIGN_TOP      := $(call design_key,top)
+DESIGN_FILES    := $(call design_key,files)
+DESIGN_INCLUDES := $(call design_key,inc)
+
+# ============================================================================
+# Physical flow
+# ============================================================================
+
+# Every tool run of the flow is held to four threads.
+FLOW_THREADS := 4
+
+STAGE_DIR  := build/v0f
+FLOW_DIR   := build/flow
+STAMP_DIR  := $(FLOW_DIR)/stamps
+LOG_DIR    := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+
+FUNC_SDC   := constraints/v0f_func.sdc
+SHIFT_SDC  := constraints/v0f_shift.sdc
+FLOW_TCL   := flow/settings.tcl flow/common.tcl
+
+OPENROAD   := THREADS=$(FLOW_THREADS) openroad -no_init -threads $(FLOW_THREADS) -exit
+YOSYS      := THREADS=$(FLOW_THREADS) YOSYS_MAX_THREADS=$(FLOW_THREADS) yosys
+
+export FUNC_SDC SHIFT_SDC REPORT_DIR DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES
+export TMPDIR          := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns only when the content of one of its inputs changes: its
+# stamp holds their hashes and is rewritten only when they differ.
+define content_stamp
+$(STAMP_DIR)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_INPUTS     := $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl $(FLOW_TCL)
+FLOORPLAN_INPUTS := $(STAGE_DIR)/1_synth.v flow/floorplan.tcl $(FUNC_SDC) $(FLOW_TCL)
+PDN_INPUTS       := $(STAGE_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_TCL)
+PLACE_INPUTS     := $(STAGE_DIR)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl $(FUNC_SDC) $(FLOW_TCL)
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,pdn,$(PDN_INPUTS)))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage starts only once the checks of the stage before it have passed.
+FLOORPLAN_CHECKS := $(addprefix $(FLOW_DIR)/checked/2_floorplan.,constraints floorplan)
+PDN_CHECKS       := $(FLOW_DIR)/checked/3_pdn.supply
+PLACE_CHECKS     := $(addprefix $(FLOW_DIR)/checked/4_place.,constraints supply floorplan)
+
+# $(call run_stage,NAME,COMMAND): log, time, and keep the output only on success
+define run_stage
+	@mkdir -p $(STAGE_DIR) $(LOG_DIR) $(REPORT_DIR)
+	@echo "stage $(1): $(2)"
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(LOG_DIR)/stage_times.txt
+endef
+
+$(STAGE_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha256
+	$(if $(DESIGN_TOP),,$(error $(DESIGN_JSON) is missing or names no top))
+	$(call run_stage,1_synth,STAGE_OUT=$@ $(YOSYS) -c flow/synth.tcl)
+
+$(STAGE_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256
+	$(call run_stage,2_floorplan,STAGE_IN=$(STAGE_DIR)/1_synth.v STAGE_OUT=$@ $(OPENROAD) flow/floorplan.tcl)
+
+$(STAGE_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha256 | $(FLOORPLAN_CHECKS)
+	$(call run_stage,3_pdn,STAGE_IN=$(STAGE_DIR)/2_floorplan.odb STAGE_OUT=$@ $(OPENROAD) flow/pdn.tcl)
+
+$(STAGE_DIR)/4_place.odb: $(STAMP_DIR)/place.sha256 | $(PDN_CHECKS)
+	$(call run_stage,4_place,STAGE_IN=$(STAGE_DIR)/3_pdn.odb STAGE_OUT=$@ $(OPENROAD) flow/place.tcl)
+
+$(FLOW_DIR)/v0f_place.png: $(STAGE_DIR)/4_place.odb flow/image.tcl
+	$(call run_stage,4_image,STAGE_IN=$< STAGE_OUT=$(FLOW_DIR)/v0f_place_full.png $(OPENROAD) flow/image.tcl)
+	convert $(FLOW_DIR)/v0f_place_full.png -resize 900x $@
+
+# ----------------------------------------------------------------------------
+# Flow checks
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/checked/%.constraints: $(STAGE_DIR)/%.odb $(FUNC_SDC) $(SHIFT_SDC) scripts/check_constraints.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	@for mode in func shift; do \
+	    sdc=constraints/v0f_$$mode.sdc; \
+	    MODE=$$mode MODE_SDC=$$sdc STAGE_DB=$< $(OPENROAD) scripts/check_constraints.tcl > $(LOG_DIR)/$*_constraints_$$mode.log 2>&1 \
+	        || { grep -E "FAIL|Error|ERROR" $(LOG_DIR)/$*_constraints_$$mode.log | head -40; exit 1; }; \
+	    tail -1 $(LOG_DIR)/$*_constraints_$$mode.log; \
+	done
+	@touch $@
+
+$(FLOW_DIR)/checked/%.supply: $(STAGE_DIR)/%.odb scripts/check_supply.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	@STAGE_DB=$< $(OPENROAD) scripts/check_supply.tcl > $(LOG_DIR)/$*_supply.log 2>&1 \
+	    || { grep -E "FAIL|Error|ERROR" $(LOG_DIR)/$*_supply.log | head -40; exit 1; }
+	@tail -1 $(LOG_DIR)/$*_supply.log
+	@touch $@
+
+$(FLOW_DIR)/checked/%.floorplan: $(STAGE_DIR)/%.odb scripts/check_floorplan.tcl $(FLOW_TCL)
+	@mkdir -p $(@D) $(LOG_DIR)
+	@STAGE_DB=$< $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/$*_floorplan.log 2>&1 \
+	    || { grep -E "FAIL|Error|ERROR" $(LOG_DIR)/$*_floorplan.log | head -40; exit 1; }
+	@tail -1 $(LOG_DIR)/$*_floorplan.log
+	@touch $@
+
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn place image flow-check early clean-flow FORCE
+
+synth:     $(STAGE_DIR)/1_synth.v
+floorplan: $(STAGE_DIR)/2_floorplan.odb $(FLOORPLAN_CHECKS)
+pdn:       $(STAGE_DIR)/3_pdn.odb $(PDN_CHECKS)
+place:     $(STAGE_DIR)/4_place.odb $(PLACE_CHECKS) $(FLOW_DIR)/v0f_place.png
+image:     $(FLOW_DIR)/v0f_place.png
+
+# The flow through placement with every check, as CI runs it.
+flow-check: floorplan pdn place early
+
+early: $(STAGE_DIR)/4_place.odb
+	signoff run signoff/v0f.toml --early $< --out build/signoff/v0f.early
+
+clean-flow:
+	rm -rf $(STAGE_DIR) $(FLOW_DIR)/stamps $(FLOW_DIR)/checked $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+
+FORCE:

@@ -1,0 +1,99 @@
+# ============================================================================
+# place.tcl : taps, scan swap, placement and repair at SS
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+set_thread_count $::env(THREADS)
+load_stage $::env(STAGE_IN) SS $repair_vts
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell \
+    -distance       $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master  $tap_master \
+    -halo_width_x   $macro_halo \
+    -halo_width_y   $macro_halo
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# The swap creates and destroys instances, so it runs before any SDC names
+# their pins.
+source [file dirname [info script]]/scan_swap.tcl
+global_connect
+
+# ----------------------------------------------------------------------------
+# Timing setup
+# ----------------------------------------------------------------------------
+
+read_constraints $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $repair_dont_use
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Synthesis buffers are taken out so that timing-driven placement and
+# repair buffer the placed nets instead.
+remove_buffers
+buffer_ports -buffer_cell [lindex $port_buffer 0]
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max > $reports/4_global_place_wns.txt
+
+# ----------------------------------------------------------------------------
+# Repair at SS
+# ----------------------------------------------------------------------------
+
+# repair_design leaves a net under case analysis alone, so the scan enable,
+# which reaches every scan flop and clock gate, is buffered with its case
+# lifted for the repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+# The detailed placer takes a partial blockage for a full one and then
+# cannot legalize the capture registers in the pin channels, so the channel
+# blockages end with global placement, which has already kept the channels
+# under their density.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/4_check_placement.rpt
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_worst_slack -max -digits 1 > $reports/4_place_wns.txt
+report_tns -max -digits 1         > $reports/4_place_tns.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/4_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
+tee -file $reports/4_place_area.txt {report_design_area}
+
+write_db $::env(STAGE_OUT)

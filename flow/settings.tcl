@@ -1,0 +1,84 @@
+# ============================================================================
+# settings.tcl : flow settings of the V0 decay finder, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+
+# LVT carries the logic. SLVT is loaded for repair only where it is named.
+set logic_vt     L
+set repair_vts   {L}
+
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+set site_name    asap7sc7p5t
+set row_height   0.270
+set site_width   0.054
+
+set tie_high     {TIEHIx1_ASAP7_75t_L H}
+set tie_low      {TIELOx1_ASAP7_75t_L L}
+set port_buffer  {BUFx2_ASAP7_75t_L A Y}
+set tap_master   TAPCELL_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Flops without a scan twin are barred so that every register maps to
+# DFFHQN, which the placement stage swaps for SDFH.
+set synth_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF* ICG* DHL* DLL*
+    DFFHQx4* DFFLQx4* DFFASRHQN*
+}
+set synth_period_ps   909
+set synth_input_load  3.898
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization  0.53
+set core_aspect       1.4
+set core_margin       1.080
+
+# Synthesized area grows by the scan swap (8% measured), taps and port
+# buffers (2%), and the clock tree with hold repair (5% estimated).
+set area_allowance    0.15
+
+set macro_halo        2.0
+set pin_channel       12.0
+set back_gap          4.0
+set channel_density   50
+
+set signal_layers     {M1 M2 M3 M4 M5 M6 M7}
+set pin_layers_h      {M4 M6}
+set pin_layers_v      {M5 M7}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width        0.018
+set strap_m5          {width 0.120 spacing 0.072 pitch 2.160 offset 1.080}
+set mesh_m8           {width 1.600 spacing 0.400 pitch 20.000 offset 5.000}
+set mesh_m9           {width 1.600 spacing 0.400 pitch 20.000 offset 5.000}
+set cut_pitch_m6_m7   0.078
+set cut_pitch_m8_m9   0.114
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Repair may size flops and clock gates but never turns a scan flop into a
+# plain one.
+set repair_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
+set tap_distance      25
+set place_density     0.62
+set setup_margin_ps   0
+set repair_tns_pct    100
