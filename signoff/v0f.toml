@@ -1,0 +1,141 @@
+# ============================================================================
+# v0f.toml : sign-off configuration of the V0 decay finder
+# ============================================================================
+
+include = "signoff/v0f.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/v0f/1_synth.v"
+odb   = "build/v0f/7_final.odb"
+gds   = "build/v0f/7_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/v0f_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/v0f_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# Each mode's SDC constrains every port. In shift the functional ports keep
+# their func windows, and in func the scan ports are timed on the clock of
+# their chain (half a clk period, or 5 ns for the pclk chain).
+
+[[timing.port]]
+name      = "trk_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.450]
+load_ff   = 10.0
+
+# Clock and reset pins have no budget, only the driver of the SDC.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "pclk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "presetn"
+driver = "BUFx2_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "plain flops become SDFH scan flops at placement and the chains are stitched there, so only layout has them"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-stage synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in shift every flop takes its scan input, so the reset pins load no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_file.apply_request*", "u_register_file.snapshot_request*", "u_register_file.apply_ack*", "u_register_file.snapshot_ack*"]
+reason = "four-phase apply and snapshot handshakes, request and acknowledge held as levels into two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.staged_settings*"]
+reason = "staged settings held still from request to acknowledge, copied by the core on the synchronized apply request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.snapshot_counters*"]
+reason = "counter snapshot held still from acknowledge to the next request, copied on the APB side on the synchronized acknowledge"
