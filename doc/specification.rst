@@ -454,7 +454,7 @@ array     select (operand multiplexer, Booth encoding, exponent sum),   4
           two terms, normalization)
 adder     select (operand multiplexer, ``HALF``, ``NEG``, alignment),   2
           sum (exact sum, normalization)
-seed      leading one, table, interpolation, output                     4
+seed      leading one, table, product, interpolation, output            5
 ========  ============================================================  =======
 
 The product takes four stages because the trial placement of one fused unit
@@ -534,7 +534,7 @@ result        operation                                   unit         start  re
 ``det``       ``DOT(A, C, B, NEG(B))``                    arrays 4, 5     21     25
 ``d1``        ``ADD(d1_z, d1_dot)``                       adder 1         22     24
 ``d2``        ``ADD(d2_z, d2_dot)``                       adder 1         24     26
-``y``         ``SEED(det)``                               seed            25     29
+``y``         ``SEED(det)``                               seed            25     30
 ``n1``        ``DOT(B, d2, NEG(d1), C)``                  arrays 2, 3     26     30
 ``n2``        ``DOT(A, d2, NEG(d1), B)``                  arrays 6, 7     26     30
 ``step1``     ``MUL(n1, y)``                              array 6         30     34

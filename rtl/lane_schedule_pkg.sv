@@ -12,7 +12,7 @@ package lane_schedule_pkg;
   localparam int CONTEXTS        = 5;
   localparam int PRODUCT_LATENCY = 4;
   localparam int ADD_LATENCY     = 2;
-  localparam int SEED_LATENCY    = 4;
+  localparam int SEED_LATENCY    = 5;
   localparam int READ_CYCLE      = 3;
   localparam int TRACK_READY     = READ_CYCLE + 4;
   localparam int FLOOR_TEST      = 32;

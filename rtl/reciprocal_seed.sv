@@ -45,6 +45,7 @@ module reciprocal_seed
   logic [20:0] aligned;
   logic        leading_clk;
   logic        table_clk;
+  logic        product_clk;
   logic        interpolate_clk;
   logic        output_clk;
 
@@ -57,6 +58,11 @@ module reciprocal_seed
   logic [12:0] table_remainder_q;
   logic [17:0] table_base_q;
   logic [9:0]  table_slope_q;
+
+  logic        product_positive_q;
+  logic [5:0]  product_position_q;
+  logic [17:0] product_base_q;
+  logic [22:0] product_q;
 
   logic [30:0] interpolation;
   logic        interpolate_positive_q;
@@ -89,16 +95,23 @@ module reciprocal_seed
     .gated_clk   (table_clk)
   );
 
-  clock_gate u_interpolate_gate (
+  clock_gate u_product_gate (
     .clk         (clk),
     .enable      (residue_q[(START + 2) % 8]),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_interpolate_gate (
+    .clk         (clk),
+    .enable      (residue_q[(START + 3) % 8]),
     .test_enable (test_enable),
     .gated_clk   (interpolate_clk)
   );
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (residue_q[(START + 3) % 8]),
+    .enable      (residue_q[(START + 4) % 8]),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );
@@ -137,14 +150,21 @@ module reciprocal_seed
   end
 
   // ==========================================================================
-  // Interpolation stage
+  // Product and interpolation stages
   // ==========================================================================
 
-  assign interpolation = {table_base_q, 13'd0} - (table_slope_q * table_remainder_q);
+  always_ff @(posedge product_clk) begin
+    product_positive_q <= table_positive_q;
+    product_position_q <= table_position_q;
+    product_base_q     <= table_base_q;
+    product_q          <= table_slope_q * table_remainder_q;
+  end
+
+  assign interpolation = {product_base_q, 13'd0} - {8'd0, product_q};
 
   always_ff @(posedge interpolate_clk) begin
-    interpolate_positive_q <= table_positive_q;
-    interpolate_position_q <= table_position_q;
+    interpolate_positive_q <= product_positive_q;
+    interpolate_position_q <= product_position_q;
     interpolate_value_q    <= interpolation[30:13];
   end
 

@@ -123,14 +123,15 @@ module step_units_tb;
                      expected[started][95:72], expected[started][71:48], inputs[started]);
           end
         end
-        if (started % 8 == 0) begin
-          checks++;
-          if (seed !== expected[started][23:0]) begin
-            errors++;
-            if (errors < 20) begin
-              $display("cycle %0d seed: %h, model %h, determinant %h", started, seed,
-                       expected[started][23:0], inputs[started][23:0]);
-            end
+      end
+      started = cycle - 5;
+      if (started >= 0 && started < count && started % 8 == 0) begin
+        checks++;
+        if (seed !== expected[started][23:0]) begin
+          errors++;
+          if (errors < 20) begin
+            $display("cycle %0d seed: %h, model %h, determinant %h", started, seed,
+                     expected[started][23:0], inputs[started][23:0]);
           end
         end
       end
