@@ -25,10 +25,10 @@ BENCH_RUNTIME := +verilator+quiet +verilator+seed+$(BENCH_SEED) +verilator+rand+
 # last line is BENCH PASS and no line reports a failure. Lines that start
 # with a dash are the simulator's own report after the finish.
 define bench_run
-log=$(BENCH_DIR)/$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g').log; \
+log=$(BENCH_DIR)/$(2)$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g').log; \
 start=$$(date +%s.%N); \
 code=0; \
-$(BENCH_BINARY) $$plusargs $(BENCH_RUNTIME) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || code=$$?; \
+$(1) $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || code=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
    && ! grep -qE 'BENCH FAIL|%Error|%Fatal|Assertion failed' $$log; then \
@@ -40,7 +40,7 @@ else \
 fi
 endef
 
-.PHONY: sim sim-one
+.PHONY: sim sim-one sim-four-state
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
 	mkdir -p $(BENCH_DIR)
@@ -53,7 +53,7 @@ sim: $(BENCH_BINARY)
 	  > $(BENCH_DIR)/runs.txt
 	@status=0; total_start=$$(date +%s.%N); \
 	while read -r plusargs; do \
-	  $(bench_run); \
+	  $(call bench_run,$(BENCH_BINARY) $(BENCH_RUNTIME)); \
 	done < $(BENCH_DIR)/runs.txt; \
 	printf 'total %.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	exit $$status
@@ -62,5 +62,21 @@ sim: $(BENCH_BINARY)
 sim-one: $(BENCH_BINARY)
 	@test -n "$(TEST)" || (echo "sim-one needs TEST=name"; exit 1)
 	@status=0; plusargs="+test=$(TEST)$(if $(SEED), +seed=$(SEED))"; \
-	$(bench_run); \
+	$(call bench_run,$(BENCH_BINARY) $(BENCH_RUNTIME)); \
+	exit $$status
+
+# The same run in Icarus, four-state, for unknowns after reset. The RTL's
+# concurrent assertions are left to Verilator, which Icarus cannot read.
+BENCH_VVP := $(BENCH_DIR)/v0f_tb.vvp
+
+$(BENCH_VVP): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
+	mkdir -p $(BENCH_DIR)
+	iverilog -g2012 -gsupported-assertions -s v0f_tb -o $@ $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) \
+	  > $(BENCH_DIR)/icarus.log 2>&1 || (tail -n 40 $(BENCH_DIR)/icarus.log; exit 1)
+
+# make sim-four-state TEST=registers
+sim-four-state: $(BENCH_VVP)
+	@test -n "$(TEST)" || (echo "sim-four-state needs TEST=name"; exit 1)
+	@status=0; plusargs="+test=$(TEST)$(if $(SEED), +seed=$(SEED))"; \
+	$(call bench_run,vvp -n $(BENCH_VVP),four_state_); \
 	exit $$status

@@ -618,30 +618,34 @@ module v0f_tb;
     result_waiting = (res_valid === 1'b1) && !res_ready;
     result_held    = {res_last, res_data};
 
-    // result sink
-    case (sink_mode)
-      SINK_READY: begin
-        res_ready <= 1'b1;
-      end
-      SINK_STALLED: begin
-        res_ready <= 1'b0;
-      end
-      default: begin
-        if (sink_left == 0) begin
-          sink_level = !sink_level;
-          case (random_below(4))
-            0, 1:    sink_left = 1;
-            2:       sink_left = 2 + random_below(3);
-            default: sink_left = 5 + random_below(sink_level ? 16 : 30);
-          endcase
-          if (sink_mode == SINK_SPARSE && !sink_level) begin
-            sink_left = sink_left * 4;
-          end
+    // result sink, closed until the first reset has acted
+    if (!monitors_armed) begin
+      res_ready <= 1'b0;
+    end else begin
+      case (sink_mode)
+        SINK_READY: begin
+          res_ready <= 1'b1;
         end
-        sink_left--;
-        res_ready <= sink_level;
-      end
-    endcase
+        SINK_STALLED: begin
+          res_ready <= 1'b0;
+        end
+        default: begin
+          if (sink_left == 0) begin
+            sink_level = !sink_level;
+            case (random_below(4))
+              0, 1:    sink_left = 1;
+              2:       sink_left = 2 + random_below(3);
+              default: sink_left = 5 + random_below(sink_level ? 16 : 30);
+            endcase
+            if (sink_mode == SINK_SPARSE && !sink_level) begin
+              sink_left = sink_left * 4;
+            end
+          end
+          sink_left--;
+          res_ready <= sink_level;
+        end
+      endcase
+    end
 
     if (clk_cycles > watchdog_limit) begin
       fail($sformatf("watchdog: %0d clk cycles", clk_cycles));
@@ -1261,6 +1265,9 @@ module v0f_tb;
     for (int i = 0; i < counter_count; i++) begin
       counter_visible[i] = 32'h0;
     end
+    for (int kind = 0; kind < 6; kind++) begin
+      apply_kinds_used[kind] = 1'b0;
+    end
     monitors_armed = 1'b1;
   endtask
 
@@ -1272,6 +1279,7 @@ module v0f_tb;
     logic [31:0] value [COUNTER_COUNT];
     bit          copy_after;
     bit          copy_before;
+    string       side;
     idle_cycle = core_release_edges;
     apb_batch_begin();
     for (int i = 0; i < counter_count; i++) begin
@@ -1286,6 +1294,9 @@ module v0f_tb;
                   && value[COUNTER_CANDIDATES] == 0 && value[COUNTER_REJECTED] == 0;
     copy_before = int'(value[COUNTER_CYCLES]) + 8 >= written_cycle
                   && int'(value[COUNTER_CYCLES]) <= reset_cycle + CORE_READY_LOW_EDGE;
+    side = copy_after ? "after" : "before";
+    note($sformatf("snapshot cut by rst_n reads the copy from %s the reset (CYCLES %0d)",
+                   side, value[COUNTER_CYCLES]));
     if (!copy_after && !copy_before) begin
       fail($sformatf("snapshot cut by rst_n reads CYCLES %0d EVENTS %0d STEPS %0d: neither the copy before the reset (%0d to %0d) nor one after it",
                      value[COUNTER_CYCLES], value[COUNTER_EVENTS], value[COUNTER_STEPS],
@@ -1436,6 +1447,7 @@ module v0f_tb;
   task automatic apb_reset_iteration_body(int mode, int offset);
     int          index;
     logic [31:0] value;
+    string       outcome;
 
     load_case("small");
     prepare_settings();
@@ -1479,6 +1491,10 @@ module v0f_tb;
 
     // first access after the reset, posted while it lasts
     apb_complete();
+    if (mode == 0) begin
+      outcome = apb_queue_aborted[0] ? "not completed" : "completed";
+      note($sformatf("presetn %0d cycles from the setup phase: the access was %s", offset, outcome));
+    end
     index = random_below(SETTING_COUNT);
     value = random_word();
     apb_batch_begin();
