@@ -163,6 +163,7 @@ module v0f_tb;
   int          setting_count  = SETTING_COUNT;
   int          counter_count  = COUNTER_COUNT;
   logic [31:0] random_state   = 32'h2545_F491;
+  bit          plusarg_found  = 1'b0;
 
   task automatic finish_run();
     if (run_finished) begin
@@ -210,6 +211,10 @@ module v0f_tb;
     return int'(random_word() % limit);
   endfunction
 
+  function automatic bit random_bit();
+    return random_word() >= 32'h8000_0000;
+  endfunction
+
   // a sink that drains, however slowly
   function automatic int random_sink();
     case (random_below(3))
@@ -231,8 +236,7 @@ module v0f_tb;
   real clk_low_ns;
 
   initial begin
-    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
-    end
+    plusarg_found = $value$plusargs("period_ns=%f", clk_period_ns);
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns  = clk_period_ns - clk_high_ns;
     forever begin
@@ -296,19 +300,22 @@ module v0f_tb;
     return 1'b1;
   endfunction
 
+  task automatic require_file(string path);
+    if (!file_exists(path)) begin
+      fail({"missing case file ", path});
+      finish_run();
+    end
+  endtask
+
   task automatic load_case_body(string name);
     string path;
-    int    event_index;
     int    count;
     int    first;
     case_name = name;
 
     // tracks
     path = {"tests/cases/", name, "_tracks.hex"};
-    if (!file_exists(path)) begin
-      fail({"missing case file ", path});
-      finish_run();
-    end
+    require_file(path);
     for (int i = 0; i < TRACK_CAPACITY; i++) begin
       track_memory[i] = {132{1'b1}};
     end
@@ -330,10 +337,7 @@ module v0f_tb;
 
     // expected records
     path = {"tests/cases/", name, "_expect.hex"};
-    if (!file_exists(path)) begin
-      fail({"missing case file ", path});
-      finish_run();
-    end
+    require_file(path);
     for (int i = 0; i < RECORD_CAPACITY; i++) begin
       record_memory[i] = {64{1'b1}};
       record_seen[i]   = 1'b0;
@@ -359,18 +363,15 @@ module v0f_tb;
 
     // settings
     path = {"tests/cases/", name, "_settings.hex"};
-    if (!file_exists(path)) begin
-      fail({"missing case file ", path});
-      finish_run();
-    end
+    require_file(path);
     for (int i = 0; i < SETTING_CAPACITY; i++) begin
       setting_memory[i] = {64{1'b1}};
     end
     $readmemh(path, setting_memory);
     setting_total = 0;
     while (setting_total < SETTING_CAPACITY && setting_memory[setting_total] != {64{1'b1}}) begin
-      if (setting_memory[setting_total][47:32] < ADDRESS_SETTINGS
-          || setting_memory[setting_total][47:32] > setting_address(SETTING_COUNT - 1)
+      if (setting_memory[setting_total][47:32] < 16'(ADDRESS_SETTINGS)
+          || setting_memory[setting_total][47:32] > 16'(setting_address(SETTING_COUNT - 1))
           || setting_memory[setting_total][33:32] != 2'b00
           || int'(setting_memory[setting_total][63:48]) >= track_events) begin
         fail($sformatf("%s: entry %0d (%h) names no setting of this case",
@@ -382,10 +383,7 @@ module v0f_tb;
 
     // counters
     path = {"tests/cases/", name, "_counters.hex"};
-    if (!file_exists(path)) begin
-      fail({"missing case file ", path});
-      finish_run();
-    end
+    require_file(path);
     for (int i = 0; i < 8; i++) begin
       counter_memory[i] = {36{1'b1}};
     end
@@ -407,40 +405,39 @@ module v0f_tb;
   // Clock-domain state of the bench
   // ==========================================================================
 
-  int     core_reset_edges    = 0;
-  int     core_release_edges  = 0;
-  bit     core_ready_promised = 1'b0;
-  bit     core_ready_seen     = 1'b0;
-  bit     monitors_armed      = 1'b0;
+  int          core_reset_edges           = 0;
+  int          core_release_edges         = 0;
+  bit          core_ready_promised        = 1'b0;
+  bit          core_ready_seen            = 1'b0;
+  bit          monitors_armed             = 1'b0;
 
   // track source
-  int     track_next          = 0;
-  int     track_limit         = 0;
-  int     track_gap_percent   = 0;
-  bit     track_run           = 1'b0;
-  bit     track_presenting    = 1'b0;
-  bit     track_inside        = 1'b0;
-  int     tracks_taken        = 0;
-  int     track_events_taken  = 0;
-  longint track_first_taken_cycle = 0;
+  int          track_next                 = 0;
+  int          track_limit                = 0;
+  int          track_gap_percent          = 0;
+  bit          track_run                  = 1'b0;
+  bit          track_presenting           = 1'b0;
+  bit          track_inside               = 1'b0;
+  int          tracks_taken               = 0;
+  int          track_events_taken         = 0;
 
   // result sink and scoreboard
-  int     sink_mode           = 0;
-  int     sink_left           = 0;
-  bit     sink_level          = 1'b0;
-  bit     result_waiting      = 1'b0;
-  logic [64:0] result_held    = '0;
-  bit     score_active        = 1'b0;
-  bit     score_done          = 1'b0;
-  bit     score_ignore        = 1'b0;
-  int     score_event         = 0;
-  int     score_candidates    = 0;
-  int     score_event_base    = 0;
-  int     records_received    = 0;
-  int     trailers_received   = 0;
-  int     trailers_since_core_reset = 0;
-  int     tracks_since_core_reset   = 0;
-  int     drain_idle_cycles         = 0;
+  int          sink_mode                  = 0;
+  int          sink_left                  = 0;
+  bit          sink_level                 = 1'b0;
+  bit          result_waiting             = 1'b0;
+  logic [64:0] result_held                = '0;
+  bit          score_active               = 1'b0;
+  bit          score_done                 = 1'b0;
+  bit          score_ignore               = 1'b0;
+  int          score_event                = 0;
+  int          score_candidates           = 0;
+  int          score_event_base           = 0;
+  int          records_received           = 0;
+  int          trailers_received          = 0;
+  int          trailers_since_core_reset  = 0;
+  int          tracks_since_core_reset    = 0;
+  int          drain_idle_cycles          = 0;
 
   // ==========================================================================
   // Scoreboard
@@ -562,9 +559,6 @@ module v0f_tb;
       if (!track_presenting) begin
         fail("track transfer of a word the source no longer offers");
       end else if (core_reset_edges == 0) begin
-        if (tracks_taken == 0) begin
-          track_first_taken_cycle = clk_cycles;
-        end
         track_next++;
         tracks_taken++;
         tracks_since_core_reset++;
@@ -586,7 +580,7 @@ module v0f_tb;
     if (!track_run) begin
       trk_valid        <= 1'b0;
       trk_data         <= random_track_word();
-      trk_last         <= random_word() & 1;
+      trk_last         <= random_bit();
       track_presenting  = 1'b0;
     end else if (!(trk_valid && track_presenting && trk_ready !== 1'b1)) begin
       if (track_next < track_limit && track_next < track_total
@@ -598,7 +592,7 @@ module v0f_tb;
       end else begin
         trk_valid        <= 1'b0;
         trk_data         <= random_track_word();
-        trk_last         <= random_word() & 1;
+        trk_last         <= random_bit();
         track_presenting  = 1'b0;
       end
     end
@@ -657,15 +651,15 @@ module v0f_tb;
   // APB master
   // ==========================================================================
 
-  bit          apb_queue_write   [APB_CAPACITY];
-  logic [11:0] apb_queue_address [APB_CAPACITY];
-  logic [31:0] apb_queue_wdata   [APB_CAPACITY];
-  logic [31:0] apb_queue_rdata   [APB_CAPACITY];
-  bit          apb_queue_error   [APB_CAPACITY];
-  bit          apb_queue_aborted [APB_CAPACITY];
-  int          apb_queue_cycle   [APB_CAPACITY];
-  int          apb_queue_tracks  [APB_CAPACITY];
-  int          apb_queue_trailers[APB_CAPACITY];
+  bit          apb_queue_write    [APB_CAPACITY];
+  logic [11:0] apb_queue_address  [APB_CAPACITY];
+  logic [31:0] apb_queue_wdata    [APB_CAPACITY];
+  logic [31:0] apb_queue_rdata    [APB_CAPACITY];
+  bit          apb_queue_error    [APB_CAPACITY];
+  bit          apb_queue_aborted  [APB_CAPACITY];
+  int          apb_queue_cycle    [APB_CAPACITY];
+  int          apb_queue_tracks   [APB_CAPACITY];
+  int          apb_queue_trailers [APB_CAPACITY];
 
   int          apb_posted          = 0;
   int          apb_issued          = 0;
@@ -677,8 +671,6 @@ module v0f_tb;
   bit          apb_ready_seen      = 1'b0;
   int          apb_reset_edges     = 0;
   int          apb_release_edges   = 0;
-  longint      pclk_cycles         = 0;
-  longint      apb_setup_cycle     = 0;
 
   localparam int APB_IDLE   = 0;
   localparam int APB_SETUP  = 1;
@@ -689,8 +681,6 @@ module v0f_tb;
   // the bus is driven at the falling edge, half a cycle clear of both.
   always @(pclk) begin
     if (pclk) begin
-      pclk_cycles++;
-
       // reset edge counts
       if (!presetn) begin
         apb_reset_edges++;
@@ -717,9 +707,9 @@ module v0f_tb;
       // access phase
       if (apb_phase == APB_ACCESS) begin
         if (apb_ready === 1'b1) begin
-          apb_queue_rdata[apb_current]   = apb_rdata;
-          apb_queue_error[apb_current]   = apb_slverr;
-          apb_queue_aborted[apb_current] = 1'b0;
+          apb_queue_rdata[apb_current]    = apb_rdata;
+          apb_queue_error[apb_current]    = apb_slverr;
+          apb_queue_aborted[apb_current]  = 1'b0;
           apb_queue_cycle[apb_current]    = core_release_edges;
           apb_queue_tracks[apb_current]   = tracks_since_core_reset;
           apb_queue_trailers[apb_current] = trailers_since_core_reset;
@@ -752,11 +742,10 @@ module v0f_tb;
           apb_addr    <= apb_queue_address[apb_current];
           apb_wdata   <= apb_queue_wdata[apb_current];
           apb_phase    = APB_SETUP;
-          apb_setup_cycle = pclk_cycles;
         end else begin
           apb_sel    <= 1'b0;
           apb_enable <= 1'b0;
-          apb_write  <= random_word() & 1;
+          apb_write  <= random_bit();
           apb_addr   <= 12'(random_word());
           apb_wdata  <= random_word();
           apb_phase   = APB_IDLE;
@@ -1063,7 +1052,7 @@ module v0f_tb;
     start = clk_cycles;
     while (tracks_taken < count) begin
       @(negedge clk);
-      if (clk_cycles - start > timeout) begin
+      if (clk_cycles - start > longint'(timeout)) begin
         fail($sformatf("%s: %0d of %0d tracks taken in %0d cycles", case_name, tracks_taken, count, timeout));
         finish_run();
       end
@@ -1075,7 +1064,7 @@ module v0f_tb;
     start = clk_cycles;
     while (!score_done) begin
       @(negedge clk);
-      if (clk_cycles - start > timeout) begin
+      if (clk_cycles - start > longint'(timeout)) begin
         fail($sformatf("%s: %0d of %0d events given in %0d cycles", case_name, score_event,
                        record_events, timeout));
         finish_run();
@@ -1151,9 +1140,9 @@ module v0f_tb;
   endtask
 
   // The write of APPLY for a change at event e lands while event e - 1 is
-  // loaded, and the source holds event e until that write has completed,
-  // so that a short event cannot let the next one in before the core has
-  // seen the request. Kinds 0 to 4 pause the source after 1, 2, half, all
+  // loaded, and the source holds event e until the apply has returned to
+  // idle, so that a short event cannot let the next one in before the core
+  // has seen the request. Kinds 0 to 4 pause the source after 1, 2, half, all
   // but one and all tracks of event e - 1 for the write, kind 5 lets the
   // stream run through it, and kind 2 applies twice.
   task automatic change_settings_body(int event_index, int kind);
@@ -1459,7 +1448,7 @@ module v0f_tb;
       apb_hold = 1'b1;
       apb_batch_begin();
       index = random_below(SETTING_COUNT);
-      apb_post(random_below(2), setting_address(index), random_word());
+      apb_post(random_bit(), setting_address(index), random_word());
       @(posedge pclk);
       #1;
       if (offset < 0) begin
@@ -2032,12 +2021,9 @@ module v0f_tb;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
-    if ($value$plusargs("test=%s", test_name)) begin
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-    end
-    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
-    end
+    plusarg_found = $value$plusargs("test=%s", test_name);
+    plusarg_found = $value$plusargs("seed=%d", seed);
+    plusarg_found = $value$plusargs("period_ns=%f", clk_period_ns);
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) begin
       random_state = 32'h1;

@@ -19,7 +19,7 @@ module ICGx1_ASAP7_75t_L (
   // The latch is open while CLK is low and is written with a blocking
   // assignment, so the gated edge is formed in the same region as CLK and
   // flip-flops on GCLK sample the same values as those on CLK.
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK) begin
       enable_latch = ENA | SE;
     end
