@@ -1314,7 +1314,9 @@ module v0f_tb;
   endtask
 
   // rst_n, alone or with presetn, at an offset into the small case or after
-  // a write of CONTROL, then an access on the first cycle after each reset
+  // a write of CONTROL, then an access on the first cycle after each reset.
+  // Offset 0 into the case puts its first track on the first edge after the
+  // reset pin falls, and each offset moves the discarded window one track.
   task automatic core_reset_iteration_body(int offset, bit both, logic [31:0] control_bits, bit poison);
     int          sink;
     bit          small_first;
@@ -1332,11 +1334,11 @@ module v0f_tb;
       stage_setting(5, 32'h0);
       apply_settings();
     end
-    start_traffic(sink, random_below(2) * 30, track_total);
-    score_ignore = poison;
-    wait_tracks_taken(1, 20000);
+    start_traffic(sink, (control_bits != 0) ? random_below(2) * 30 : 0, track_total);
+    score_ignore  = poison;
     written_cycle = 0;
     if (control_bits != 0) begin
+      wait_tracks_taken(1, 20000);
       wait_cycles(random_below(16));
       expect_write(ADDRESS_CONTROL, control_bits, 1'b0);
       written_cycle = apb_queue_cycle[apb_posted - 1];
@@ -1978,7 +1980,7 @@ module v0f_tb;
   task automatic test_reset_core();
     int burst;
     load_case("small");
-    burst = track_event_first[1] + 2;
+    burst = track_total + 2;
     for (int offset = 0; offset <= burst; offset++) begin
       core_reset_iteration(offset, 1'b0, 32'h0, offset % 2 == 1);
     end
@@ -2005,7 +2007,7 @@ module v0f_tb;
   task automatic test_reset_both();
     int burst;
     load_case("small");
-    burst = track_event_first[1] + 2;
+    burst = track_total + 2;
     for (int offset = 0; offset <= burst; offset += 2) begin
       core_reset_iteration(offset + random_below(2), 1'b1, 32'h0, 1'b0);
     end
