@@ -174,8 +174,9 @@ cycles. After it rises the core leaves reset within 3 ``clk`` cycles, and
 at 0, the counters restart at 0 (read after the next snapshot), the working
 settings return to their reset values and a pending update is dropped, so the
 settings staged on the APB side take effect only after the next apply. An apply or
-snapshot in progress on the APB side completes normally, the snapshot then
-returning the values counted after the reset.
+snapshot in progress on the APB side completes normally. The snapshot then
+returns either the whole copy taken before the reset or a whole copy of the
+values counted after it, never a mix of the two.
 
 4.2 APB reset
 -------------

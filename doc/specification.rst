@@ -794,9 +794,10 @@ reset         effect                                  minimum low time
 ============  ======================================  =============================
 
 After ``rst_n`` alone the settings programmed on the APB side are not in use
-until the next apply. The snapshot registers have no reset and change only on a
-new snapshot, so a ``rst_n`` that meets a snapshot cannot mix old and cleared
-bits in a value that APB reads.
+until the next apply. The core's snapshot registers have no reset and change
+only on a new snapshot request, so a ``rst_n`` that meets a snapshot cannot mix
+old and cleared bits in a value that APB reads. The APB side's copies of them
+are reset by ``presetn`` and read zero until the first snapshot.
 
 11.3 Modes
 ----------
