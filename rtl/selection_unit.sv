@@ -27,7 +27,7 @@ module selection_unit
   // on phase 0. Every shared unit serves one step of the slot in each phase,
   // and every value register is written once per slot and read within the
   // four cycles before the next slot can write it again.
-  localparam int DECISION = 27;
+  localparam int DECISION = 28;
 
   localparam logic [14:0] TRUNCATE_15 = 15'h7FFF;
   localparam logic [16:0] PION_PAIR   = 17'd638;
@@ -282,9 +282,9 @@ module selection_unit
   logic        [37:0] energy_result;
 
   // values passed between the units, listed with the cycle that writes them
-  logic signed [16:0] separation_x;                // 1
-  logic signed [16:0] separation_y;
-  logic signed [16:0] separation_z;
+  logic signed [22:0] separation_x;                // 1
+  logic signed [22:0] separation_y;
+  logic signed [22:0] separation_z;
   logic signed [22:0] position_sum_x;              // 3
   logic signed [22:0] position_sum_y;
   logic signed [22:0] position_sum_z;
@@ -319,7 +319,8 @@ module selection_unit
   logic        [36:0] weight_late;                 // 17
   logic signed [37:0] mixed_late;                  // 17
   logic        [27:0] product_low;                 // 19
-  logic        [28:0] bound_lambda_high;           // 20 to 23
+  logic        [29:0] bound_partial;               // 20 to 23
+  logic        [28:0] bound_lambda_high;           // 21 to 24
   logic        [28:0] bound_lambda_low;
   logic        [28:0] bound_k0s_high;
   logic        [28:0] bound_k0s_low;
@@ -406,18 +407,18 @@ module selection_unit
     .result              (momentum_neg_result)
   );
 
-  // D2 (cycles 2 to 4), and one radius limit squared in every fourth cycle
-  assign distance_enable = slot_candidate[2] | slot_candidate[3] | slot_candidate[4] | (phase == 2'd1);
+  // D2 (cycles 3 to 5), and one radius limit squared in every fourth cycle
+  assign distance_enable = slot_candidate[3] | slot_candidate[4] | slot_candidate[5] | (phase == 2'd2);
 
   always_comb begin
     distance_accumulate = 1'b1;
     unique case (phase)
-      2'd2: begin
-        distance_operand    = separation_x;
+      2'd3: begin
+        distance_operand    = separation_of(separation_x);
         distance_accumulate = 1'b0;
       end
-      2'd3:    distance_operand = separation_y;
-      2'd0:    distance_operand = separation_z;
+      2'd0:    distance_operand = separation_of(separation_y);
+      2'd1:    distance_operand = separation_of(separation_z);
       default: begin
         distance_operand    = radius_square_select ? {1'b0, settings.radius_max} : {1'b0, settings.radius_min};
         distance_accumulate = 1'b0;
@@ -693,23 +694,22 @@ module selection_unit
     .result              (radius_result)
   );
 
-  // q^2 less the energy product of its hypothesis (cycles 21 to 24)
-  assign mass_enable = slot_candidate[21] | slot_candidate[22] | slot_candidate[23] | slot_candidate[24];
+  // q^2 less the energy product of its hypothesis (cycles 22 to 25)
+  assign mass_enable = slot_candidate[22] | slot_candidate[23] | slot_candidate[24] | slot_candidate[25];
 
   always_comb begin
     unique case (phase)
-      2'd1:    mass_operand = bound_lambda_high[26:0];
-      2'd2:    mass_operand = bound_lambda_low[26:0];
-      2'd3:    mass_operand = bound_k0s_high[26:0];
+      2'd2:    mass_operand = bound_lambda_high[26:0];
+      2'd3:    mass_operand = bound_lambda_low[26:0];
+      2'd0:    mass_operand = bound_k0s_high[26:0];
       default: mass_operand = bound_k0s_low[26:0];
     endcase
   end
 
   always_comb begin
     unique case (phase)
-      2'd2:    mass_addend = ~radius_result;
-      2'd3:    mass_addend = ~54'(lambda_energy);
-      default: mass_addend = ~54'(k0s_energy);
+      2'd3, 2'd0: mass_addend = ~54'(lambda_energy);
+      default:    mass_addend = ~54'(k0s_energy);
     endcase
   end
 
@@ -912,10 +912,9 @@ module selection_unit
   // Value registers
   // ==========================================================================
 
-  // saturating difference: beyond 17 bits DCA_CUT fails for any setting
-  function automatic logic signed [16:0] separation_of(logic signed [21:0] first, logic signed [21:0] second);
-    logic signed [22:0] difference;
-    difference = 23'(first) - 23'(second);
+  // A separation beyond 17 bits fails DCA_CUT for any setting, so it enters
+  // as -2^16, whose square is already past every limit.
+  function automatic logic signed [16:0] separation_of(logic signed [22:0] difference);
     if (difference[22:16] == 7'h00 || difference[22:16] == 7'h7F) begin
       return difference[16:0];
     end
@@ -939,21 +938,33 @@ module selection_unit
     return {1'b0, shifted[25:0]};
   endfunction
 
-  // q = clamp(trunc((Dp + K) / 2^sh), 2^26) from Dp + K shifted by 15. The
-  // result holds a saturation flag, the sign and the 27-bit value, which is
-  // exact whenever the flag is clear.
-  function automatic logic [28:0] bound_of(logic [54:0] value, logic [3:0] shift);
+  // q = clamp(trunc((Dp + K) / 2^sh), 2^26) from Dp + K shifted by 15, in
+  // two cycles. The first keeps the low 27 bits of the shifted sum, its sign,
+  // whether any bit shifted out was set and whether the bits above 26 are
+  // all zero.
+  function automatic logic [29:0] bound_shifted(logic [54:0] value, logic [3:0] shift);
     logic signed [39:0] sum;
     logic signed [39:0] shifted;
     logic        [39:0] dropped;
-    logic signed [39:0] truncated;
-    logic               saturated;
-    sum       = value[54:15];
-    shifted   = sum >>> shift;
-    dropped   = sum & ((40'd1 << shift) - 40'd1);
-    truncated = shifted + 40'(sum[39] & (dropped != '0));
-    saturated = (truncated >= 40'sd67108864) | (truncated <= -40'sd67108864);
-    return {saturated, truncated[39], truncated[26:0]};
+    sum     = value[54:15];
+    shifted = sum >>> shift;
+    dropped = sum & ((40'd1 << shift) - 40'd1);
+    return {sum[39], dropped != '0, shifted[39:26] == '0, shifted[26:0]};
+  endfunction
+
+  // The second rounds a negative sum toward zero and flags a q at or past
+  // 2^26. It holds the flag, the sign and the 27-bit value, which is exact
+  // whenever the flag is clear. Only the upper limit can act: |Dp| is at
+  // most the larger N and K at least -0.45 Wt, against 0.88 Wt in the
+  // proton term that sets sh, so Dp + K never reaches -2^(26 + sh).
+  // A negative shifted sum is at most -1, so the rounded q is zero only when
+  // all 27 bits are ones and the sum is rounded up, which is tested beside
+  // the increment rather than after it.
+  function automatic logic [28:0] bound_of(logic [29:0] partial);
+    logic increment;
+    increment = partial[29] & partial[28];
+    return {~partial[29] & ~partial[27], partial[29] & ~(increment & (partial[26:0] == '1)),
+            partial[26:0] + 27'(increment)};
   endfunction
 
   // high_ok and low_ok of one limit, a saturated q deciding by its sign alone
@@ -1005,11 +1016,11 @@ module selection_unit
   logic        cycle_17_clk;
   logic        cycle_18_clk;
   logic        cycle_19_clk;
-  logic        cycle_20_clk;
+  logic        bound_partial_clk;
   logic        cycle_21_clk;
   logic        cycle_22_clk;
   logic        cycle_23_clk;
-  logic        delta_clk;
+  logic        cycle_24_clk;
   logic        dca_square_clk;
   logic        radius_square_clk;
 
@@ -1036,9 +1047,9 @@ module selection_unit
   );
 
   always_ff @(posedge separation_clk) begin
-    separation_x <= separation_of(point_x_pos, point_x_neg);
-    separation_y <= separation_of(point_y_pos, point_y_neg);
-    separation_z <= separation_of(point_z_pos, point_z_neg);
+    separation_x <= 23'(point_x_pos) - 23'(point_x_neg);
+    separation_y <= 23'(point_y_pos) - 23'(point_y_neg);
+    separation_z <= 23'(point_z_pos) - 23'(point_z_neg);
   end
 
   // cycle 3
@@ -1107,8 +1118,6 @@ module selection_unit
   always_ff @(posedge cycle_7_clk) begin
     momentum_z_pos <= momentum_pos_result[30:12];
     momentum_z_neg <= momentum_neg_result[30:12];
-    dca_pass       <= distance_result[33:0] <= 34'(dca_square);
-    dca_field      <= (distance_result[33:17] != 17'd0) ? 13'h1FFF : distance_result[16:4];
   end
 
   // cycle 8
@@ -1128,6 +1137,8 @@ module selection_unit
     coarse_z        <= coarse_of(decay_z);
     record_vertex_x <= record_vertex_of(decay_x);
     record_vertex_y <= record_vertex_of(decay_y);
+    dca_pass        <= distance_result[33:0] <= 34'(dca_square);
+    dca_field       <= (distance_result[33:17] != 17'd0) ? 13'h1FFF : distance_result[16:4];
   end
 
   // cycle 9
@@ -1245,19 +1256,15 @@ module selection_unit
   end
 
   // cycles 20 to 24
-  logic [28:0] bound_next;
-
-  assign bound_next = bound_of(bound_result, phase[1] ? mass_shift_late : mass_shift);
-
-  clock_gate u_cycle_20_gate (
+  clock_gate u_bound_partial_gate (
     .clk         (clk),
-    .enable      (slot_candidate[20]),
+    .enable      (slot_candidate[20] | slot_candidate[21] | slot_candidate[22] | slot_candidate[23]),
     .test_enable (test_enable),
-    .gated_clk   (cycle_20_clk)
+    .gated_clk   (bound_partial_clk)
   );
 
-  always_ff @(posedge cycle_20_clk) begin
-    bound_lambda_high <= bound_next;
+  always_ff @(posedge bound_partial_clk) begin
+    bound_partial <= bound_shifted(bound_result, phase[1] ? mass_shift_late : mass_shift);
   end
 
   clock_gate u_cycle_21_gate (
@@ -1268,9 +1275,9 @@ module selection_unit
   );
 
   always_ff @(posedge cycle_21_clk) begin
-    bound_lambda_low <= bound_next;
-    alignment_square <= cosine_result[53:0];
-    mass_shift_late  <= mass_shift;
+    bound_lambda_high <= bound_of(bound_partial);
+    alignment_square  <= cosine_result[53:0];
+    mass_shift_late   <= mass_shift;
   end
 
   clock_gate u_cycle_22_gate (
@@ -1281,8 +1288,8 @@ module selection_unit
   );
 
   always_ff @(posedge cycle_22_clk) begin
-    bound_k0s_high <= bound_next;
-    lambda_energy  <= radius_result[51:0];
+    bound_lambda_low <= bound_of(bound_partial);
+    lambda_energy    <= radius_result[51:0];
   end
 
   clock_gate u_cycle_23_gate (
@@ -1293,19 +1300,20 @@ module selection_unit
   );
 
   always_ff @(posedge cycle_23_clk) begin
-    bound_k0s_low <= bound_next;
-    k0s_energy    <= radius_result[51:0];
+    bound_k0s_high <= bound_of(bound_partial);
+    k0s_energy     <= radius_result[51:0];
   end
 
-  clock_gate u_delta_gate (
+  clock_gate u_cycle_24_gate (
     .clk         (clk),
     .enable      (slot_candidate[24]),
     .test_enable (test_enable),
-    .gated_clk   (delta_clk)
+    .gated_clk   (cycle_24_clk)
   );
 
-  always_ff @(posedge delta_clk) begin
-    delta <= pointing_result;
+  always_ff @(posedge cycle_24_clk) begin
+    bound_k0s_low <= bound_of(bound_partial);
+    delta         <= pointing_result;
   end
 
   // window flags
@@ -1313,15 +1321,15 @@ module selection_unit
     if (slot_candidate[23]) begin
       pointing_pass <= dot_positive_late & ({alignment_square, 16'd0} >= cosine_result[69:0]);
     end
-    if (slot_candidate[24]) begin
-      lambda_high_pass <= high_pass(bound_lambda_high, ~mass_result[53]);
-      anti_high_pass   <= high_pass(bound_lambda_high, signed'(mass_result) >= signed'(pointing_result));
-    end
     if (slot_candidate[25]) begin
+      lambda_high_pass <= high_pass(bound_lambda_high, ~mass_result[53]);
+      anti_high_pass   <= high_pass(bound_lambda_high, signed'(mass_result) >= signed'(delta));
+    end
+    if (slot_candidate[26]) begin
       lambda_low_pass <= low_pass(bound_lambda_low, mass_result[53] | (mass_result == '0));
       anti_low_pass   <= low_pass(bound_lambda_low, signed'(delta) >= signed'(mass_result));
     end
-    if (slot_candidate[26]) begin
+    if (slot_candidate[27]) begin
       k0s_high_pass <= high_pass(bound_k0s_high, ~mass_result[53]);
     end
   end
@@ -1346,14 +1354,14 @@ module selection_unit
     if (reset) begin
       radius_square_select <= 1'b0;
     end
-    else if (phase == 2'd0) begin
+    else if (phase == 2'd1) begin
       radius_square_select <= ~radius_square_select;
     end
   end
 
   clock_gate u_radius_square_gate (
     .clk         (clk),
-    .enable      (phase == 2'd0),
+    .enable      (phase == 2'd1),
     .test_enable (test_enable),
     .gated_clk   (radius_square_clk)
   );
@@ -1373,16 +1381,16 @@ module selection_unit
 
   logic [32:0] record_tag_4;
   logic [32:0] record_tag_8;
-  logic [75:0] record_fields_11;
-  logic [75:0] record_fields_15;
-  logic [75:0] record_fields_19;
-  logic [75:0] record_fields_23;
+  logic [75:0] record_fields_12;
+  logic [75:0] record_fields_16;
+  logic [75:0] record_fields_20;
+  logic [76:0] record_fields_24;
   logic        tag_4_clk;
   logic        tag_8_clk;
-  logic        fields_11_clk;
-  logic        fields_15_clk;
-  logic        fields_19_clk;
-  logic        fields_23_clk;
+  logic        fields_12_clk;
+  logic        fields_16_clk;
+  logic        fields_20_clk;
+  logic        fields_24_clk;
 
   clock_gate u_tag_4_gate (
     .clk         (clk),
@@ -1406,52 +1414,52 @@ module selection_unit
     record_tag_8 <= record_tag_4;
   end
 
-  clock_gate u_fields_11_gate (
+  clock_gate u_fields_12_gate (
     .clk         (clk),
-    .enable      (slot_any[11]),
+    .enable      (slot_any[12]),
     .test_enable (test_enable),
-    .gated_clk   (fields_11_clk)
+    .gated_clk   (fields_12_clk)
   );
 
-  always_ff @(posedge fields_11_clk) begin
-    record_fields_11 <= {record_tag_8, record_vertex_x, record_vertex_y, dca_pass, dca_field, radius_pass};
+  always_ff @(posedge fields_12_clk) begin
+    record_fields_12 <= {record_tag_8, record_vertex_x, record_vertex_y, dca_pass, dca_field, radius_pass};
   end
 
-  clock_gate u_fields_15_gate (
+  clock_gate u_fields_16_gate (
     .clk         (clk),
-    .enable      (slot_any[15]),
+    .enable      (slot_any[16]),
     .test_enable (test_enable),
-    .gated_clk   (fields_15_clk)
+    .gated_clk   (fields_16_clk)
   );
 
-  always_ff @(posedge fields_15_clk) begin
-    record_fields_15 <= record_fields_11;
+  always_ff @(posedge fields_16_clk) begin
+    record_fields_16 <= record_fields_12;
   end
 
-  clock_gate u_fields_19_gate (
+  clock_gate u_fields_20_gate (
     .clk         (clk),
-    .enable      (slot_any[19]),
+    .enable      (slot_any[20]),
     .test_enable (test_enable),
-    .gated_clk   (fields_19_clk)
+    .gated_clk   (fields_20_clk)
   );
 
-  always_ff @(posedge fields_19_clk) begin
-    record_fields_19 <= record_fields_15;
+  always_ff @(posedge fields_20_clk) begin
+    record_fields_20 <= record_fields_16;
   end
 
-  clock_gate u_fields_23_gate (
+  clock_gate u_fields_24_gate (
     .clk         (clk),
-    .enable      (slot_any[23]),
+    .enable      (slot_any[24]),
     .test_enable (test_enable),
-    .gated_clk   (fields_23_clk)
+    .gated_clk   (fields_24_clk)
   );
 
-  always_ff @(posedge fields_23_clk) begin
-    record_fields_23 <= record_fields_19;
+  always_ff @(posedge fields_24_clk) begin
+    record_fields_24 <= {record_fields_20, pointing_pass};
   end
 
   // ==========================================================================
-  // Decision and release (cycle 27)
+  // Decision and release (cycle 28)
   // ==========================================================================
 
   logic [1:0]  release_delay;
@@ -1461,6 +1469,7 @@ module selection_unit
   logic        release_dca_pass;
   logic [12:0] release_dca_field;
   logic        release_radius_pass;
+  logic        release_pointing_pass;
   logic        decide;
   logic        decide_trailer;
   logic        k0s_pass;
@@ -1475,7 +1484,7 @@ module selection_unit
   logic        record_clk;
 
   assign {release_delay, release_payload, release_vertex_x, release_vertex_y,
-          release_dca_pass, release_dca_field, release_radius_pass} = record_fields_23;
+          release_dca_pass, release_dca_field, release_radius_pass, release_pointing_pass} = record_fields_24;
 
   assign decide         = slot_any[DECISION];
   assign decide_trailer = slot_trailer[DECISION];
@@ -1483,7 +1492,8 @@ module selection_unit
   assign k0s_pass    = k0s_high_pass & low_pass(bound_k0s_low, mass_result[53] | (mass_result == '0));
   assign lambda_pass = lambda_high_pass & lambda_low_pass;
   assign anti_pass   = anti_high_pass & anti_low_pass;
-  assign accepted    = release_dca_pass & release_radius_pass & pointing_pass & (k0s_pass | lambda_pass | anti_pass);
+  assign accepted    = release_dca_pass & release_radius_pass & release_pointing_pass
+                     & (k0s_pass | lambda_pass | anti_pass);
 
   assign candidate_record = {1'b0, anti_pass, lambda_pass, k0s_pass, release_payload[18:0],
                              release_vertex_x, release_vertex_y, release_dca_field};

@@ -327,8 +327,9 @@ def rounding_settings(rng, candidate, settings):
 
 
 def saturation_settings(rng, candidate, settings):
-    """A window limit that puts trunc((Dp + K) / 2^sh) exactly on 2^26 or
-    -2^26, the edge of the clamp, or None."""
+    """A window limit that puts trunc((Dp + K) / 2^sh) exactly on 2^26, the
+    edge of the clamp, or one step inside it, or None. The lower edge cannot
+    be reached, since |Dp + K| stays below max(N) + ms(14423)."""
     limit_key, masses = rng.choice([("LAMBDA_LOW", 14742), ("LAMBDA_HIGH", 14742),
                                     ("K0S_LOW", 638), ("K0S_HIGH", 638)])
     values = intermediates(candidate, settings)
@@ -338,7 +339,7 @@ def saturation_settings(rng, candidate, settings):
     def bound(limit):
         return trunc(mixed + trunc(weight * (limit - masses), 15), shift)
 
-    for target in (1 << 26, -(1 << 26)):
+    for target in rng.sample([1 << 26, (1 << 26) - 1], 2):
         low, high = 0, 0xFFFF
         if not bound(low) <= target <= bound(high):
             continue
@@ -392,6 +393,16 @@ def directed_event(rng, settings):
         if search is saturation_settings:
             magnitude = rng.randint(6000, 32767)
             candidate["q_over_pt_pos"] = magnitude
+            if rng.random() < 0.5:
+                # Back to back and steep, so that Dp is near -N, N outweighs
+                # Wt and q comes close to its lower bound.
+                magnitude = rng.randint(100, 3000)
+                candidate["q_over_pt_pos"] = magnitude
+                candidate["q_over_pt_neg"] = (-magnitude) & 0xFFFF
+                candidate["tan_lambda_pos"] = rng.choice([1, -1]) * rng.randint(8000, 32767) & 0xFFFF
+                candidate["tan_lambda_neg"] = (-model.signed16(candidate["tan_lambda_pos"])) & 0xFFFF
+                for name in ("cos_phi", "sin_phi"):
+                    candidate[name + "_neg"] = candidate[name + "_pos"] ^ 0x800000
         edged = search(rng, candidate, settings)
         if edged is not None:
             return candidate, edged

@@ -7,7 +7,7 @@ module selection_unit_tb;
   import v0f_pkg::*;
 
   // cycles from the pulse to its outcome on the outputs
-  parameter int LATENCY = 32;
+  parameter int LATENCY = 33;
 
   logic           clk = 1'b0;
   logic           reset = 1'b1;
@@ -32,15 +32,12 @@ module selection_unit_tb;
 
   always #5 clk = ~clk;
 
-  typedef struct {
-    int          due;
-    bit          trailer;
-    bit          accept;
-    bit          bank_set;
-    logic [63:0] record;
-  } outcome_t;
-
-  outcome_t outcomes [$];
+  // expected outcomes in order, one entry of each queue per pulse
+  int          outcome_due [$];
+  bit          outcome_trailer [$];
+  bit          outcome_accept [$];
+  bit          outcome_bank_set [$];
+  logic [63:0] outcome_record [$];
   int       cycle;
   int       errors;
   int       directives;
@@ -55,6 +52,30 @@ module selection_unit_tb;
     errors++;
   endtask
 
+  task automatic push_outcome(input bit trailer, input bit accept, input bit bank_set, input logic [63:0] record);
+    outcome_due.push_back(cycle + 1 + LATENCY);
+    outcome_trailer.push_back(trailer);
+    outcome_accept.push_back(accept);
+    outcome_bank_set.push_back(bank_set);
+    outcome_record.push_back(record);
+  endtask
+
+  task automatic pop_outcome();
+    void'(outcome_due.pop_front());
+    void'(outcome_trailer.pop_front());
+    void'(outcome_accept.pop_front());
+    void'(outcome_bank_set.pop_front());
+    void'(outcome_record.pop_front());
+  endtask
+
+  task automatic drop_outcomes();
+    outcome_due.delete();
+    outcome_trailer.delete();
+    outcome_accept.delete();
+    outcome_bank_set.delete();
+    outcome_record.delete();
+  endtask
+
   // --------------------------------------------------------------------------
   // Outcome checks
   // --------------------------------------------------------------------------
@@ -66,42 +87,41 @@ module selection_unit_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (^pulses === 1'bx) begin
+    if (reset) begin
+      drop_outcomes();
+    end
+    else if (^pulses === 1'bx) begin
       fail("unknown control output");
     end
-    else if (reset) begin
-      outcomes.delete();
-    end
     else begin
-      if (outcomes.size() != 0 && outcomes[0].due < cycle) begin
-        fail($sformatf("outcome due at cycle %0d did not appear", outcomes[0].due));
-        void'(outcomes.pop_front());
+      if (outcome_due.size() != 0 && outcome_due[0] < cycle) begin
+        fail($sformatf("outcome due at cycle %0d did not appear", outcome_due[0]));
+        pop_outcome();
       end
-      if (outcomes.size() != 0 && outcomes[0].due == cycle) begin
-        outcome_t expected;
-        expected = outcomes.pop_front();
-        if (expected.trailer) begin
+      if (outcome_due.size() != 0 && outcome_due[0] == cycle) begin
+        if (outcome_trailer[0]) begin
           if (pulses[6:1] != 6'b110001) begin
             fail($sformatf("trailer expected, outputs %b", pulses));
           end
-          else if (record_data !== expected.record) begin
-            fail($sformatf("trailer %h, expected %h", record_data, expected.record));
+          else if (record_data !== outcome_record[0]) begin
+            fail($sformatf("trailer %h, expected %h", record_data, outcome_record[0]));
           end
-          else if (set_release_index !== expected.bank_set) begin
+          else if (set_release_index !== outcome_bank_set[0]) begin
             fail("set_release_index differs from the bank set");
           end
         end
-        else if (expected.accept) begin
+        else if (outcome_accept[0]) begin
           if (pulses[6:1] != 6'b100100) begin
             fail($sformatf("accepted candidate expected, outputs %b", pulses));
           end
-          else if (record_data !== expected.record) begin
-            fail($sformatf("record %h, expected %h", record_data, expected.record));
+          else if (record_data !== outcome_record[0]) begin
+            fail($sformatf("record %h, expected %h", record_data, outcome_record[0]));
           end
         end
         else if (pulses[6:1] != 6'b001010) begin
           fail($sformatf("rejected candidate expected, outputs %b", pulses));
         end
+        pop_outcome();
       end
       else if (pulses[6:1] != 6'b000000) begin
         fail($sformatf("outputs %b with no outcome due", pulses));
@@ -117,7 +137,7 @@ module selection_unit_tb;
   localparam int PROBES = 39;
 
   longint probe_store [$];
-  int     probe_seen [28];
+  int     probe_seen [29];
   int     probe_checks;
 
   // a saturated q reads as the limit of its sign
@@ -162,7 +182,6 @@ module selection_unit_tb;
       if (dut.slot_candidate[8]) begin
         probe(8, 2, longint'(dut.momentum_z_pos), "Mz1");
         probe(8, 5, longint'(dut.momentum_z_neg), "Mz2");
-        probe(8, 30, longint'(dut.dca_pass), "dca_ok");
         probe_seen[8]++;
       end
       if (dut.slot_candidate[10]) begin
@@ -170,6 +189,7 @@ module selection_unit_tb;
         probe_seen[10]++;
       end
       if (dut.slot_candidate[9]) begin
+        probe(9, 30, longint'(dut.dca_pass), "dca_ok");
         probe(9, 10, longint'(dut.coarse_x), "Qpx");
         probe(9, 11, longint'(dut.coarse_y), "Qpy");
         probe(9, 12, longint'(dut.coarse_z), "Qpz");
@@ -212,37 +232,37 @@ module selection_unit_tb;
         probe(20, 28, longint'(dut.sum_neg_pion), "N2 + ms(pion)");
         probe_seen[20]++;
       end
-      if (dut.slot_candidate[21]) begin
-        probe(21, 21, bound_value(dut.bound_lambda_high), "q of LAMBDA_HIGH");
-        probe_seen[21]++;
-      end
       if (dut.slot_candidate[22]) begin
-        probe(22, 22, bound_value(dut.bound_lambda_low), "q of LAMBDA_LOW");
+        probe(22, 21, bound_value(dut.bound_lambda_high), "q of LAMBDA_HIGH");
         probe_seen[22]++;
       end
       if (dut.slot_candidate[23]) begin
-        probe(23, 23, bound_value(dut.bound_k0s_high), "q of K0S_HIGH");
+        probe(23, 22, bound_value(dut.bound_lambda_low), "q of LAMBDA_LOW");
         probe_seen[23]++;
       end
       if (dut.slot_candidate[24]) begin
-        probe(24, 24, bound_value(dut.bound_k0s_low), "q of K0S_LOW");
+        probe(24, 23, bound_value(dut.bound_k0s_high), "q of K0S_HIGH");
         probe(24, 32, longint'(dut.pointing_pass), "point_ok");
         probe_seen[24]++;
       end
       if (dut.slot_candidate[25]) begin
-        probe(25, 33, longint'(dut.lambda_high_pass), "Lambda high_ok");
-        probe(25, 35, longint'(dut.anti_high_pass), "anti-Lambda high_ok");
+        probe(25, 24, bound_value(dut.bound_k0s_low), "q of K0S_LOW");
         probe_seen[25]++;
       end
       if (dut.slot_candidate[26]) begin
-        probe(26, 34, longint'(dut.lambda_low_pass), "Lambda low_ok");
-        probe(26, 36, longint'(dut.anti_low_pass), "anti-Lambda low_ok");
+        probe(26, 33, longint'(dut.lambda_high_pass), "Lambda high_ok");
+        probe(26, 35, longint'(dut.anti_high_pass), "anti-Lambda high_ok");
         probe_seen[26]++;
       end
       if (dut.slot_candidate[27]) begin
-        probe(27, 37, longint'(dut.k0s_high_pass), "K0S high_ok");
-        probe(27, 38, longint'(dut.k0s_pass), "K0S high_ok and low_ok");
+        probe(27, 34, longint'(dut.lambda_low_pass), "Lambda low_ok");
+        probe(27, 36, longint'(dut.anti_low_pass), "anti-Lambda low_ok");
         probe_seen[27]++;
+      end
+      if (dut.slot_candidate[28]) begin
+        probe(28, 37, longint'(dut.k0s_high_pass), "K0S high_ok");
+        probe(28, 38, longint'(dut.k0s_pass), "K0S high_ok and low_ok");
+        probe_seen[28]++;
       end
     end
   end
@@ -258,11 +278,11 @@ module selection_unit_tb;
   task automatic drain();
     int limit;
     limit = 0;
-    while (outcomes.size() != 0 && limit < 4 * LATENCY) begin
+    while (outcome_due.size() != 0 && limit < 4 * LATENCY) begin
       @(negedge clk);
       limit++;
     end
-    if (outcomes.size() != 0) begin
+    if (outcome_due.size() != 0) begin
       fail("outcomes still pending");
     end
   endtask
@@ -280,7 +300,6 @@ module selection_unit_tb;
     logic [30:0]  summary_word;
     logic [63:0]  record_word;
     longint       probe_value;
-    outcome_t     outcome;
 
     if (!$value$plusargs("cases=%s", path)) begin
       path = "";
@@ -301,77 +320,65 @@ module selection_unit_tb;
         fail("case file ends without an end line");
         break;
       end
-      case (word)
-        "settings": begin
-          scanned = $fscanf(handle, "%h", settings_word);
-          drain();
-          settings = settings_word;
-          idle(12);
-        end
-        "candidate": begin
-          scanned = $fscanf(handle, "%d %h %d %h", gap, candidate_word, accept, record_word);
-          idle(gap);
-          candidate_valid = 1'b1;
-          candidate       = candidate_word;
-          outcome.due      = cycle + 1 + LATENCY;
-          outcome.trailer  = 1'b0;
-          outcome.accept   = accept[0];
-          outcome.bank_set = 1'b0;
-          outcome.record   = record_word;
-          outcomes.push_back(outcome);
-          @(negedge clk);
-          candidate_valid = 1'b0;
-          candidate       = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
-                             $urandom, $urandom, $urandom};
-          candidates_sent++;
-          candidates_accepted += accept;
-        end
-        "trailer": begin
-          scanned = $fscanf(handle, "%d %h %h", gap, summary_word, record_word);
-          idle(gap);
-          event_end_valid   = 1'b1;
-          event_end_summary = summary_word;
-          outcome.due       = cycle + 1 + LATENCY;
-          outcome.trailer   = 1'b1;
-          outcome.accept    = 1'b0;
-          outcome.bank_set  = summary_word[30];
-          outcome.record    = record_word;
-          outcomes.push_back(outcome);
-          @(negedge clk);
-          event_end_valid   = 1'b0;
-          event_end_summary = $urandom;
-          trailers_sent++;
-        end
-        "probe": begin
-          for (int name = 0; name < PROBES; name++) begin
-            scanned = $fscanf(handle, "%d", probe_value);
-            if (scanned != 1) begin
-              break;
-            end
-            probe_store.push_back(probe_value);
+      if (word == "settings") begin
+        scanned = $fscanf(handle, "%h", settings_word);
+        drain();
+        settings = settings_word;
+        idle(12);
+      end
+      else if (word == "candidate") begin
+        scanned = $fscanf(handle, "%d %h %d %h", gap, candidate_word, accept, record_word);
+        idle(gap);
+        candidate_valid = 1'b1;
+        candidate       = candidate_word;
+        push_outcome(1'b0, accept[0], 1'b0, record_word);
+        @(negedge clk);
+        candidate_valid = 1'b0;
+        candidate       = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                           $urandom, $urandom, $urandom};
+        candidates_sent++;
+        candidates_accepted += accept;
+      end
+      else if (word == "trailer") begin
+        scanned = $fscanf(handle, "%d %h %h", gap, summary_word, record_word);
+        idle(gap);
+        event_end_valid   = 1'b1;
+        event_end_summary = summary_word;
+        push_outcome(1'b1, 1'b0, summary_word[30], record_word);
+        @(negedge clk);
+        event_end_valid   = 1'b0;
+        event_end_summary = $urandom;
+        trailers_sent++;
+      end
+      else if (word == "probe") begin
+        for (int name = 0; name < PROBES; name++) begin
+          scanned = $fscanf(handle, "%d", probe_value);
+          if (scanned != 1) begin
+            break;
           end
+          probe_store.push_back(probe_value);
         end
-        "reset": begin
-          scanned = $fscanf(handle, "%d", gap);
-          idle(gap);
-          reset = 1'b1;
-          idle(1 + $urandom % 8);
-          reset = 1'b0;
-          resets_sent++;
-          idle(1);
+      end
+      else if (word == "reset") begin
+        scanned = $fscanf(handle, "%d", gap);
+        idle(gap);
+        reset = 1'b1;
+        idle(1 + $urandom % 8);
+        reset = 1'b0;
+        resets_sent++;
+        idle(1);
+      end
+      else if (word == "end") begin
+        scanned = $fscanf(handle, "%d", count);
+        if (count != directives) begin
+          fail($sformatf("end line counts %0d directives, %0d were read", count, directives));
         end
-        "end": begin
-          scanned = $fscanf(handle, "%d", count);
-          if (count != directives) begin
-            fail($sformatf("end line counts %0d directives, %0d were read", count, directives));
-          end
-          finished = 1'b1;
-        end
-        default: begin
-          fail({"unknown directive ", word});
-          break;
-        end
-      endcase
+        finished = 1'b1;
+      end
+      else begin
+        fail({"unknown directive ", word});
+        break;
+      end
       if (word != "end") begin
         if (scanned < 1) begin
           fail({"unparsed ", word, " line"});
