@@ -14,8 +14,9 @@ Each line is one directive, in the order the bench applies it:
 
 <gap> is the number of idle cycles before the pulse. Expected records come
 from model/v0f_model.py. With --probes the file has no resets, and each
-candidate is followed by the section 8 intermediates in PROBE_NAMES order,
-which the bench compares with the pipeline registers that hold them.
+candidate is followed by the named intermediates of the selection arithmetic
+in PROBE_NAMES order, which the bench compares with the pipeline registers
+that hold them.
 
 With --long the file instead holds one event of more records than the
 trailer count holds, then enough empty events to wrap the event number.
@@ -208,7 +209,7 @@ PROBE_NAMES = ["Mx1", "My1", "Mz1", "Mx2", "My2", "Mz2", "W", "Qx", "Qy", "Qz",
 
 
 def intermediates(candidate, settings):
-    """The named quantities of section 8 for one candidate."""
+    """The named quantities of the selection arithmetic for one candidate."""
     trunc, sign16 = model.trunc_shift, model.signed16
     sides = ("pos", "neg")
     X = [model.clamp(trunc(model.G(candidate["position_x_" + s]), 16), 22) for s in sides]

@@ -12,7 +12,7 @@ SELECTION_RTL := rtl/v0f_pkg.sv rtl/clock_gate.sv rtl/selection_compressor.sv \
                  rtl/selection_multiplier.sv rtl/selection_mac.sv rtl/selection_energy.sv \
                  rtl/selection_float_to_fixed.sv rtl/selection_unit.sv
 
-# Probe runs check every intermediate register against section 8, traffic
+# Probe runs check every intermediate register against the formulas, traffic
 # runs add resets in flight, and the long run saturates the trailer count
 # and wraps the event number.
 SELECTION_RUNS := probe1 probe2 traffic1 traffic2 long1
