@@ -146,7 +146,7 @@ image:     $(FLOW_DIR)/v0f_place.png
 flow-check: floorplan pdn place early
 
 early: $(STAGE_DIR)/4_place.odb
-	signoff run signoff/v0f.toml --early $< --out build/signoff/v0f.early
+	signoff run signoff/v0f.toml --early $< --out build/signoff/v0f.early -j $(FLOW_THREADS)
 
 clean-flow:
 	rm -rf $(STAGE_DIR) $(FLOW_DIR)/stamps $(FLOW_DIR)/checked $(FLOW_DIR)/logs $(FLOW_DIR)/reports

@@ -39,6 +39,11 @@ set synth_dont_use {
 set synth_period_ps   909
 set synth_input_load  3.898
 
+# ABC times its cones without wires, setup or uncertainty, so it maps to 60%
+# of the period. Mapped to the full period, its worst slack before placement
+# was 255 ps lower.
+set synth_delay_ps    [expr {round(0.6 * $synth_period_ps)}]
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -65,9 +65,10 @@ foreach lib [cell_libs SS $logic_vt] {
     lappend lib_args -liberty $lib
 }
 
-# Delay-oriented mapping against the core period, then buffering and sizing.
-set delay_script "+strash;dch,-f;map,-D,$synth_period_ps;topo;buffer,-p;upsize,-D,$synth_period_ps;dnsize,-D,$synth_period_ps;stime,-p"
-yosys abc -D $synth_period_ps -script $delay_script -constr $constraints {*}$lib_args {*}$dont_use_args
+# Delay-oriented mapping against the core period, then buffering and
+# sizing on the constraints.
+set delay_script "+strash;dch;map,-D,$synth_delay_ps,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+yosys abc -script $delay_script -constr $constraints {*}$lib_args {*}$dont_use_args
 
 yosys splitnets
 yosys opt_clean -purge
