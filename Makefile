@@ -136,6 +136,10 @@ $(FLOW_DIR)/checked/%.floorplan: $(STAGE_DIR)/%.odb scripts/check_floorplan.tcl 
 
 .PHONY: synth floorplan pdn place image flow-check early clean-flow FORCE
 
+# The stages and their checks run one at a time, whatever -j says, so the
+# flow never holds more than four threads.
+.NOTPARALLEL: synth floorplan pdn place image flow-check early
+
 synth:     $(STAGE_DIR)/1_synth.v
 floorplan: $(STAGE_DIR)/2_floorplan.odb $(FLOORPLAN_CHECKS)
 pdn:       $(STAGE_DIR)/3_pdn.odb $(PDN_CHECKS)
@@ -143,7 +147,7 @@ place:     $(STAGE_DIR)/4_place.odb $(PLACE_CHECKS) $(FLOW_DIR)/v0f_place.png
 image:     $(FLOW_DIR)/v0f_place.png
 
 # The flow through placement with every check, as CI runs it.
-flow-check: floorplan pdn place early
+flow-check: $(FLOORPLAN_CHECKS) $(PDN_CHECKS) $(PLACE_CHECKS) early
 
 early: $(STAGE_DIR)/4_place.odb
 	signoff run signoff/v0f.toml --early $< --out build/signoff/v0f.early -j $(FLOW_THREADS)

@@ -60,6 +60,13 @@ proc read_kit {corner vts} {
     }
 }
 
+# The kit gives M8 and M9 no resistance, which stops any analysis of the
+# grid (PSM-0021). These are the extraction rules' values.
+proc set_upper_layer_rc {} {
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+}
+
 proc load_stage {database corner vts} {
     read_kit $corner $vts
     if {[file extension $database] eq ".def"} {

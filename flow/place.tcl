@@ -36,7 +36,7 @@ global_connect
 
 read_constraints $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $routing_signal -clock $routing_clock
 set_dont_use $repair_dont_use
 
 # ----------------------------------------------------------------------------
@@ -81,6 +81,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+
+# Legalization moves cells, so setup is repaired once more on the legal
+# placement and the cells that it adds are legalized in turn.
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct
+detailed_placement
 check_placement -verbose -report_file_name $reports/4_check_placement.rpt
 global_connect
 estimate_parasitics -placement

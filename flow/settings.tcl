@@ -62,6 +62,8 @@ set back_gap          4.0
 set channel_density   50
 
 set signal_layers     {M1 M2 M3 M4 M5 M6 M7}
+set routing_signal    M2-M7
+set routing_clock     M4-M7
 set pin_layers_h      {M4 M6}
 set pin_layers_v      {M5 M7}
 

@@ -53,6 +53,7 @@ if {[$block getInsts] ne "" && ![placed_on_rows $block]} {
     set grid_options -floorplanning
 }
 
+set_upper_layer_rc
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
