@@ -1,30 +1,40 @@
 # ============================================================================
-# unit_trial.mk : fused-unit trial run, synthesis and placement at SS
+# unit_trial.mk : trial runs of a fused unit and a lane at SS
 # ============================================================================
 
+# make -f flow/unit_trial.mk trial places one fused unit, lane-trial one
+# whole lane. Each prints its worst slack by pipeline stage.
+
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD   ?= $(ROOT)/build/lane/trial
 THREADS ?= 3
 
-export RTL_DIR        ?= $(ROOT)/rtl
-export TRIAL_NETLIST  := $(BUILD)/fused_unit.v
-export TRIAL_REPORTS  := $(BUILD)/reports
-export TRIAL_SDC      := $(ROOT)/flow/unit_trial.sdc
+export RTL_DIR   ?= $(ROOT)/rtl
+export TRIAL_SDC := $(ROOT)/flow/unit_trial.sdc
 
-RTL := $(addprefix $(RTL_DIR)/, \
-	step_float_pkg.sv clock_gate.sv step_multiplier_array.sv step_fused_unit.sv)
+TRIAL_RTL := $(addprefix $(RTL_DIR)/, \
+	v0f_pkg.sv step_float_pkg.sv lane_schedule_pkg.sv clock_gate.sv \
+	step_multiplier_array.sv step_fused_unit.sv step_adder.sv reciprocal_seed.sv \
+	newton_lane.sv)
+TRIAL_SCRIPTS := $(ROOT)/flow/unit_trial_synth.tcl $(ROOT)/flow/unit_trial_place.tcl $(TRIAL_SDC)
 
-.PHONY: trial clean
+UNIT_RUN := $(ROOT)/build/lane/trial
+LANE_RUN := $(ROOT)/build/lane/lane_trial
 
-trial: $(TRIAL_REPORTS)/stage_slack.txt
-	cat $(TRIAL_REPORTS)/stage_slack.txt
+.PHONY: trial lane-trial clean
 
-$(TRIAL_NETLIST): $(RTL) $(ROOT)/flow/unit_trial_synth.tcl
-	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth.log -c $(ROOT)/flow/unit_trial_synth.tcl
+trial: $(UNIT_RUN)/reports/stage_slack.txt
+lane-trial: $(LANE_RUN)/reports/stage_slack.txt
 
-$(TRIAL_REPORTS)/stage_slack.txt: $(TRIAL_NETLIST) $(ROOT)/flow/unit_trial_place.tcl $(TRIAL_SDC)
-	openroad -exit -no_init -threads $(THREADS) -log $(BUILD)/place.log $(ROOT)/flow/unit_trial_place.tcl
+$(UNIT_RUN)/reports/stage_slack.txt: TRIAL_TOP := step_fused_unit
+$(LANE_RUN)/reports/stage_slack.txt: TRIAL_TOP := newton_lane
+
+%/reports/stage_slack.txt: $(TRIAL_RTL) $(TRIAL_SCRIPTS)
+	mkdir -p $*/reports
+	TRIAL_TOP=$(TRIAL_TOP) TRIAL_NETLIST=$*/netlist.v TRIAL_REPORTS=$*/reports \
+	  yosys -q -l $*/synth.log -c $(ROOT)/flow/unit_trial_synth.tcl
+	TRIAL_TOP=$(TRIAL_TOP) TRIAL_NETLIST=$*/netlist.v TRIAL_REPORTS=$*/reports \
+	  openroad -exit -no_init -threads $(THREADS) -log $*/place.log $(ROOT)/flow/unit_trial_place.tcl
+	cat $@
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(UNIT_RUN) $(LANE_RUN)

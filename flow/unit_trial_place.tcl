@@ -1,5 +1,5 @@
 # ============================================================================
-# unit_trial_place.tcl : placement and stage timing of one fused unit
+# unit_trial_place.tcl : placement and stage timing of a fused unit or a lane
 # ============================================================================
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -7,6 +7,7 @@ set lib_dir      $platform_dir/lib/NLDM
 set netlist      $::env(TRIAL_NETLIST)
 set reports      $::env(TRIAL_REPORTS)
 set sdc          $::env(TRIAL_SDC)
+set top          $::env(TRIAL_TOP)
 
 # ----------------------------------------------------------------------------
 # Kit and netlist
@@ -26,7 +27,7 @@ foreach view {
 suppress_message STA 1212
 
 read_verilog $netlist
-link_design step_fused_unit
+link_design $top
 
 # Every flop becomes the scan flop it will be in the block, so its setup
 # time, clock to output and input load are the ones timed here. SE hangs on
@@ -86,14 +87,30 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Stages by the register that ends the path, as the synthesized names give
-# them: operand select, compressor tree, product term, sum and normalization.
-set stages {
-    select  {*select_*}
-    tree    {*tree_*}
-    term    {*term_low* *term_high* *sign_low* *sign_high*}
-    sum     {*result_low* *result_high*}
-    control {*residue_q* *fused_q* *u_gate.enable*}
+# them. A register that drives a port of its module takes the port's name
+# (term for the term stage, result for the sum stage).
+set stage_table {
+    step_fused_unit {
+        select  {*select_*}
+        tree    {*tree_*}
+        term    {*u_array_*.term*}
+        sum     {*result_low* *result_high*}
+        control {*residue_q* *fused_q*}
+    }
+    newton_lane {
+        select  {*select_*}
+        tree    {*tree_*}
+        term    {*u_array_*.term*}
+        sum     {*result_low* *result_high* *u_adder.result*}
+        seed    {*u_seed.leading_* *u_seed.table_* *u_seed.product_* *u_seed.interpolat* *u_seed.seed*}
+        ring    {*context_q*}
+        track   {*track_q* *raw_copy_q*}
+        copies  {*hold_q* *register_value* *writeback_candidate*}
+        outcome {*floor_singular_q* *step_converged_q* *outcome_*}
+        control {*residue_q* *fused_q*}
+    }
 }
+set stages [dict get $stage_table $top]
 
 set handle [open $reports/stage_slack.txt w]
 puts $handle [format "%-8s %6s %9s  %s" stage flops slack endpoint]

@@ -1,5 +1,5 @@
 # ============================================================================
-# unit_trial_synth.tcl : Yosys synthesis of one fused unit at SS
+# unit_trial_synth.tcl : Yosys synthesis of a fused unit or a lane at SS
 # ============================================================================
 
 set rtl_dir  $::env(RTL_DIR)
@@ -27,34 +27,47 @@ foreach lib $libs {
     yosys read_liberty -lib -overwrite $lib
 }
 
-# Both arrays busy in every residue, eight distinct sources on each operand,
-# four fused residues and a result kept in every residue: the heaviest
-# loading the reservation table can give one unit.
-yosys read_slang --top step_fused_unit --threads 1 --ignore-assertions \
-    -G SOURCES=32 \
-    -G ACTIVE_LOW=8'hff \
-    -G SOURCE_A_LOW=72'h038180a04018080200 \
-    -G SOURCE_B_LOW=72'h078381a0c058281208 \
-    -G HALF_A_LOW=8'h03 \
-    -G NEGATE_LOW=8'h0f \
-    -G ACTIVE_HIGH=8'hff \
-    -G SOURCE_A_HIGH=72'h0b8582a14098482210 \
-    -G SOURCE_B_HIGH=72'h0f8783a1c0d8683218 \
-    -G NEGATE_HIGH=8'h33 \
-    -G FUSED=8'h55 \
-    -G KEEP_LOW=8'hff \
-    -G KEEP_HIGH=8'hff \
-    $rtl_dir/step_float_pkg.sv \
-    $rtl_dir/clock_gate.sv \
-    $rtl_dir/step_multiplier_array.sv \
-    $rtl_dir/step_fused_unit.sv
-yosys hierarchy -check -top step_fused_unit
+set top $::env(TRIAL_TOP)
+
+# The fused unit is built in its heaviest configuration: both arrays busy in
+# every residue, eight distinct sources on each operand, four fused residues
+# and a result kept in every residue. The lane takes its own tables.
+set unit_parameters {
+    -G SOURCES=32
+    -G ACTIVE_LOW=8'hff
+    -G SOURCE_A_LOW=72'h038180a04018080200
+    -G SOURCE_B_LOW=72'h078381a0c058281208
+    -G HALF_A_LOW=8'h03
+    -G NEGATE_LOW=8'h0f
+    -G ACTIVE_HIGH=8'hff
+    -G SOURCE_A_HIGH=72'h0b8582a14098482210
+    -G SOURCE_B_HIGH=72'h0f8783a1c0d8683218
+    -G NEGATE_HIGH=8'h33
+    -G FUSED=8'h55
+    -G KEEP_LOW=8'hff
+    -G KEEP_HIGH=8'hff
+}
+set files {
+    v0f_pkg.sv step_float_pkg.sv lane_schedule_pkg.sv clock_gate.sv
+    step_multiplier_array.sv step_fused_unit.sv step_adder.sv reciprocal_seed.sv
+    newton_lane.sv
+}
+set parameters {}
+if {$top eq "step_fused_unit"} {
+    set parameters $unit_parameters
+}
+
+# Each unit keeps its own module through mapping, so that ABC times the unit
+# as it would alone. Mapped flat, the whole lane lost 48 ps in its adders.
+yosys read_slang --top $top --threads 1 --ignore-assertions --keep-hierarchy \
+    {*}$parameters {*}[lmap file $files {file join $rtl_dir $file}]
+yosys hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-yosys synth -top step_fused_unit -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+yosys synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
 yosys opt -purge
 yosys splitnets
 yosys rename -wire t:*DFF*
@@ -83,6 +96,7 @@ foreach lib $libs {
 set script "+strash;dch,-f;map,-D,$period;topo;buffer,-p;upsize,-D,$period;dnsize,-D,$period;stime,-p"
 yosys abc -D $period -script $script -constr $constraints {*}$lib_args {*}$dont_use
 
+yosys flatten
 yosys splitnets
 yosys opt_clean -purge
 yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
