@@ -156,3 +156,27 @@ clean-flow:
 	rm -rf $(STAGE_DIR) $(FLOW_DIR)/stamps $(FLOW_DIR)/checked $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 
 FORCE:
+
+# ============================================================================
+# Function and CI
+# ============================================================================
+
+# Cores for the sign-off command's own runs
+THREADS ?= 4
+
+.PHONY: model-check cases function ci
+
+model-check:
+	$(PYTHON) model/check_model.py
+
+cases:
+	$(PYTHON) model/cases.py
+
+# The testbench on the RTL, with the mutants drawn from it.
+function:
+	signoff run signoff/v0f.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/v0f.function
+
+# Every check that CI runs, in the order .ci/run calls them.
+ci: model-check function flow-check
+
+include tb/sim.mk
