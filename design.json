@@ -63,7 +63,7 @@
   "model": "model/v0f_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/v0f_func.sdc", "constraints/v0f_shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/v0f_func.sdc"]},
   "goal": {"figure": "bench_step_slot_use_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
