@@ -831,7 +831,26 @@ instances                      macro                 size (um)       written by 
 13. Lane count
 ==============
 
-(Set from the first synthesis.)
+``LANES`` is set to 1. The first synthesis of the full design with the flow's
+Yosys script (ASAP7 LVT, SS, before the scan swap) gave the counts below.
+
+=========  ===========  ====================  ==============================
+``LANES``  cells        standard-cell area    notes
+=========  ===========  ====================  ==============================
+1          138,230      17,567 um2            placed: 145,056 with taps and
+                                              repair buffers
+2          184,739      23,116 um2            over 1.5 times the planned
+                                              100,000 cells
+=========  ===========  ====================  ==============================
+
+Both are far above the estimate of about 50,000 cells, and one lane is the
+nearer. The exact integer arithmetic of the specification sets the size: the
+loader's exact reciprocal and center products take about 15,600 cells, the
+pair generator's squares about 10,300, the selection unit about 49,000 (some
+47 products a candidate at one candidate every 4 cycles), and each lane with
+the scheduler about 45,000. With one lane, candidates come at most every 8
+cycles, so the selection unit could share its multipliers over 8 cycles and
+lose about half of them. That change is open.
 
 14. Unit boundaries
 ===================
@@ -926,4 +945,81 @@ The rules below hold on these signals:
   ``count_pair`` (pair generator), ``count_step`` and ``count_rejected_lane``
   (lane scheduler), ``count_candidate``, ``count_rejected_selection`` and
   ``count_event`` (selection unit). Two of them may meet in one cycle.
+
+15. Floorplan
+=============
+
+The outline is a rectangle of 1.4:1 at 53% utilization, where utilization is
+the area of standard cells (fill and decap excluded) and macros over the core
+area. It is derived from the first synthesis:
+
+=================================  ==============
+item                               value
+=================================  ==============
+standard cells after synthesis     17,567 um2
+allowance for scan, tree, repair   15%
+standard cells planned             20,202 um2
+ten macros                         9,477 um2
+core area at 53%                   55,888 um2
+core (width x height)              279.72 x 199.80 um
+die                                281.88 x 201.96 um
+=================================  ==============
+
+The allowance covers the scan swap (8% measured), taps and port buffers (2%)
+and the clock tree and hold repair (5%, estimated). The outline is fixed at
+RTL freeze from the measured area of the first full pass.
+
+All ten SRAMs sit in one row along the north edge, flush with the core's top
+edge, from the west edge eastward in data-flow order: the circle group (two
+columns, set 0 over set 1, the positive column placed FN and the negative
+column N so that their pins face one 12 um channel), the pair FIFO (FN, with
+a channel of its own), the two track pairs (positive FN, negative N, pins
+facing a 12 um channel) and the result FIFO (FN, facing the free strip east
+of the row, where the result writer sits). The row is 185.4 um long and
+leaves a 94 um strip on the east side. Macro backs stand 4 um apart. A halo
+of 2 um surrounds each macro on the three sides away from the core edge. The
+pin channels carry a partial placement blockage of 50% during global
+placement, and the placed channels are held under 50% cell density. Track
+ports are on the west edge, result ports on the east edge, and APB, clocks,
+resets and scan on the south edge, with ``clk`` and ``pclk`` near its middle.
+Signals use M1 to M7, with pins on M4 to M7.
+
+16. Power grid
+==============
+
+Standard-cell rails are on M1 and M2. M5 straps (0.12 um wide, 2.16 um
+pitch) cross the whole core, over the macros too, where they meet the SRAMs'
+M4 supply pins. The main mesh is on M8 (horizontal) and M9 (vertical), each
+1.6 um wide at a 20 um pitch, which is the M8 pitch over the macro row that
+the review asked for. The block's supply pins are its M9 straps. Vias from M6
+to M7 use a cut pitch of 0.078 um and from M8 to M9 0.114 um. The static drop
+must stay within 3% on each rail with 3.0 mW for each 256x128 macro, 2.0 mW
+for each 256x64 and 1.2 mW for the 256x32 added to the workload's power. The
+drop has not been analysed yet.
+
+17. Clock tree
+==============
+
+``clk`` enters at the middle of the south edge, next to ``pclk``. Insertion
+delay is at most 350 ps and skew at most 80 ps, over every register clock pin
+and every SRAM clock pin, at every corner. The tree is to be routed on M5 and
+above with a non-default rule of double width and spacing, and the SRAM clock
+pins are to be taken off the macro tree and hung on the register tree. Port
+budgets count from the mean clock arrival at the registers, so the port
+delays need no external clock latency. The tree is not built yet.
+
+18. Scan, clock gating and threshold voltage
+============================================
+
+Every register is scanned. Synthesis maps flops to DFFHQN cells, and an odb
+script swaps every one for its SDFH scan twin before global placement,
+keeping the inverted output. The placed design holds 18,304 scan flops and no
+plain flop. Eight chains are planned, seven on ``clk`` and one on ``pclk``,
+stitched by location after global placement, with no chain ending on a
+synchronizer's first stage. They are not stitched yet, so ``scan_out`` is
+tied low and ``scan_in`` unread. Clock gates are ICG cells behind the
+``clock_gate`` wrapper, on register groups of at least 16 bits with a common
+enable, with the test enable on ``scan_en`` (252 gates). Logic is mapped to
+LVT. SLVT may be used only where repair needs it and must stay under 25% of
+cells. The placed design has none.
 
