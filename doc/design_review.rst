@@ -43,8 +43,8 @@ The serious findings are listed first.
      - Setup-phase inputs feed the decode and read multiplexer directly,
        ``apb_rdata`` loads at the end of the setup phase, writes take
        ``apb_wdata`` at the end of the access phase.
-     - ``apb``: back-to-back reads of different registers, a write followed
-       at once by a read of the same register
+     - ``registers``: back-to-back reads of different registers, a write
+       followed at once by a read of the same register
    * - A registered ``res_ready`` duplicated a record when it rose and lost
        one when it fell.
      - serious
@@ -56,14 +56,18 @@ The serious findings are listed first.
      - Eight arrays that issue singly or as fused pairs, pair constants
        computed once at staging, and a modulo reservation table in the
        specification (section 6.6) using at most 56 of 64 slots.
-     - elaboration assertion on the reservation table, latency assertion in
-       the lane, every run
+     - elaboration assertion on the reservation table and the assertion
+       that every write-back comes 36 cycles after its issue, in every run
    * - Reading the track words two cycles before each issue left about one
        cycle of margin in the 40-cycle rotation, not seven.
      - serious
-     - Track words are read in an idle bank cycle ahead of the slot, and one
-       fused unit was placed alone at SS before the rotation was frozen.
-     - trial run of one fused unit (runs record), ``workload``
+     - Track words are read in cycle 3 of the step, in an idle bank cycle,
+       and one fused unit was placed alone at SS before the rotation was
+       frozen. Three product stages missed by 192 ps, so the product takes
+       four and the seed is interpolated to 15 bits with no Newton-Raphson
+       iteration, the plan's fallback. A step writes back 36 cycles after
+       its issue.
+     - fused-unit trial (runs record), ``workload``
    * - Transfers were accepted after a reset began, because ``trk_ready``
        and ``apb_ready`` stayed high until the synchronized reset reached the
        logic.
@@ -76,7 +80,7 @@ The serious findings are listed first.
      - minor
      - Reads win in the pair FIFO, writes win in the result FIFO, and a
        register queue keeps the output stream going.
-     - ``workload`` and ``backpressure``: output drained at full rate while
+     - ``fifo_full`` and ``backpressure``: output drained at full rate while
        records are written
    * - A ``presetn`` reset during an apply could change the settings while
        the core copied them.
@@ -88,7 +92,8 @@ The serious findings are listed first.
        is never reset.
      - minor
      - Every such gate's enable includes the reset.
-     - four-state simulation after reset (not yet written)
+     - four-state Icarus runs of the bench (``make -f tb/sim.mk
+       sim-four-state``), not yet part of ``make signoff``
    * - Functional ports in ``shift`` and scan ports in ``func`` had no delay.
      - minor
      - Each mode's SDC constrains every port.
@@ -104,7 +109,8 @@ The serious findings are listed first.
    * - Register names of the form ``stage_NN`` cannot describe a shared unit.
      - minor
      - Registers are named by unit and pipeline stage.
-     - worst-slack table of one lane (not yet made)
+     - worst-slack table of one lane by stage (lane trial in the runs
+       record; the table on the signed-off database is not made yet)
    * - Narrow M5 straps over a 256x128 macro drop about 13 mV of the 21 mV
        allowed before M8 is reached.
      - minor

@@ -129,8 +129,8 @@ follows:
 3. The sign is that of ``v``. Zero is encoded as all bits zero.
 
 Every value that the block produces is in normal form, so that for ``e > 0`` the
-magnitude is at least 2^13. The constants used in the step are
-``ONE = 0x210000`` (1.0) and ``TWO = 0x220000`` (2.0). ``NEG(a)`` inverts the
+magnitude is at least 2^13. The constant used in the step is
+``ONE = 0x210000`` (1.0). ``NEG(a)`` inverts the
 sign of a nonzero value. Magnitudes are compared as ``|G(a)|``.
 
 The float operations are defined on grid integers:
