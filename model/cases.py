@@ -785,12 +785,155 @@ def fifo_full_case():
 
 
 # ============================================================================
+# corners
+# ============================================================================
+
+def mass_shift(candidate):
+    """The shift sh of the mass test for one candidate."""
+    sides = ("pos", "neg")
+    w = [abs(model.signed_field(candidate["q_over_pt_" + side], 16)) for side in sides]
+    C = [model.clamp(model.trunc_shift(model.G(candidate["cos_phi_" + side]), 12), 14) for side in sides]
+    S = [model.clamp(model.trunc_shift(model.G(candidate["sin_phi_" + side]), 12), 14) for side in sides]
+    T = [model.signed_field(candidate["tan_lambda_" + side], 16) for side in sides]
+    N = [model.trunc_shift(C[i] * w[1 - i], 12) ** 2 + model.trunc_shift(S[i] * w[1 - i], 12) ** 2
+         + model.trunc_shift(T[i] * w[1 - i], 12) ** 2 for i in range(2)]
+    Wt = (w[0] * w[1]) ** 2 >> 24
+    return max(0, (max(N) + ((Wt * 14423) >> 14)).bit_length() - 26)
+
+
+def radius_of(magnitude, field_scale):
+    return min(((1 << 28) // magnitude * field_scale) >> 11, model.RADIUS_SATURATED)
+
+
+def axis_track(x, y, forward, q_over_pt, tan_lambda=2048):
+    """A track along +x (forward) or -x, so that its circle center has x16 = x >> 3."""
+    return model.pack_track(x=x, y=y, z=0, cos_phi=32767 if forward else -32767, sin_phi=0,
+                            tan_lambda=tan_lambda, q_over_pt=q_over_pt)
+
+
+def center_offset(radius):
+    return model.trunc_shift(radius * 32767, 15)
+
+
+def radius_partners(difference_range, field_scale, start):
+    """Two magnitudes from start up whose radii differ by an amount in difference_range."""
+    for magnitude in range(start, 32767):
+        radius = radius_of(magnitude, field_scale)
+        for other in range(magnitude + 1, 32768):
+            difference = radius - radius_of(other, field_scale)
+            if difference in difference_range:
+                return magnitude, other, difference
+            if difference > max(difference_range):
+                break
+    return None
+
+
+def corners_case():
+    case = Case("corners", [
+        "Datapath corners of the loader, the pair test and the selection unit.",
+        "Event 0: four K0S decays of daughters below 0.2 GeV, given at the decay",
+        "vertex, so that the energy terms of the mass test need a shift sh of 8,",
+        "and two primary tracks.",
+        "Events 1 and 2 set the field scale to 2048, so that the radius is the",
+        "reciprocal floor(2^28 / w) itself and does not saturate for |q/pT| of 1000.",
+        "Event 1: pairs on both edges of the separation test. One positive track",
+        "along +x and negative tracks placed so that their circles lie nearly",
+        "inside it, with |r1 - r2| - cut of 1 to 3 and a center distance of one",
+        "unit less (fails, twice) and equal (passes), and externally tangent at",
+        "exactly r1 + r2 + cut (passes) and one unit farther (fails). The failing",
+        "inner pair is given twice so that a fault that moves both kinds of edge",
+        "cannot leave the pair count unchanged.",
+        "Event 2: a concentric pair whose radius difference equals the pair cut.",
+        "Event 3: the reset settings again, with primary tracks of q/pT magnitudes",
+        "from 1 to 32767, a power of two plus one for each stage of the reciprocal",
+        "and random ones.",
+    ])
+    source = random.Random(8008)
+    reset = model.reset_settings()
+
+    # event 0: slow K0S, sh of 8
+    builder = EventBuilder(source)
+    slow = 0
+    while slow < 4:
+        words = builder.decay("K0S", momentum=(0.0, 0.15), radius=(0.02, 0.2), reference="vertex")
+        fields = [model.unpack_track(word) for word in words]
+        outcome, steps, state = model.run_pair(fields[0], fields[1], reset)
+        if outcome == model.CONVERGED:
+            candidate = model.make_candidate(0, 0, steps, state, fields[0], fields[1])
+            if mass_shift(candidate) >= 8 and model.select(candidate, reset)["accepted"]:
+                slow += 1
+                continue
+        del builder.words[-2:]
+    builder.primary(1)
+    builder.primary(-1)
+    case.add_event(builder.transfers())
+
+    # events 1 and 2: the reciprocal itself as the radius
+    scale = 2048
+    case.change(1, "FIELD_SCALE", scale)
+
+    # event 1: both edges of the separation test
+    cut = reset["PAIR_CUT"]
+    positive_magnitude, negative_magnitude, difference = radius_partners(range(cut + 1, cut + 4), scale, 12000)
+    outer_magnitude = 15000
+    r1 = radius_of(positive_magnitude, scale)
+    r2 = radius_of(negative_magnitude, scale)
+    r3 = radius_of(outer_magnitude, scale)
+    x = 30000
+    y = -20000
+    y16 = (y >> 3) + center_offset(r1)
+    inner = 8 * (y16 - center_offset(r2))
+    tangent = 8 * (y16 - r1 - r3 - cut + center_offset(r3))
+    words = [axis_track(x, y, True, positive_magnitude),
+             axis_track(x + 8 * (difference - cut - 1), inner, False, -negative_magnitude),
+             axis_track(x + 8 * (difference - cut - 1), inner, False, -negative_magnitude, tan_lambda=1024),
+             axis_track(x + 8 * (difference - cut), inner, False, -negative_magnitude),
+             axis_track(x, tangent, True, -outer_magnitude, tan_lambda=-1024),
+             axis_track(x, tangent - 8, True, -outer_magnitude, tan_lambda=-1024)]
+    case.add_event([(word, 1 if index == len(words) - 1 else 0) for index, word in enumerate(words)])
+
+    # event 2: a radius difference equal to the cut
+    positive_magnitude = 1000
+    negative_magnitude = 1100
+    r1 = radius_of(positive_magnitude, scale)
+    r2 = radius_of(negative_magnitude, scale)
+    y = -100000
+    y16 = (y >> 3) + center_offset(r1)
+    words = [axis_track(0, y, True, positive_magnitude),
+             axis_track(0, 8 * (y16 - center_offset(r2)), False, -negative_magnitude)]
+    case.add_event([(word, 1 if index == len(words) - 1 else 0) for index, word in enumerate(words)])
+    case.change(2, "PAIR_CUT", r1 - r2)
+
+    # event 3: q/pT over the whole range
+    builder = EventBuilder(source)
+    magnitudes = sorted(set([1, 2, 3, 5, 9, 17, 33, 65, 129, 257, 513, 700, 1000, 1025, 2049, 4097,
+                             8193, 16385, 32767] + [source.randrange(1, 32768) for _ in range(13)]))
+    for index, magnitude in enumerate(magnitudes):
+        fields = model.unpack_track(tracks.track_word(builder.primary_helix(1)))
+        charge = 1 if index % 2 == 0 else -1
+        builder.raw(model.pack_track(fields["x"], fields["y"], fields["z"], fields["cos_phi"],
+                                     fields["sin_phi"], fields["tan_lambda"], charge * magnitude))
+    case.add_event(builder.transfers())
+    case.change(3, "FIELD_SCALE", reset["FIELD_SCALE"])
+    case.change(3, "PAIR_CUT", reset["PAIR_CUT"])
+
+    case.run()
+    results = case.results
+    require(len(results[0]["records"]) >= 4, "corners event 0 loses a slow K0S")
+    require(results[1]["pairs"] and [(p["positive"], p["negative"]) for p in results[1]["pairs"]] == [(0, 2), (0, 3)],
+            "corners event 1 pairs %s" % [(p["positive"], p["negative"]) for p in results[1]["pairs"]])
+    require(len(results[2]["pairs"]) == 1, "corners event 2 loses its concentric pair")
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
     os.makedirs(CASE_DIRECTORY, exist_ok=True)
-    for build in (workload_case, mixed_case, limits_case, apply_case, small_case, fifo_full_case):
+    for build in (workload_case, mixed_case, limits_case, apply_case, small_case, fifo_full_case,
+                  corners_case):
         write_case(build())
 
 

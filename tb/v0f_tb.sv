@@ -1740,6 +1740,7 @@ module v0f_tb;
   task automatic test_limits();
     run_case("limits", SINK_READY, 0, 2000000, 5);
     run_case("mixed", SINK_READY, 0, 800000, 5);
+    run_case("corners", SINK_READY, 0, 800000, 5);
   endtask
 
   // Each pass over the apply case starts at the next unused pause position,
