@@ -847,6 +847,13 @@ def corners_case():
         "Event 3: the reset settings again, with primary tracks of q/pT magnitudes",
         "from 1 to 32767, a power of two plus one for each stage of the reciprocal",
         "and random ones.",
+        "Event 4: a pair whose positive direction after rotation is between 1.97",
+        "and 2.0, just under the clamp of C to 14 bits. The curvature scale is",
+        "raised about 33 times, so that the positive track turns by 1.85 radians",
+        "within 9 cm, the step threshold is raised to 100 (5 cm), so that the pair",
+        "converges in its second step, the DCA, radius and mass windows are opened,",
+        "and the pointing limit is set to the largest value that the candidate",
+        "passes.",
     ])
     source = random.Random(8008)
     reset = model.reset_settings()
@@ -917,9 +924,37 @@ def corners_case():
     case.change(3, "FIELD_SCALE", reset["FIELD_SCALE"])
     case.change(3, "PAIR_CUT", reset["PAIR_CUT"])
 
+    # event 4: a direction near the clamp, pointing limit at the candidate
+    words = [model.pack_track(x=39146, y=40097, z=0, cos_phi=-12601, sin_phi=30246,
+                              tan_lambda=-3475, q_over_pt=18360),
+             model.pack_track(x=416, y=12008, z=-7861, cos_phi=31659, sin_phi=-8448,
+                              tan_lambda=7142, q_over_pt=-8051)]
+    case.add_event([(words[0], 0), (words[1], 1)])
+    turned = dict(reset, CURVATURE_SCALE=41943, STEP_THRESHOLD=0x406400, DCA_CUT=0xFFFF,
+                  RADIUS_MIN=0, RADIUS_MAX=0xFFFF, K0S_LOW=0, K0S_HIGH=0xFFFF,
+                  LAMBDA_LOW=0, LAMBDA_HIGH=0xFFFF, POINTING_COS2=0)
+    fields = [model.unpack_track(word) for word in words]
+    outcome, steps, state = model.run_pair(fields[0], fields[1], turned)
+    candidate = model.make_candidate(0, 0, steps, state, fields[0], fields[1])
+    cosine = model.trunc_shift(model.G(candidate["cos_phi_pos"]), 12)
+    require(outcome == model.CONVERGED and steps > 1 and 8063 < abs(cosine) < 8191,
+            "corners event 4 ends %s after %d steps with C %d" % (outcome, steps, cosine))
+    low, high = 0, 0xFFFF
+    while low < high:
+        middle = (low + high + 1) // 2
+        if model.select(candidate, dict(turned, POINTING_COS2=middle))["accepted"]:
+            low = middle
+        else:
+            high = middle - 1
+    turned["POINTING_COS2"] = low
+    for name in ("CURVATURE_SCALE", "STEP_THRESHOLD", "DCA_CUT", "RADIUS_MIN", "RADIUS_MAX",
+                 "POINTING_COS2", "K0S_LOW", "K0S_HIGH", "LAMBDA_LOW", "LAMBDA_HIGH"):
+        case.change(4, name, turned[name])
+
     case.run()
     results = case.results
     require(len(results[0]["records"]) >= 4, "corners event 0 loses a slow K0S")
+    require(len(results[4]["records"]) == 1, "corners event 4 loses its candidate")
     require(results[1]["pairs"] and [(p["positive"], p["negative"]) for p in results[1]["pairs"]] == [(0, 2), (0, 3)],
             "corners event 1 pairs %s" % [(p["positive"], p["negative"]) for p in results[1]["pairs"]])
     require(len(results[2]["pairs"]) == 1, "corners event 2 loses its concentric pair")
