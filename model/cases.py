@@ -854,6 +854,11 @@ def corners_case():
         "converges in its second step, the DCA, radius and mass windows are opened,",
         "and the pointing limit is set to the largest value that the candidate",
         "passes.",
+        "Event 5: two nearly straight tracks (q/pT of +1 and -1) along -x that meet",
+        "4.5 m away, beyond the 22-bit range of the selection unit's positions.",
+        "Events 6 to 8: the pion pair of a K0S under curvature scales of exponent",
+        "1, 2 and 3 (the last one saturating the curvature of a primary track",
+        "added to it) with a determinant floor of -1 grid unit.",
     ])
     source = random.Random(8008)
     reset = model.reset_settings()
@@ -951,10 +956,36 @@ def corners_case():
                  "POINTING_COS2", "K0S_LOW", "K0S_HIGH", "LAMBDA_LOW", "LAMBDA_HIGH"):
         case.change(4, name, turned[name])
 
+    # event 5: nearly straight tracks along -x that meet 4.5 m away
+    angle = math.pi + 0.05
+    words = [model.pack_track(x=250000, y=0, z=0, cos_phi=-32767, sin_phi=0,
+                              tan_lambda=0, q_over_pt=1),
+             model.pack_track(x=250000, y=125000, z=0, cos_phi=int(round(32767 * math.cos(angle))),
+                              sin_phi=int(round(32767 * math.sin(angle))), tan_lambda=0, q_over_pt=-1)]
+    case.add_event([(words[0], 0), (words[1], 1)])
+
+    # events 6 to 8: curvature scales of exponent 1 to 3, the last one
+    # saturating, against a determinant floor below zero
+    builder = EventBuilder(source)
+    accepted_decay(builder, "K0S", momentum=(0.8, 1.5))
+    first = len(case.events)
+    case.change(first, "DETERMINANT_FLOOR", 0x800001)
+    for index, scale in enumerate((0x202000, 0x402000, 0x7FFFFF)):
+        transfers = builder.transfers(shuffle=False)
+        if index == 2:
+            transfers.append((builder.primary(1), 1))
+            transfers[1] = (transfers[1][0], 0)
+        case.add_event(transfers)
+        case.change(first + index, "CURVATURE_SCALE", scale)
+
     case.run()
     results = case.results
     require(len(results[0]["records"]) >= 4, "corners event 0 loses a slow K0S")
     require(len(results[4]["records"]) == 1, "corners event 4 loses its candidate")
+    far = results[5]["pairs"][0]
+    require(far["outcome"] == model.CONVERGED
+            and abs(model.G(far["candidate"]["position_x_pos"]) >> 16) >= 1 << 21,
+            "corners event 5 does not meet beyond the position range")
     require(results[1]["pairs"] and [(p["positive"], p["negative"]) for p in results[1]["pairs"]] == [(0, 2), (0, 3)],
             "corners event 1 pairs %s" % [(p["positive"], p["negative"]) for p in results[1]["pairs"]])
     require(len(results[2]["pairs"]) == 1, "corners event 2 loses its concentric pair")
