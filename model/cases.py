@@ -859,6 +859,8 @@ def corners_case():
         "Events 6 to 8: the pion pair of a K0S under curvature scales of exponent",
         "1, 2 and 3 (the last one saturating the curvature of a primary track",
         "added to it) with a determinant floor of -1 grid unit.",
+        "Event 9: the tracks of event 0 at the reset settings, but with the lower",
+        "K0S and Lambda limits at 65535, so that q of the lower limit saturates.",
     ])
     source = random.Random(8008)
     reset = model.reset_settings()
@@ -977,6 +979,14 @@ def corners_case():
             transfers[1] = (transfers[1][0], 0)
         case.add_event(transfers)
         case.change(first + index, "CURVATURE_SCALE", scale)
+
+    # event 9: the slow K0S again at the reset settings, with both lower mass
+    # limits at the top of their range
+    last = case.settings_per_event()[-1]
+    index = case.add_event(case.events[0])
+    for name, value in dict(reset, K0S_LOW=0xFFFF, LAMBDA_LOW=0xFFFF).items():
+        if last[name] != value:
+            case.change(index, name, value)
 
     case.run()
     results = case.results
