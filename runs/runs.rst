@@ -1,0 +1,75 @@
+.. ============================================================================
+.. runs.rst : table of flow runs of v0f
+.. ============================================================================
+
+==========
+Flow runs
+==========
+
+1. Table
+========
+
+Every run below is of the full design at ``LANES = 1``, timed at SS
+(0.63 V, 100 C) in ``func`` with scan flops, clock gates, 5% derates and
+27 ps setup uncertainty, from placement parasitics with ideal clocks. The
+SRAMs have typical-only views with a 10% derate, so all timing figures are
+estimates. Hold, overflow and DRC are not measured before the clock tree and
+routing.
+
+=====  =========================  =========  ========  ===========  ======  ========  =====  ==============
+run    RTL and flow               stage      WNS (ps)  TNS (ps)     hold    overflow  DRC    area (util.)
+=====  =========================  =========  ========  ===========  ======  ========  =====  ==============
+p1     ``acd9012``                placement  -228.6    -38,123      -       -         -      47%
+p2     ``8668d84``, ABC at 60%    placement  -13.0     -90.5        -       -         -      51%
+p3     ``f6d1a6e`` with the       placement  -0.5      -0.5         -       -         -      52%
+       pair generator and
+       counter fixes uncommitted
+p4     ``c844917`` (clean clone,  placement  -2.3      -6.3         -       -         -      51%
+       empty HOME, .ci/run)
+=====  =========================  =========  ========  ===========  ======  ========  =====  ==============
+
+2. Placement timing
+===================
+
+The first placement (``p1``) missed by 229 ps at 721 endpoints. Grouped by
+register, the worst were::
+
+    slack  bits  register
+   -228.6    16  u_lane_scheduler.g_lane.u_lane.u_seed.interpolate_value_q
+   -220.1    14  u_selection_unit.momentum_norm
+   -191.6     1  u_pair_generator.verdict_survives_q
+   -156.5    11  u_lane_scheduler.u_constants.partial_high_q
+   -125.3    10  u_register_file.u_core.counter_value
+   -124.4   139  u_lane_scheduler.g_lane.u_lane.g_fused.u_fused.term_low
+    -96.4   263  u_lane_scheduler.g_lane.u_lane.fused_low
+    -87.0   169  u_lane_scheduler.g_lane.u_lane.g_fused.u_fused.term_high
+
+Each was a stage with too much logic for 909 ps, not a placement effect. The
+seed's interpolation (a 17x13 product and a subtraction in one cycle, 1,082 ps
+of arrival) got its own product stage, which the schedule absorbed because
+the seed's result waited one cycle for the numerators (``c920628``). The
+selection unit's stages were rebalanced in its own synthesis (``8668d84``).
+The fused units' term and sum stages closed once ABC mapped for delay against
+545 ps (60% of the period) in place of 909 ps: the netlist went from 151 ps
+short before placement to 104 ps spare, for 2.7% more cell area
+(``d82caf2``). A second setup repair after legalization took the rest
+(``p3``).
+
+The worst path of ``p3`` runs from the pair-constant multiplier's operand
+select register ``u_lane_scheduler.u_constants.select_y_q[14]``, buffered to
+41 loads, into ``partial_high_q[23]``: 858.9 ps of arrival against 858.4 ps
+required.
+
+Run ``p4`` is the CI run of a clean clone of ``c844917``, without the
+uncommitted pair generator and counter changes that ``p3`` held. It gave
+137,932 cells after synthesis and 28,764 um2 placed (51%), in 198 s of
+synthesis and 661 s of placement at four threads. Its worst path lies in the
+same multiplier (``select_y_q[1]`` to ``partial_low_q[22]``, -2.3 ps). The
+whole ``.ci/run`` took 25 minutes and ended ``3 passed, 0 failed``.
+
+3. Open
+=======
+
+The placed figures leave out the clock tree, hold repair and routing. The
+lane's own trial left 29 to 37 ps of margin for them, and the whole block
+has less, so the next pass must expect setup work after the tree.
