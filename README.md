@@ -27,7 +27,7 @@ with a 10% derate, so every timing figure is an estimate.
 | synthesized cells against the planned size | <= 150,000 | 137,932 | met |
 | outline | 1.4:1, 53% | 279.72 x 199.80 um core, 51% placed | met at placement |
 | bench on the RTL | every run passes | 9 of 9 runs, 5.4 s together | met |
-| mutants | 85% and 70% | 30 of 30 and 19 of 20, the last proved equivalent (run of `134f353`) | met |
+| mutants | 85% and 70% | 30 of 30 and 19 of 20 (run of `134f353`); the survivor, the lost reset of `u_selection_unit.slot_candidate`, shows only under a reset shorter than the stated minimum | met |
 | coverage (from RTL freeze) | 90% lines and branches | 87.1% and 85.5% (run of `134f353`) | open |
 | SLVT share | <= 25% | 0 (LVT only) | met at placement |
 | insertion delay and skew | <= 350 ps, <= 80 ps | no clock tree yet | open |
