@@ -116,6 +116,47 @@ def remainder_edge_event(rng, settings):
     return tracks or random_event(rng)
 
 
+def separation_edge_event(rng, settings):
+    """Circles that touch, from outside (d2 = sum^2) and from inside
+    (d2 = dif^2), and circles one unit past touching, the cases that the
+    compare decides at its carry. Directions are zero, so each center is the
+    track position over 8."""
+    def radius_of(q_over_pt):
+        probe = model.pack_track(0, 0, 0, 0, 0, 0, q_over_pt)
+        return model.circle(model.unpack_track(probe), settings["FIELD_SCALE"])["radius"]
+
+    def at(center_x, center_y, q_over_pt):
+        return model.pack_track(8 * center_x, 8 * center_y, 0, 0, 0, 0, q_over_pt)
+
+    limit = 1 << 16
+    cut = settings["PAIR_CUT"]
+    tracks = []
+    for _ in range(3):
+        positive_q = rng.randint(9000, 32767)
+        radius_positive = radius_of(positive_q)
+        base_x = rng.randint(-limit, -limit // 2)
+        base_y = rng.randint(-limit, limit - 1)
+        tracks.append(at(base_x, base_y, positive_q))
+        for _ in range(4):
+            negative_q = -rng.randint(9000, 32767)
+            radius_negative = radius_of(negative_q)
+            outside = radius_positive + radius_negative + cut
+            inside = abs(radius_positive - radius_negative) - cut
+            offsets = [(outside, 0), (outside + 1, 0)]
+            if outside % 5 == 0:
+                leg = outside // 5
+                offsets += [(3 * leg, 4 * leg), (4 * leg + 1, 3 * leg)]
+            if inside > 0:
+                offsets += [(inside, 0), (inside - 1, 0)]
+            for offset_x, offset_y in offsets:
+                center_x = base_x + offset_x
+                center_y = base_y + (offset_y if base_y < 0 else -offset_y)
+                if center_x < limit and -limit <= center_y < limit:
+                    tracks.append(at(center_x, center_y, negative_q))
+    rng.shuffle(tracks)
+    return tracks
+
+
 def drop_saturation_event(rng, kind):
     """More than 63 drops of one kind, so the token count saturates."""
     cluster = (0, 0)
@@ -184,6 +225,8 @@ def outcome_counts(event, cut, tally):
                 tally["apart"] += 1
             elif difference > 0 and d2 < difference * difference:
                 tally["nested"] += 1
+            elif d2 == total * total or (difference > 0 and d2 == difference * difference):
+                tally["touching"] += 1
             else:
                 tally["crossing"] += 1
 
@@ -210,11 +253,15 @@ def main():
     stored = 0
     dropped = 0
     pairs = 0
-    tally = {"saturated": 0, "apart": 0, "nested": 0, "crossing": 0}
+    tally = {"saturated": 0, "apart": 0, "nested": 0, "touching": 0, "crossing": 0}
 
     for index in range(events):
-        if index > 0 and rng.random() < 0.3:
+        separation_edge = index % 20 == 9
+        if index > 0 and (separation_edge or rng.random() < 0.3):
             settings = random_settings(rng, settings)
+            if separation_edge:
+                settings["FIELD_SCALE"] = 2048
+                settings["PAIR_CUT"] = rng.randint(0, 2000)
             owners = [n for n, entry in enumerate(stimulus) if entry[3] == index - 1]
             raise_at = rng.choice(owners)
             gap, flags, word, owner = stimulus[raise_at]
@@ -226,6 +273,8 @@ def main():
             tracks = drop_saturation_event(rng, "zero")
         elif index % 20 == 7:
             tracks = drop_saturation_event(rng, "overflow")
+        elif separation_edge:
+            tracks = separation_edge_event(rng, settings)
         else:
             tracks = random_event(rng)
         for n, word in enumerate(tracks):
@@ -262,9 +311,9 @@ def main():
     write("sizes.hex", ["%08x" % value for value in
                         (len(stimulus), events, len(writes), len(pushes), stored, dropped, pairs)])
     print("seed %s: %d events, %d tracks, %d stored, %d dropped, %d pairs; combinations "
-          "%d saturated, %d crossing, %d apart, %d nested"
+          "%d saturated, %d crossing, %d touching, %d apart, %d nested"
           % (sys.argv[1], events, len(stimulus), stored, dropped, pairs, tally["saturated"],
-             tally["crossing"], tally["apart"], tally["nested"]))
+             tally["crossing"], tally["touching"], tally["apart"], tally["nested"]))
 
 
 if __name__ == "__main__":
