@@ -405,8 +405,8 @@ module track_loader
   logic        offset_subtract_x_q;
   logic        offset_subtract_y_q;
   logic        offset_negative_q;
-  logic [16:0] offset_x16_q;
-  logic [16:0] offset_y16_q;
+  logic [16:0] offset_base_x_q;
+  logic [16:0] offset_base_y_q;
   logic        offset_clk;
 
   clock_gate u_offset_gate (
@@ -435,25 +435,21 @@ module track_loader
     offset_subtract_x_q <= radius_subtract_x_q;
     offset_subtract_y_q <= radius_subtract_y_q;
     offset_negative_q   <= radius_negative_q;
-    offset_x16_q        <= radius_x16_q;
-    offset_y16_q        <= radius_y16_q;
+    offset_base_x_q     <= radius_x16_q ^ {17{radius_subtract_x_q}};
+    offset_base_y_q     <= radius_y16_q ^ {17{radius_subtract_y_q}};
   end
 
-  // A center is x16 -+ floor(P / 2^15) for the product P = sum + carry. It
-  // is formed in one addition as floor((x16 2^15 -+ P + c) / 2^15), with
-  // c = 2^15 - 1 when P is subtracted, and -P = ~sum + ~carry + 2.
+  // A center is x16 -+ floor(P / 2^15) for the product P = sum + carry.
+  // x16 - f is formed as ~(~x16 + f), with ~x16 taken in the stage before,
+  // so the subtract flag reaches only the base bits there and the last
+  // inversion here, not both product rows in front of the adder.
   function automatic logic [21:0] center(input logic [16:0] base,
                                          input logic [35:0] sum,
                                          input logic [35:0] carry,
                                          input logic        subtract);
-    logic [36:0] mask;
     logic [36:0] total;
-    mask  = {37{subtract}};
-    total = {{5{base[16]}}, base, 15'd0}
-          + (37'(sum) ^ mask)
-          + (37'(carry) ^ mask)
-          + (subtract ? 37'h8001 : 37'd0);
-    return total[36:15];
+    total = {{5{base[16]}}, base, 15'd0} + 37'(sum) + 37'(carry);
+    return total[36:15] ^ {22{subtract}};
   endfunction
 
   logic        circle_valid_q;
@@ -482,8 +478,8 @@ module track_loader
   always_ff @(posedge circle_clk) begin
     circle_negative_q <= offset_negative_q;
     circle_word_q     <= {offset_radius_q,
-                          center(offset_y16_q, offset_y_sum_q, offset_y_carry_q, offset_subtract_y_q),
-                          center(offset_x16_q, offset_x_sum_q, offset_x_carry_q, offset_subtract_x_q)};
+                          center(offset_base_y_q, offset_y_sum_q, offset_y_carry_q, offset_subtract_y_q),
+                          center(offset_base_x_q, offset_x_sum_q, offset_x_carry_q, offset_subtract_x_q)};
   end
 
   // ==========================================================================
