@@ -199,39 +199,22 @@ module pair_generator
   end
 
   // ==========================================================================
-  // Separation terms
+  // Circle select
   // ==========================================================================
 
-  logic [63:0]  circle_positive;
-  logic [63:0]  circle_negative;
-  logic [21:0]  center_x_positive;
-  logic [21:0]  center_y_positive;
-  logic [19:0]  radius_positive;
-  logic [21:0]  center_x_negative;
-  logic [21:0]  center_y_negative;
-  logic [19:0]  radius_negative;
-  logic [22:0]  delta_x_forward;
-  logic [22:0]  delta_x_backward;
-  logic [22:0]  delta_y_forward;
-  logic [22:0]  delta_y_backward;
-  logic [21:0]  radius_excess_forward;
-  logic [21:0]  radius_excess_backward;
+  // The read data comes from capture registers next to the macros, so the
+  // bank select and the long routes get a stage of their own. The cut joins
+  // the positive radius here, so that every radius term of the next stage
+  // is a single addition.
+  logic [63:0] circle_positive;
+  logic [63:0] circle_negative;
+  logic [19:0] radius_positive;
+  logic [19:0] radius_negative;
 
-  assign circle_positive   = circle_read_data[{summary_q.bank_set, 1'b0}];
-  assign circle_negative   = circle_read_data[{summary_q.bank_set, 1'b1}];
-  assign center_x_positive = circle_positive[21:0];
-  assign center_y_positive = circle_positive[43:22];
-  assign radius_positive   = circle_positive[63:44];
-  assign center_x_negative = circle_negative[21:0];
-  assign center_y_negative = circle_negative[43:22];
-  assign radius_negative   = circle_negative[63:44];
-
-  // Both differences are formed and the positive one kept, which is shorter
-  // than a difference followed by a negation.
-  assign delta_x_forward  = 23'(signed'(center_x_positive)) - 23'(signed'(center_x_negative));
-  assign delta_x_backward = 23'(signed'(center_x_negative)) - 23'(signed'(center_x_positive));
-  assign delta_y_forward  = 23'(signed'(center_y_positive)) - 23'(signed'(center_y_negative));
-  assign delta_y_backward = 23'(signed'(center_y_negative)) - 23'(signed'(center_y_positive));
+  assign circle_positive = circle_read_data[{summary_q.bank_set, 1'b0}];
+  assign circle_negative = circle_read_data[{summary_q.bank_set, 1'b1}];
+  assign radius_positive = circle_positive[63:44];
+  assign radius_negative = circle_negative[63:44];
 
   // The cut changes only while no event is inside, so a local copy one cycle
   // late is exact and keeps the long route out of the first stage.
@@ -241,24 +224,84 @@ module pair_generator
     pair_cut_q <= settings.pair_cut;
   end
 
-  // |r(i) - r(j)| - cut is the larger of the two excesses, chosen in the
-  // next stage.
-  assign radius_excess_forward  = 22'(radius_positive) - 22'(radius_negative) - 22'(pair_cut_q);
-  assign radius_excess_backward = 22'(radius_negative) - 22'(radius_positive) - 22'(pair_cut_q);
+  logic         select_valid_q;
+  combination_t select_combination_q;
+  logic [21:0]  select_center_x_positive_q;
+  logic [21:0]  select_center_y_positive_q;
+  logic [21:0]  select_center_x_negative_q;
+  logic [21:0]  select_center_y_negative_q;
+  logic [20:0]  select_radius_above_q;
+  logic [21:0]  select_radius_below_q;
+  logic [19:0]  select_radius_negative_q;
+  logic         select_saturated_q;
+  logic         select_clk;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (advance & flight_valid_q[2]),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid_q <= 1'b0;
+    end else if (advance) begin
+      select_valid_q <= flight_valid_q[2];
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    select_combination_q       <= flight_q[2];
+    select_center_x_positive_q <= circle_positive[21:0];
+    select_center_y_positive_q <= circle_positive[43:22];
+    select_center_x_negative_q <= circle_negative[21:0];
+    select_center_y_negative_q <= circle_negative[43:22];
+    select_radius_above_q      <= 21'(radius_positive) + 21'(pair_cut_q);
+    select_radius_below_q      <= 22'(radius_positive) - 22'(pair_cut_q);
+    select_radius_negative_q   <= radius_negative;
+    select_saturated_q         <= (&radius_positive) | (&radius_negative);
+  end
+
+  // ==========================================================================
+  // Separation terms
+  // ==========================================================================
+
+  logic [22:0]  delta_x_forward;
+  logic [22:0]  delta_x_backward;
+  logic [22:0]  delta_y_forward;
+  logic [22:0]  delta_y_backward;
+  logic [21:0]  radius_excess_forward;
+  logic [21:0]  radius_excess_backward;
+  logic [19:0]  radius_difference;
+
+  // Both differences are formed and the positive one kept, which is shorter
+  // than a difference followed by a negation.
+  assign delta_x_forward  = 23'(signed'(select_center_x_positive_q)) - 23'(signed'(select_center_x_negative_q));
+  assign delta_x_backward = 23'(signed'(select_center_x_negative_q)) - 23'(signed'(select_center_x_positive_q));
+  assign delta_y_forward  = 23'(signed'(select_center_y_positive_q)) - 23'(signed'(select_center_y_negative_q));
+  assign delta_y_backward = 23'(signed'(select_center_y_negative_q)) - 23'(signed'(select_center_y_positive_q));
+
+  // |r(i) - r(j)| - cut is the larger of the two excesses. At most one is
+  // above zero, and both are zero when they meet. A difference at or below
+  // zero passes, and it is kept as zero so that its test holds.
+  assign radius_excess_forward  = select_radius_below_q - 22'(select_radius_negative_q);
+  assign radius_excess_backward = 22'(select_radius_negative_q) - 22'(select_radius_above_q);
+  assign radius_difference      = (radius_excess_forward[19:0] & {20{~radius_excess_forward[21]}})
+                                | (radius_excess_backward[19:0] & {20{~radius_excess_backward[21]}});
 
   logic         term_valid_q;
   combination_t term_combination_q;
   logic [21:0]  term_delta_x_q;
   logic [21:0]  term_delta_y_q;
   logic [21:0]  term_sum_q;
-  logic [20:0]  term_excess_forward_q;
-  logic [20:0]  term_excess_backward_q;
+  logic [19:0]  term_difference_q;
   logic         term_saturated_q;
   logic         term_clk;
 
   clock_gate u_term_gate (
     .clk         (clk),
-    .enable      (advance & flight_valid_q[2]),
+    .enable      (advance & select_valid_q),
     .test_enable (test_enable),
     .gated_clk   (term_clk)
   );
@@ -267,27 +310,18 @@ module pair_generator
     if (reset) begin
       term_valid_q <= 1'b0;
     end else if (advance) begin
-      term_valid_q <= flight_valid_q[2];
+      term_valid_q <= select_valid_q;
     end
   end
 
   always_ff @(posedge term_clk) begin
-    term_combination_q <= flight_q[2];
+    term_combination_q <= select_combination_q;
     term_delta_x_q     <= delta_x_forward[22] ? delta_x_backward[21:0] : delta_x_forward[21:0];
     term_delta_y_q     <= delta_y_forward[22] ? delta_y_backward[21:0] : delta_y_forward[21:0];
-    term_sum_q         <= 22'(radius_positive) + 22'(radius_negative) + 22'(pair_cut_q);
-    term_saturated_q       <= (&radius_positive) | (&radius_negative);
-    term_excess_forward_q  <= {radius_excess_forward[21], radius_excess_forward[19:0]};
-    term_excess_backward_q <= {radius_excess_backward[21], radius_excess_backward[19:0]};
+    term_sum_q         <= 22'(select_radius_above_q) + 22'(select_radius_negative_q);
+    term_difference_q  <= radius_difference;
+    term_saturated_q   <= select_saturated_q;
   end
-
-  // Each excess keeps its sign above 20 bits of value. At most one is above
-  // zero, and both are zero when they meet. A difference at or below zero
-  // passes, and it is kept as zero so that its test holds.
-  logic [19:0] term_difference;
-
-  assign term_difference = (term_excess_forward_q[19:0] & {20{~term_excess_forward_q[20]}})
-                         | (term_excess_backward_q[19:0] & {20{~term_excess_backward_q[20]}});
 
   // ==========================================================================
   // Squares
@@ -343,7 +377,7 @@ module pair_generator
     .ROWS  (22),
     .WIDTH (44)
   ) u_difference_tree (
-    .rows  (square_rows(22'(term_difference))),
+    .rows  (square_rows(22'(term_difference_q))),
     .sum   (difference_square_sum),
     .carry (difference_square_carry)
   );
@@ -395,16 +429,96 @@ module pair_generator
   // Compare
   // ==========================================================================
 
-  logic [46:0] near_margin;
-  logic [46:0] far_margin;
+  // A pair survives when sum^2 - d2 and d2 - dif^2 are both at or above zero.
+  // Subtracted rows enter inverted, and the ones that complete their
+  // negation are added as a constant row. Each carry chain is split after
+  // bit 23, and its high half is added in the verdict stage.
+  logic [46:0] near_sum;
+  logic [46:0] near_carry;
+  logic [46:0] far_sum;
+  logic [46:0] far_carry;
+  logic [24:0] near_low;
+  logic [24:0] far_low;
 
-  assign near_margin = 47'(square_sum_sum_q) + 47'(square_sum_carry_q)
-                     - 47'(square_delta_x_sum_q) - 47'(square_delta_x_carry_q)
-                     - 47'(square_delta_y_sum_q) - 47'(square_delta_y_carry_q);
+  carry_save_tree #(
+    .ROWS  (7),
+    .WIDTH (47)
+  ) u_near_tree (
+    .rows  ({47'd4,
+             47'(square_sum_sum_q),
+             47'(square_sum_carry_q),
+             ~47'(square_delta_x_sum_q),
+             ~47'(square_delta_x_carry_q),
+             ~47'(square_delta_y_sum_q),
+             ~47'(square_delta_y_carry_q)}),
+    .sum   (near_sum),
+    .carry (near_carry)
+  );
 
-  assign far_margin = 47'(square_delta_x_sum_q) + 47'(square_delta_x_carry_q)
-                    + 47'(square_delta_y_sum_q) + 47'(square_delta_y_carry_q)
-                    - 47'(square_difference_sum_q) - 47'(square_difference_carry_q);
+  carry_save_tree #(
+    .ROWS  (7),
+    .WIDTH (47)
+  ) u_far_tree (
+    .rows  ({47'd2,
+             47'(square_delta_x_sum_q),
+             47'(square_delta_x_carry_q),
+             47'(square_delta_y_sum_q),
+             47'(square_delta_y_carry_q),
+             ~47'(square_difference_sum_q),
+             ~47'(square_difference_carry_q)}),
+    .sum   (far_sum),
+    .carry (far_carry)
+  );
+
+  assign near_low = 25'(near_sum[23:0]) + 25'(near_carry[23:0]);
+  assign far_low  = 25'(far_sum[23:0]) + 25'(far_carry[23:0]);
+
+  logic         compare_valid_q;
+  combination_t compare_combination_q;
+  logic         compare_saturated_q;
+  logic [22:0]  compare_near_sum_q;
+  logic [22:0]  compare_near_carry_q;
+  logic         compare_near_low_carry_q;
+  logic [22:0]  compare_far_sum_q;
+  logic [22:0]  compare_far_carry_q;
+  logic         compare_far_low_carry_q;
+  logic         compare_clk;
+
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (advance & square_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_valid_q <= 1'b0;
+    end else if (advance) begin
+      compare_valid_q <= square_valid_q;
+    end
+  end
+
+  always_ff @(posedge compare_clk) begin
+    compare_combination_q    <= square_combination_q;
+    compare_saturated_q      <= square_saturated_q;
+    compare_near_sum_q       <= near_sum[46:24];
+    compare_near_carry_q     <= near_carry[46:24];
+    compare_near_low_carry_q <= near_low[24];
+    compare_far_sum_q        <= far_sum[46:24];
+    compare_far_carry_q      <= far_carry[46:24];
+    compare_far_low_carry_q  <= far_low[24];
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  logic [22:0] near_high;
+  logic [22:0] far_high;
+
+  assign near_high = compare_near_sum_q + compare_near_carry_q + 23'(compare_near_low_carry_q);
+  assign far_high  = compare_far_sum_q + compare_far_carry_q + 23'(compare_far_low_carry_q);
 
   logic         verdict_valid_q;
   logic         verdict_survives_q;
@@ -413,7 +527,7 @@ module pair_generator
 
   clock_gate u_verdict_gate (
     .clk         (clk),
-    .enable      (advance & square_valid_q),
+    .enable      (advance & compare_valid_q),
     .test_enable (test_enable),
     .gated_clk   (verdict_clk)
   );
@@ -422,21 +536,21 @@ module pair_generator
     if (reset) begin
       verdict_valid_q <= 1'b0;
     end else if (advance) begin
-      verdict_valid_q <= square_valid_q;
+      verdict_valid_q <= compare_valid_q;
     end
   end
 
   always_ff @(posedge verdict_clk) begin
-    verdict_combination_q <= square_combination_q;
-    verdict_survives_q    <= square_saturated_q | (~near_margin[46] & ~far_margin[46]);
+    verdict_combination_q <= compare_combination_q;
+    verdict_survives_q    <= compare_saturated_q | (~near_high[22] & ~far_high[22]);
   end
 
   // ==========================================================================
   // Push queue
   // ==========================================================================
 
-  assign pipeline_empty = ~(flight_valid_q[0] | flight_valid_q[1] | flight_valid_q[2]
-                            | term_valid_q | square_valid_q | verdict_valid_q);
+  assign pipeline_empty = ~(flight_valid_q[0] | flight_valid_q[1] | flight_valid_q[2] | select_valid_q
+                            | term_valid_q | square_valid_q | compare_valid_q | verdict_valid_q);
   assign push_token     = (phase_q == PHASE_DRAIN) & pipeline_empty & advance;
 
   assign enqueue      = push_token | (advance & verdict_valid_q & verdict_survives_q);
