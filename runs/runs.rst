@@ -26,6 +26,8 @@ p3     ``f6d1a6e`` with the       placement  -0.5      -0.5         -       -   
        counter fixes uncommitted
 p4     ``c844917`` (clean clone,  placement  -2.3      -6.3         -       -         -      51%
        empty HOME, .ci/run)
+p5     ``58da015`` (clean clone,  placement  -0.5      -1.0         -       -         -      51%
+       empty HOME, .ci/run)
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 2. Placement timing
@@ -66,6 +68,16 @@ uncommitted pair generator and counter changes that ``p3`` held. It gave
 synthesis and 661 s of placement at four threads. Its worst path lies in the
 same multiplier (``select_y_q[1]`` to ``partial_low_q[22]``, -2.3 ps). The
 whole ``.ci/run`` took 25 minutes and ended ``3 passed, 0 failed``.
+
+Run ``p5`` repeats that on ``58da015``, which adds a select stage and a split
+compare carry to the pair generator and moves the loader's center inversion a
+stage earlier. It gave 138,403 cells after synthesis and 28,867 um2 placed
+(51%), in 244 s of synthesis and 764 s of placement at four threads, WNS
+-0.5 ps and TNS -1.0 ps, with the worst path again in the pair-constant
+multiplier (``select_y_q[13]`` to ``partial_high_q[24]``). Its ``.ci/run``
+ended ``3 passed, 0 failed`` in 26 minutes. The register file's counter
+carry (-125 ps in ``p1``) is no longer the worst path after the mapping
+change. A split of that carry was tried and is not committed.
 
 3. Open
 =======
