@@ -133,45 +133,68 @@ module register_core
   // Counters
   // --------------------------------------------------------------------------
 
-  logic [6:0][1:0]  count_amount;
+  logic [7:0]       count_pulse;
+  logic [7:0]       count_pulse_q;
+  logic             count_reset_q;
+  logic [7:0][31:0] count_value;
   logic [7:0][31:0] counter_value;
   logic [31:0]      cycles_q;
 
-  // order of the counter addresses, CYCLES last
-  assign count_amount[0] = {1'b0, count_event};
-  assign count_amount[1] = {1'b0, count_track_stored};
-  assign count_amount[2] = {1'b0, count_track_dropped};
-  assign count_amount[3] = {1'b0, count_pair};
-  assign count_amount[4] = {1'b0, count_step};
-  assign count_amount[5] = {1'b0, count_candidate};
-  assign count_amount[6] = 2'(count_rejected_lane) + 2'(count_rejected_selection);
+  // order of the counter addresses, REJECTED twice, CYCLES last
+  assign count_pulse[0] = count_event;
+  assign count_pulse[1] = count_track_stored;
+  assign count_pulse[2] = count_track_dropped;
+  assign count_pulse[3] = count_pair;
+  assign count_pulse[4] = count_step;
+  assign count_pulse[5] = count_candidate;
+  assign count_pulse[6] = count_rejected_lane;
+  assign count_pulse[7] = count_rejected_selection;
 
+  // The counters run one cycle behind the pulses and the core reset, both
+  // registered here, so that the routes from the units and the core reset
+  // tree end at a flop. Every count lags by the same cycle, so a snapshot
+  // still holds the values of one cycle. The pulse registers need no reset,
+  // since the counts stay clear while the registered reset is high, and
+  // without one synthesis cannot merge them with equal registers in the
+  // units.
+  always_ff @(posedge clk) begin
+    count_reset_q <= reset;
+    count_pulse_q <= count_pulse;
+  end
+
+  // A pulse only opens its count's clock gate, and every count steps by one,
+  // so no pulse enters a carry chain. The two sources of REJECTED can pulse
+  // in one cycle, so each has a count of its own, and the snapshot takes
+  // their sum.
   generate
-    for (genvar i = 0; i < 7; i++) begin : g_counter
+    for (genvar i = 0; i < 8; i++) begin : g_counter
       logic [31:0] count_q;
       logic        counter_clk;
 
       clock_gate u_counter_gate (
         .clk         (clk),
-        .enable      (reset | (count_amount[i] != 2'd0)),
+        .enable      (count_reset_q | count_pulse_q[i]),
         .test_enable (test_enable),
         .gated_clk   (counter_clk)
       );
 
       always_ff @(posedge counter_clk) begin
-        if (reset) begin
+        if (count_reset_q) begin
           count_q <= 32'd0;
         end else begin
-          count_q <= count_q + 32'(count_amount[i]);
+          count_q <= count_q + 32'd1;
         end
       end
 
-      assign counter_value[i] = count_q;
+      assign count_value[i] = count_q;
     end
   endgenerate
 
+  assign counter_value[5:0] = count_value[5:0];
+  assign counter_value[6]   = count_value[6] + count_value[7];
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (count_reset_q) begin
       cycles_q <= 32'd0;
     end else begin
       cycles_q <= cycles_q + 32'd1;
