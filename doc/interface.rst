@@ -148,11 +148,11 @@ After a write of ``SNAPSHOT``, every counter is copied in one ``clk`` cycle,
 and ``SNAPSHOT`` reads 1 until the copy is readable and the handshake has
 returned to idle. Counter reads always give the last completed snapshot, all
 of whose values come from one ``clk`` cycle. Before the first snapshot they
-read zero. A counter counts an event of its kind (section 10.2 of the
-specification) in the cycle it happens: ``TRACKS`` and ``DROPPED`` when a
-track is taken, ``PAIRS`` when a pair word is pushed, ``STEPS`` when a step
-issues, ``CANDIDATES``, ``REJECTED`` and ``EVENTS`` when the outcome is
-decided.
+read zero. A counter counts each event of its kind (section 10.2 of the
+specification) a fixed number of ``clk`` cycles after it happens. The events
+are a track taken (``TRACKS``, ``DROPPED``), a pair word pushed (``PAIRS``), a
+step issued (``STEPS``) and an outcome decided (``CANDIDATES``, ``REJECTED``,
+``EVENTS``).
 
 4. Resets
 =========

@@ -28,6 +28,8 @@ p4     ``c844917`` (clean clone,  placement  -2.3      -6.3         -       -   
        empty HOME, .ci/run)
 p5     ``58da015`` (clean clone,  placement  -0.5      -1.0         -       -         -      51%
        empty HOME, .ci/run)
+p6     ``4630bc8`` (clean clone,  placement  -1.9      -2.6         -       -         -      51%
+       empty HOME, .ci/run)
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 2. Placement timing
@@ -76,8 +78,13 @@ stage earlier. It gave 138,403 cells after synthesis and 28,867 um2 placed
 -0.5 ps and TNS -1.0 ps, with the worst path again in the pair-constant
 multiplier (``select_y_q[13]`` to ``partial_high_q[24]``). Its ``.ci/run``
 ended ``3 passed, 0 failed`` in 26 minutes. The register file's counter
-carry (-125 ps in ``p1``) is no longer the worst path after the mapping
-change. A split of that carry was tried and is not committed.
+carry (-125 ps in ``p1``) was then split (``4630bc8``): each count pulse and
+the reset are registered at the counters, and each count steps by one behind
+its own clock gate. The CI run of a clean clone of that commit (``p6``) gave
+138,493 cells after synthesis and 28,888 um2 placed (51%), WNS -1.9 ps and
+TNS -2.6 ps, with the worst path still in the pair-constant multiplier
+(``select_y_q[14]`` to ``partial_high_q[22]``), and ended ``3 passed, 0
+failed`` in 26 minutes.
 
 3. Open
 =======

@@ -14,17 +14,17 @@ OpenROAD flow. It is **not signed off**: the flow ends at placement.
 
 ## Targets and results
 
-Figures come from the CI run of a clean clone of commit `58da015` (run `p5`
+Figures come from the CI run of a clean clone of commit `4630bc8` (run `p6`
 in `runs/runs.rst`), except where the row names another run. Timing rests on the typical-only SRAM views
 with a 10% derate, so every timing figure is an estimate.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS func, placed WNS | >= -45 ps at placement, 0 at sign-off | -0.5 ps (TNS -1.0 ps) | placement target met |
+| core clock at SS func, placed WNS | >= -45 ps at placement, 0 at sign-off | -1.9 ps (TNS -2.6 ps) | placement target met |
 | step slot use (workload) | >= 95% | 99.16% (bench `workload`) | met |
 | step latency, fixed | <= 40 cycles | 36 cycles (lane assertion, every bench run) | met, own script open |
-| cells | about 50,000 (estimate) | 138,403 synthesized | far over the estimate, see below |
-| synthesized cells against the planned size | <= 150,000 | 138,403 | met |
+| cells | about 50,000 (estimate) | 138,493 synthesized | far over the estimate, see below |
+| synthesized cells against the planned size | <= 150,000 | 138,493 | met |
 | outline | 1.4:1, 53% | 279.72 x 199.80 um core, 51% placed | met at placement |
 | bench on the RTL | every run passes | 9 of 9 runs, 5.4 s together | met |
 | mutants | 85% and 70% | 30 of 30 and 19 of 20 (run of `134f353`); the survivor, the lost reset of `u_selection_unit.slot_candidate`, shows only under a reset shorter than the stated minimum | met |
