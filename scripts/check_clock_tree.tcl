@@ -196,6 +196,70 @@ foreach clock $reported_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Input slew of the tree's own cells, by level
+# ----------------------------------------------------------------------------
+
+# No rule binds these pins (the slew limit binds the sinks), so the figures
+# are reported, not judged. A level without cells is printed as such, and a
+# slew that cannot be read fails the check.
+set levels {}
+foreach cell [get_cells -quiet clock_*] {
+    set name [get_full_name $cell]
+    if {[regexp {^clock_root_(clk|pclk)$} $name -> clock]} {
+        set level root
+    } elseif {[regexp {^clock_(clk|pclk)_(centre|quarter|branch|tap|sram_branch)_\d+$} $name -> clock level]} {
+    } elseif {[regexp {^clock_(sram_feed|sram|balance)_\d+$} $name -> level]} {
+        set clock {}
+    } else {
+        continue
+    }
+    set pin [get_pins -quiet $name/A]
+    if {[llength $pin] != 1} {
+        lappend failures "tree cell $name has no input A"
+        continue
+    }
+    if {$clock eq {}} {
+        set clock [join [lsort [lmap item [get_property $pin clocks] {get_name $item}]] +]
+    }
+    dict lappend levels "$clock $level" [list $name $pin]
+}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] != 1} {
+        continue
+    }
+    set clock [join [lsort [lmap item [get_property $pin clocks] {get_name $item}]] +]
+    dict lappend levels "$clock gate" [list [get_full_name $cell] $pin]
+}
+set slew_lines {}
+foreach clock $reported_clocks {
+    foreach level {root centre quarter branch tap sram_branch sram_feed sram balance gate} {
+        if {![dict exists $levels "$clock $level"]} {
+            lappend slew_lines [format "%-4s %-2s  %-12s none" $clock $corner $level]
+            continue
+        }
+        set worst {}
+        set count 0
+        foreach entry [dict get $levels "$clock $level"] {
+            lassign $entry name pin
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} {
+                lappend failures "slew at $name/A could not be read ($slew)"
+                continue
+            }
+            incr count
+            if {$worst eq {} || $slew > [lindex $worst 0]} {
+                set worst [list $slew $name]
+            }
+        }
+        if {$count} {
+            lappend slew_lines [format "%-4s %-2s  %-12s %4d cells  input slew at most %6.1f ps at %s" \
+                $clock $corner $level $count [lindex $worst 0] [lindex $worst 1]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Reference reports
 # ----------------------------------------------------------------------------
 
@@ -206,6 +270,10 @@ report_clock_skew -digits 1
 # Verdict
 # ----------------------------------------------------------------------------
 
+puts ""
+foreach line $slew_lines {
+    puts "slew: $line"
+}
 puts ""
 foreach line $lines {
     puts $line

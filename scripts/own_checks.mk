@@ -58,7 +58,7 @@ $(foreach corner,$(CLOCK_CORNERS),\
 code=0; \
 STAGE_DB=$(1) CORNER=$(corner) SPEF="$(SPEF_$(corner))" FUNC_SDC=$(FUNC_SDC) \
     $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl > $(2)/$(corner).log 2>&1 || code=$$?; \
-grep -E "^parasitics|^(clk|pclk) " $(2)/$(corner).log | sed 's/^/  /' || true; \
+grep -E "^parasitics|^(clk|pclk) |^slew: clk .* (centre|quarter|branch|tap) " $(2)/$(corner).log | sed 's/^/  /' || true; \
 grep -E "^(FAIL|Error)|\[ERROR" $(2)/$(corner).log | head -20 | sed 's/^/  /' || true; \
 if [ $$code -ne 0 ] || ! grep -q "^check_clock_tree: PASS" $(2)/$(corner).log; then failed="$$failed $(corner)"; fi; \
 ) \
