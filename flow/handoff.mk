@@ -64,46 +64,75 @@ handoff:
 READBACK_DIR     ?= $(HANDOFF_DIR)_readback
 READBACK_BAD_DIR ?= $(HANDOFF_DIR)_readback_bad
 
-# $(call readback_run,NETLIST,SPEF,DIR): both parts, each with its log;
-# sets result to PASS or FAIL
+# Timing is read back in one OpenSTA session for each mode and corner.
+READBACK_TIMINGS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+
+# $(call readback_run,LEF,NETLIST,SPEF_DIR,LIB_DIR,TIMINGS,DIR): every
+# part, each with its log; sets result to PASS or FAIL. SPEF_DIR holds
+# v0f_CORNER.spef and LIB_DIR v0f_CORNER.lib.
 define readback_run
-mkdir -p $(3); \
+mkdir -p $(6); \
 result=PASS; \
-READBACK_PART=layout HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NETLIST=$(1) \
+READBACK_PART=layout HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(1) HANDOFF_NETLIST=$(2) \
     THREADS=$(HANDOFF_THREADS) openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_readback.tcl \
-    > $(3)/layout.log 2>&1 || result=FAIL; \
-READBACK_PART=timing HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NETLIST=$(1) HANDOFF_SPEF=$(2) SIGNOFF_REPORT=$(HANDOFF_SIGNOFF) \
-    $(HANDOFF_STA) scripts/handoff_readback.tcl > $(3)/timing.log 2>&1 || result=FAIL; \
-grep -hE "^(PASS|FAIL) |^Error" $(3)/layout.log $(3)/timing.log | sed 's/^/  /'; \
-for part in layout timing; do grep -q "^handoff_readback $$part: PASS" $(3)/$$part.log || result=FAIL; done
+    > $(6)/layout.log 2>&1 || result=FAIL; \
+parts=layout; \
+for timing in $(5); do \
+    mode=$${timing%_*}; corner=$${timing#*_}; \
+    READBACK_PART=timing MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NETLIST=$(2) READBACK_WORK=$(6)/work \
+        HANDOFF_SPEF=$(3)/v0f_$$corner.spef SIGNOFF_REPORT=$(HANDOFF_SIGNOFF) \
+        $(HANDOFF_STA) scripts/handoff_readback.tcl > $(6)/timing_$$timing.log 2>&1 || result=FAIL; \
+    parts="$$parts timing_$$timing"; \
+done; \
+READBACK_PART=models HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NETLIST=$(2) HANDOFF_LIB_DIR=$(4) \
+    $(HANDOFF_STA) scripts/handoff_readback.tcl > $(6)/models.log 2>&1 || result=FAIL; \
+parts="$$parts models"; \
+for part in $$parts; do \
+    grep -hE "^(PASS|FAIL) |^Error" $(6)/$$part.log | sed "s/^/  $$part: /"; \
+    grep -q "^handoff_readback $${part%%_*}: PASS" $(6)/$$part.log || result=FAIL; \
+done
 endef
 
 handoff-readback:
 	@$(call handoff_input,handoff-readback,$(HANDOFF_DIR)/v0f.v); \
 	$(call handoff_input,handoff-readback,$(HANDOFF_SIGNOFF)); \
-	$(call readback_run,$(HANDOFF_DIR)/v0f.v,$(HANDOFF_DIR)/spef/v0f_SS.spef,$(READBACK_DIR)); \
+	$(call readback_run,$(HANDOFF_DIR)/v0f.lef,$(HANDOFF_DIR)/v0f.v,$(HANDOFF_DIR)/spef,$(HANDOFF_DIR)/lib,$(READBACK_TIMINGS),$(READBACK_DIR)); \
 	echo "$$result handoff-readback: views in $(HANDOFF_DIR) ($(READBACK_DIR))"; \
 	[ $$result = PASS ]
 
-# Bad inputs: the netlist without the port trk_last, and the SS SPEF without
-# the parasitics of its third net. Both must be caught.
+# Bad inputs, one fault in each view that is read: the netlist without the
+# port trk_last; the SS SPEF without the parasitics of its third net; the
+# abstract with its M5 obstruction cut 0.5 um short of the top edge; the FF
+# model with the SS model's delays. Each must be caught. Timing is read at
+# SS in func only.
 handoff-readback-bad:
 	@$(call handoff_input,handoff-readback-bad,$(HANDOFF_DIR)/v0f.v); \
 	$(call handoff_input,handoff-readback-bad,$(HANDOFF_SIGNOFF)); \
-	mkdir -p $(READBACK_BAD_DIR); \
+	rm -rf $(READBACK_BAD_DIR); \
+	mkdir -p $(READBACK_BAD_DIR)/spef $(READBACK_BAD_DIR)/lib; \
 	sed -e '/^    trk_last,$$/d' -e '/^ input trk_last;$$/d' $(HANDOFF_DIR)/v0f.v > $(READBACK_BAD_DIR)/v0f.v; \
 	awk '/^\*D_NET/ { nets++ } nets == 3 && !done { if (/^\*END/) done = 1; next } { print }' \
-	    $(HANDOFF_DIR)/spef/v0f_SS.spef > $(READBACK_BAD_DIR)/v0f_SS.spef; \
-	if cmp -s $(HANDOFF_DIR)/v0f.v $(READBACK_BAD_DIR)/v0f.v || cmp -s $(HANDOFF_DIR)/spef/v0f_SS.spef $(READBACK_BAD_DIR)/v0f_SS.spef; then \
+	    $(HANDOFF_DIR)/spef/v0f_SS.spef > $(READBACK_BAD_DIR)/spef/v0f_SS.spef; \
+	awk '/^    LAYER M5 ;$$/ { m5 = 1; print; next } \
+	     m5 && /RECT/ { $$5 = $$5 - 0.5; printf "     RECT  %s %s %s %s ;\n", $$2, $$3, $$4, $$5; m5 = 0; next } \
+	     { m5 = 0; print }' $(HANDOFF_DIR)/v0f.lef > $(READBACK_BAD_DIR)/v0f.lef; \
+	cp $(HANDOFF_DIR)/lib/v0f_SS.lib $(HANDOFF_DIR)/lib/v0f_TT.lib $(READBACK_BAD_DIR)/lib/; \
+	sed 's/^library (v0f_SS)/library (v0f_FF)/' $(HANDOFF_DIR)/lib/v0f_SS.lib > $(READBACK_BAD_DIR)/lib/v0f_FF.lib; \
+	if cmp -s $(HANDOFF_DIR)/v0f.v $(READBACK_BAD_DIR)/v0f.v || cmp -s $(HANDOFF_DIR)/spef/v0f_SS.spef $(READBACK_BAD_DIR)/spef/v0f_SS.spef \
+	    || cmp -s $(HANDOFF_DIR)/v0f.lef $(READBACK_BAD_DIR)/v0f.lef || cmp -s $(HANDOFF_DIR)/lib/v0f_SS.lib $(READBACK_BAD_DIR)/lib/v0f_FF.lib; then \
 	    echo "FAIL handoff-readback-bad: a fault could not be planted"; exit 1; \
 	fi; \
-	$(call readback_run,$(READBACK_BAD_DIR)/v0f.v,$(READBACK_BAD_DIR)/v0f_SS.spef,$(READBACK_BAD_DIR)); \
-	echo "$$result handoff-readback: the netlist and SPEF with one fault each ($(READBACK_BAD_DIR))"; \
-	if [ $$result = FAIL ] && grep -q "^FAIL pin_count:.*not in the LEF: trk_last\|^FAIL pin_count:.*not in the netlist: trk_last" $(READBACK_BAD_DIR)/layout.log \
-	    && grep -q "^FAIL spef:" $(READBACK_BAD_DIR)/timing.log; then \
-	    echo "handoff-readback-bad: the missing port and the missing net are caught"; \
+	$(call readback_run,$(READBACK_BAD_DIR)/v0f.lef,$(READBACK_BAD_DIR)/v0f.v,$(READBACK_BAD_DIR)/spef,$(READBACK_BAD_DIR)/lib,func_SS,$(READBACK_BAD_DIR)); \
+	echo "$$result handoff-readback: the views with one fault each ($(READBACK_BAD_DIR))"; \
+	caught=""; \
+	grep -q "^FAIL pin_count:.*not in the LEF: trk_last\|^FAIL pin_count:.*not in the netlist: trk_last" $(READBACK_BAD_DIR)/layout.log && caught="$$caught port"; \
+	grep -q "^FAIL lef_obstructions:.*short of it:.*M5 (" $(READBACK_BAD_DIR)/layout.log && caught="$$caught obstruction"; \
+	grep -q "^FAIL spef:" $(READBACK_BAD_DIR)/timing_func_SS.log && caught="$$caught net"; \
+	grep -q "^FAIL liberty_corners:" $(READBACK_BAD_DIR)/models.log && caught="$$caught model"; \
+	if [ $$result = FAIL ] && [ "$$caught" = " port obstruction net model" ]; then \
+	    echo "handoff-readback-bad: the missing port, the short obstruction, the missing net and the wrong model are caught"; \
 	else \
-	    echo "handoff-readback-bad: the faults were not caught"; exit 1; \
+	    echo "handoff-readback-bad: caught only:$$caught"; exit 1; \
 	fi
 
 # ============================================================================

@@ -48,9 +48,57 @@ if {$step eq "parasitics"} {
 
 # Every routing layer that the block uses is blocked whole, so the top
 # routes over the macro on none of M1 to M9.
+#
+# write_abstract_lef bloats each layer to the bounding box of the block's
+# shapes, which ends where the top row ends, below the die's top edge. Each
+# obstruction is widened here to the whole outline, so that the top routes
+# no wire inside the outline beside the block's own shapes.
+proc outline_obstructions {lef die} {
+    lassign $die left bottom right top
+    set handle [open $lef]
+    set lines [split [read $handle] \n]
+    close $handle
+
+    set inside 0
+    set widened 0
+    set kept {}
+    foreach line $lines {
+        if {[string trim $line] eq "OBS"} {
+            set inside 1
+        } elseif {$inside && [string trim $line] eq "END"} {
+            set inside 0
+        } elseif {$inside && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> indent x1 y1 x2 y2]} {
+            if {$x1 < $left - 1e-6 || $y1 < $bottom - 1e-6 || $x2 > $right + 1e-6 || $y2 > $top + 1e-6} {
+                error "obstruction $x1 $y1 $x2 $y2 lies outside the outline $die"
+            }
+            set line "${indent}RECT  $left $bottom $right $top ;"
+            incr widened
+        } elseif {$inside && [string trim $line] ne "" && ![regexp {^\s*LAYER\s+\S+\s*;$} $line]} {
+            error "unparsed obstruction line in $lef: $line"
+        }
+        lappend kept $line
+    }
+    if {$widened == 0} {
+        error "no obstruction found in $lef"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $kept \n]
+    close $handle
+    return $widened
+}
+
 if {$step eq "abstract"} {
     load_stage $database SS $repair_vts
     write_abstract_lef -bloat_occupied_layers $handoff/v0f.lef
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$block getDieArea]
+    set die [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        string trimright [string trimright [format %.4f [expr {double($value) / $dbu}]] 0] .
+    }]
+    set widened [outline_obstructions $handoff/v0f.lef $die]
+    puts "abstract: $widened obstructions widened to the outline $die"
 }
 
 # ----------------------------------------------------------------------------
@@ -95,7 +143,8 @@ proc standalone_sdc {source target corner arrivals keep_driver} {
             }
             lappend kept "# Port budgets count from the clock arrival at the register nearest the mean"
             lappend kept "# latency, early and late, measured at $corner on the routed database with its"
-            lappend kept "# extracted parasitics (ps). Late input and early output arrivals bind setup."
+            lappend kept "# extracted parasitics (ps). As with a reference pin, each -max delay counts"
+            lappend kept "# from the late arrival and each -min delay from the early one."
             continue
         }
         if {[regexp {^set at_(\w+)\s+\[at_mean_arrival (\w+)\]} $line -> label clock]} {
@@ -106,13 +155,10 @@ proc standalone_sdc {source target corner arrivals keep_driver} {
         }
         if {[regexp {^(set_input_delay|set_output_delay)(\s+)\{\*\}\$at_(\w+) -(max|min)(\s+)(\S+)(\s+)(.*)$} \
                 $line -> command gap clock side pad delay gap2 objects]} {
-            if {$command eq "set_input_delay"} {
-                set sign +
-                set arrival [dict get {max late min early} $side]
-            } else {
-                set sign -
-                set arrival [dict get {max early min late} $side]
-            }
+            # A reference pin gives its late arrival to -max and its early
+            # arrival to -min, at inputs and outputs alike.
+            set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
+            set arrival [dict get {max late min early} $side]
             lappend kept "$command$gap-clock $clock -$side$pad\[expr {$delay $sign \$${clock}_${arrival}_arrival}\]$gap2$objects"
             continue
         }
@@ -225,7 +271,7 @@ if {$step eq "notes"} {
     puts $handle [format "%-32s %s" File Contents]
     puts $handle [format "%-32s %s" v0f.gds "layout, cells merged from the kit"]
     puts $handle [format "%-32s %s" v0f.v "netlist without taps, fillers and decaps"]
-    puts $handle [format "%-32s %s" v0f.lef "abstract: pins on their layers, M1 to M9 blocked over the whole block"]
+    puts $handle [format "%-32s %s" v0f.lef "abstract: pins on their layers, M1 to M9 blocked over the whole outline"]
     puts $handle [format "%-32s %s" lib/v0f_CORNER.lib "timing model of one corner, from the func constraints without drivers"]
     puts $handle [format "%-32s %s" spef/v0f_CORNER.spef "parasitics, one nominal extraction (the kit has one rule set)"]
     puts $handle [format "%-32s %s" sdc/v0f_MODE_CORNER.sdc "constraints of one mode at one corner, standalone"]
