@@ -227,6 +227,13 @@ The ``clk`` period is 909 ps in ``func`` and 10 ns in ``shift``, and
 uncertainty 8 ps. ``scan_en`` selects the mode and is held at 0 in ``func``
 and at 1 in ``shift``. The resets have no budget (section 6).
 
+In the block's own constraints the reference of each budget is a register
+clock pin at the mean latency. That pin gives its late arrival to every
+maximum delay and its early arrival to every minimum delay, at inputs and
+outputs alike. The standalone constraints of the hand-off (section 10) write
+both arrivals as numbers for their corner and use them the same way, so
+that they time the ports as sign-off did.
+
 6. Resets
 =========
 
@@ -284,6 +291,15 @@ shifts in 579 ``pclk`` cycles over the same time. The flow writes the order
 of each chain, from ``scan_in`` to ``scan_out``, beside the database. Each
 chain shifted a pattern through the routed netlist of run f5 in simulation.
 
+The kit's clock gates (``ICGx*``) carry a ``when`` condition on their
+``CLK`` to ``GCLK`` arcs. OpenSTA reads it as a gate that passes no edge
+once ``scan_en`` holds the gate open, so with the kit's libraries as they
+are, the registers behind the gates go untimed in ``shift``. Sign-off
+times them, since the sign-off command reads copies of the sequential
+libraries without that condition, and the hand-off read-back does the same
+in a run-time copy of its own (section 10). The
+chip's timing of ``shift`` must do likewise, or it misses those paths.
+
 8. SRAM timing views
 ====================
 
@@ -313,8 +329,53 @@ SRAM timing views            typical only, so every timing figure is an
                              estimate (section 8)
 DRC                          judged on 122 of the die's 609 windows, the
                              sign-off command's sample
-hand-off read-back           only the SS ``func`` setup slack is compared
-                             with sign-off
-abstract LEF                 obstructions end 0.41 um below the die's top
-                             edge
+SPEF of each corner          the kit has one extraction rule set, so the
+                             three corners share one nominal extraction
+                             (section 10)
 ===========================  =================================================
+
+10. Hand-off views
+==================
+
+``make handoff`` writes the views below into ``build/handoff/`` from the
+final database; none of them is kept in the repository.
+
+===============================  ==================================================
+view                             content
+===============================  ==================================================
+``v0f.gds``, ``v0f.v``           layout and final netlist
+``v0f.lef``                      abstract: signal pins on their layers, the M9
+                                 supply pins, and M1 to M9 blocked over the whole
+                                 outline
+``lib/v0f_CORNER.lib``           timing model of SS, TT and FF, each written in an
+                                 OpenROAD session of its own corner, from the
+                                 ``func`` constraints without a driving cell
+``spef/v0f_CORNER.spef``         parasitics of the routed database; the kit has one
+                                 rule set, so the nominal extraction stands for max
+                                 RC at SS, for min RC at FF and for TT
+``sdc/v0f_MODE_CORNER.sdc``      constraints of ``func`` and ``shift`` at each
+                                 corner, standalone: the reference arrivals of the
+                                 port budgets are numbers (section 5), and nothing
+                                 is sourced
+``notes.txt``                    the list of views and the reference arrivals
+===============================  ==================================================
+
+``make handoff-readback`` reads the views back. OpenROAD reads the abstract
+with the kit's LEFs and links the netlist: both supply pins, M1 to M9
+blocked over the outline, and the same 300 signal pins with the same
+directions as the netlist's ports. OpenSTA then times the netlist with the
+SPEF and the standalone constraints, one session for each mode and corner,
+with the sequential libraries read without the clock gates' ``when``
+condition (section 7): every loaded net must carry parasitics, and the
+setup and hold slack of each mode and corner must lie within 2 ps of the
+sign-off run's (``HANDOFF_SIGNOFF`` names its report). Last, each timing
+model must read as cell ``v0f``, and the clock-to-output delay of every
+output must be shortest at FF and longest at SS, which a model that took
+another corner's delays breaks. On run f5's database all twelve slacks
+matched sign-off's within 0.00 ps, among them setup at SS in ``func``
+(+5.119 ps) and hold at FF (+3.274 ps against 3.277). ``make
+handoff-readback-bad`` plants one fault in each view (a netlist without
+``trk_last``, a SPEF without one net, an abstract whose M5 obstruction ends
+0.5 um short of the top edge, and the SS model under the FF name) and must
+see each one caught.
+
