@@ -118,16 +118,20 @@ Open or weak, with their reasons:
   power and the static drop are estimates too.
 - The sign-off DRC ran on 122 of the die's 609 windows (the command's
   sample); the others are unjudged.
-- The clock tree's quarter buffer inputs saw 112 ps of slew at SS in the
-  tree's trial on run `f3`'s placement (estimate); they were not measured
-  on `f5`. No rule binds those pins, and register and SRAM clock pins stay
-  under 60 ps at TT (sign-off 31.5 ps in `f5`).
+- No rule binds the input slew of the clock tree's own buffers. The clock
+  tree check now reports it by level: on `f5` with its sign-off parasitics,
+  at SS, the `clk` quarter buffer inputs read 85.4 ps (112 ps in the tree's
+  trial on `f3`'s placement), the tap inputs 88.6 ps and the gate copies
+  81.7 ps. Register and SRAM clock pins stay under 60 ps at TT (sign-off
+  31.5 ps in `f5`).
 - The lane stage table ran on `f5`'s database with `f5`'s sign-off
   parasitics; the cloned-register list comes from `f4`'s placement stage,
   which `f5` keeps.
-- The hand-off read-back compares only the SS `func` setup slack with
-  sign-off; TT, FF, hold and `shift` are not compared. The abstract LEF's
-  obstructions end 0.41 um below the die's top edge.
+- The kit's clock gate model (a `when` condition on the `CLK` to `GCLK`
+  arcs) leaves the registers behind the gates untimed in `shift` when
+  OpenSTA reads the kit's libraries as they are. The hand-off read-back
+  reads run-time copies without that condition, as the sign-off command
+  does; the integration notes (section 7) tell the chip to do the same.
 - The control mutant survivor (the lost reset of
   `u_selection_unit.slot_candidate`) is argued, not proved, to show only
   under a reset shorter than the stated minimum.
@@ -147,11 +151,18 @@ obstructions), Liberty for SS, TT and FF (each written in a session of its
 own corner, from the `func` SDC without `set_driving_cell`), SPEF for each
 corner, and the SDC of each mode and corner standing alone, with the clock
 arrivals that the port budgets count from written as numbers.
-`make handoff-readback` reads the LEF and netlist in OpenROAD and the
-netlist, SPEF and SDC in OpenSTA, and holds the SS setup slack to the
-sign-off run's within 2 ps (`HANDOFF_SIGNOFF` names that run's report);
-`make handoff-readback-bad` feeds it a netlist without a port and a SPEF
-without a net and must see both fail. None of the views is committed.
+The abstract blocks M1 to M9 over the whole outline. `make
+handoff-readback` reads the LEF and netlist in OpenROAD (pins, directions,
+supply pins, obstructions over the outline), then times the netlist with
+the SPEF and the standalone SDC in OpenSTA, one session for each mode and
+corner, and holds the setup and hold slack of `func` and `shift` at SS, TT
+and FF to the sign-off run's within 2 ps (`HANDOFF_SIGNOFF` names that
+run's report); last, each Liberty model must read, with its
+clock-to-output delays shortest at FF and longest at SS. `make
+handoff-readback-bad` feeds it a netlist without a port, a SPEF without a
+net, an abstract with one obstruction short of the outline and the SS model
+under the FF name, and must see all four caught. None of the views is
+committed. The integration notes (section 10) describe each view.
 
 ## Layout of the repository
 
