@@ -17,8 +17,9 @@ fitter, which abuts the west edge, and records go to the event builder
 across a channel on the east edge. APB, both clocks, both resets and the
 scan ports are on the south edge.
 
-The block is signed off in run f5 (section 9). Each figure below names the
-run that gave it. Timing figures rest on the typical-only SRAM views
+The block is signed off in run f5 and released as 1.0 from run r1, a
+rebuild of the same database from an empty build folder (section 9). Each
+figure below names the run that gave it. Timing figures rest on the typical-only SRAM views
 (section 8), so they are estimates.
 
 2. Outline and pins
@@ -167,6 +168,21 @@ pclk   SS      166.8  194.2      33.6   19.3
 pclk   TT      127.2  148.2      28.1   16.5
 pclk   FF      105.2  123.3      25.5   14.9
 =====  ======  =====  =========  =====  ===========
+
+The same check on release run r1, whose database is that of run f5, with
+r1's own sign-off parasitics gave the same figures. It also reports the
+input slew of the tree's own cells, which no rule binds (the slew limit
+binds the register and SRAM clock pins). The worst ``clk`` figures of r1,
+in ps, by level:
+
+===========  ====  ====  ====
+level        SS    TT    FF
+===========  ====  ====  ====
+centre       43.9  42.2  42.6
+quarter      85.4  82.4  82.6
+branch       47.4  42.9  42.9
+tap          88.6  82.1  81.3
+===========  ====  ====  ====
 
 The ``clk`` tree must keep its insertion within 350 ps and its skew within
 80 ps at each corner, and it does at every corner. Sign-off allows
@@ -318,7 +334,9 @@ checked against a slow or a fast SRAM view.
 
 Run f5 is signed off: the sign-off command gave ``SIGNOFF PASS`` with 28
 checks passed, and every own check of the project passed on the same
-database. Setup at SS in ``func`` holds with +5.1 ps and hold with +3.3 ps
+database. Release run r1 rebuilt that database from an empty build folder,
+and its sign-off and own checks passed again with the same figures
+(README, section "Release 1.0"). Setup at SS in ``func`` holds with +5.1 ps and hold with +3.3 ps
 at FF, and every port budget is met. What the sign-off does not cover, and
 what the chip team must therefore keep in mind, is listed below.
 

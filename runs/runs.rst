@@ -17,7 +17,8 @@ global route row the router's estimates. Hold is the worst at SS and FF. The
 SRAMs have typical-only views with a 10% derate, so all timing figures are
 estimates. Run ``f1`` is recorded in ``first_full_pass.rst``, runs ``f2``
 and ``f3`` in ``second_pass.rst``, runs ``f4`` and ``f5`` in
-``closure_pass.rst``.
+``closure_pass.rst``, and the release run ``r1``, whose netlists and DEF
+files equal ``f5``'s, in ``release_1_0.rst``.
 
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 run    RTL and flow               stage      WNS (ps)  TNS (ps)     hold    overflow  DRC    area (util.)
@@ -58,6 +59,9 @@ f4     ``b896d63``, make signoff  placement  -1.9      -5.9         -       -   
                                   sign-off   -7.3      -22.9        pass    -         0      53.2%
 f5     ``02cd2bc``, SLVT swap on  swap       +5.1      0.0          +4.1    0         0      53.2%
        the ECO database of f4     sign-off   +5.1      0.0          pass    -         0      53.2%
+r1     ``757fd86``, make signoff  sign-off   +5.1      0.0          pass    -         0      53.2%
+       from a fresh clone and an
+       empty build/ (release 1.0)
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 Rows ``f2`` detailed route and ECO and ``f3`` ECO are timed on the ECO

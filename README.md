@@ -10,10 +10,14 @@ stream. It is one flat ASAP7 hard macro (level `v0f`) for 1.1 GHz at SS with
 ten SRAM macros, built from SystemVerilog with the team's own Yosys and
 OpenROAD flow.
 
-Run `f5` (record `runs/closure_pass.rst`) is **signed off** and released
-as 1.0: the sign-off command gave `SIGNOFF PASS v0f: 28 passed` with
-`--record` and `SIGNOFF PASS v0f: 29 passed` with `--release`, and every own
-check passed on the same database.
+Release 1.0 (run `r1`, record `runs/release_1_0.rst`) is **signed off**: a
+fresh clone of commit `757fd86` with an empty `build/` ran `make signoff
+SIGNOFF_FLAGS=--record`, whose sign-off command gave `SIGNOFF PASS v0f: 27
+passed` and whose own checks all passed, and `signoff run signoff/v0f.toml
+--release` on its result gave `SIGNOFF PASS v0f: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`. Its netlists and DEF files are
+byte for byte those of run `f5` (record `runs/closure_pass.rst`), and its
+GDS differs only in its time stamps.
 
 The RTL is frozen at commit `b3ca9cc`, which changed the result and pair
 FIFOs so that `res_ready` reaches only register enables and the output
@@ -23,17 +27,37 @@ stage (the setup miss of run `f3`).
 
 ## Release 1.0
 
-Release 1.0 is the routed database of run `f5`, built by make from commit
-`02cd2bc` (RTL `b3ca9cc`). `signoff run signoff/v0f.toml -j 6 --out
-build/signoff/release --release` on it gave
-`SIGNOFF PASS v0f: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults` (tool lines in `runs/release_signoff.txt`). Every figure
-below names its run. The hand-off views come from `make handoff` on the
-same database (section "Hand-off views"); `make handoff-readback` passed
-against the release database, with the SS `func` setup slack 0.00 ps from
-sign-off's. The stages were taken from this session's build cache, which
-make keys by content, not rebuilt from an empty `build/` (see the open
-items).
+Release 1.0 is run `r1`: every stage built by make from a fresh clone of
+commit `757fd86` (RTL `b3ca9cc`) into an empty `build/`, then signed off
+(record `runs/release_1_0.rst`):
+
+- `make signoff SIGNOFF_FLAGS=--record` ran the flow (103 minutes), the
+  sign-off command through its `signoff-command` target (`SIGNOFF PASS v0f:
+  27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults, record`; the fresh clone had no lock folder beside it, so `lock`
+  compared nothing) and every own check (all pass). Tool lines in
+  `runs/release_1_0_signoff.txt`.
+- `signoff run signoff/v0f.toml --release -j 8 --out
+  build/signoff/v0f.release` on that result, with the lock folder linked
+  beside the clone as on the CI machine, gave `SIGNOFF PASS v0f: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults` in 41
+  minutes, its record check holding the figures to `runs/signoff.csv`.
+  Tool lines in `runs/release_1_0_release.txt`.
+- The synthesized netlist, the placement and tree databases, the routed,
+  ECO and final DEF files and the ECO and final netlists are the same bytes
+  as run `f5`'s, and the GDS differs only in its time stamps, so every
+  figure of `f5` below holds for the release.
+- From commit `f0e3867` (hand-off scripts and documents only, no stage or
+  sign-off input changed), on `r1`'s database: `make handoff` wrote every
+  view, `make handoff-readback` passed with all twelve slacks (setup and
+  hold, `func` and `shift`, SS, TT and FF) within 0.00 ps of sign-off's,
+  and `make handoff-readback-bad` caught each planted fault; `make
+  stage-table` and `make clone-list` wrote `doc/lane_stage_table.rst` and
+  `doc/register_clones.txt` for `r1`.
+
+Before that, the release bars had been run on `f5` as built in the
+content-keyed build cache (`runs/release_signoff.txt`, `SIGNOFF PASS v0f:
+29 passed`).
 
 ## Targets and results
 
@@ -43,8 +67,11 @@ the SLVT swap stage of commit `02cd2bc` on it. The sign-off figures are from
 `signoff run signoff/v0f.toml -j 7 --out build/signoff/f5 --record` on that
 database, and the own checks ran on it in `make signoff`. Where a figure
 rests on `f4`'s sign-off parasitics, the wires are the same as in `f5`,
-whose stage only swaps cells in place. Timing rests on the typical-only SRAM
-views with a 10% derate, so every timing figure is an estimate.
+whose stage only swaps cells in place. Release run `r1` rebuilt the same
+database from an empty `build/` and gave the same sign-off figures
+(`runs/signoff.csv` unchanged) and the same own-check figures. Timing rests
+on the typical-only SRAM views with a 10% derate, so every timing figure is
+an estimate.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -70,10 +97,10 @@ views with a 10% derate, so every timing figure is an estimate.
 | detailed routing | no marker | 0 (`f5`) | met |
 | slew, capacitance, fanout | sign-off electrical | 13 of 13 items pass (`f5`; `f4` had 14 pins at 327.5 ps) | met |
 | final netlist against the RTL | sign-off rtl check | passes; 291 of 57,339 compare points rest on random runs (restructured multipliers) (`f5`) | met |
-| lane 0 stages | every stage positive at SS | worst stage +5.1 ps (adder result sums), 134 stages (`doc/lane_stage_table.rst`, `f5`) | met |
-| hand-off views | read back, SS setup within 2 ps of sign-off | 15 of 15 read-back items pass; SS func setup 0.005119 ns against sign-off's 0.005119 ns; the `-bad` twin catches a missing port and a dropped SPEF net (`f5`) | met |
-| sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS v0f: 28 passed` (`f5`, `--record`) | met |
-| release bars | `--release` passes | `SIGNOFF PASS v0f: 29 passed` (`f5`, `--release`) | met |
+| lane 0 stages | every stage positive at SS | worst stage +5.1 ps (adder result sums), 134 stages (`doc/lane_stage_table.rst`, `r1`; the same on `f5`) | met |
+| hand-off views | read back, SS setup within 2 ps of sign-off | every read-back item passes; setup and hold of `func` and `shift` at SS, TT and FF all within 0.00 ps of sign-off's (SS func setup 0.005119 ns against 0.005119 ns); the `-bad` twin catches a missing port, a dropped SPEF net, a short obstruction and a wrong-corner model (`r1`) | met |
+| sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS v0f: 28 passed` (`f5`, `--record`); `SIGNOFF PASS v0f: 27 passed`, lock not applicable (`r1`, `make signoff`, `--record`) | met |
+| release bars | `--release` passes | `SIGNOFF PASS v0f: 29 passed` (`r1`, `--release`, from an empty `build/`) | met |
 
 The cell count is far above the estimate of about 50,000 because the
 specification's arithmetic is exact: the selection unit alone is about
@@ -102,17 +129,14 @@ latency), each with a twin that feeds it a faulty input and was seen to
 fail; the hand-off views with their read-back (`make handoff`,
 `make handoff-readback`); the lane stage table (`doc/lane_stage_table.rst`),
 the cloned-register list (`doc/register_clones.txt`) and the integration
-notes (`doc/integration.rst`).
+notes (`doc/integration.rst`); release 1.0, made by `make signoff` from a
+fresh clone with an empty `build/` and passed by the release bars.
 
 Open or weak, with their reasons:
 
-- Release 1.0 was signed off from the stage databases that make had built
-  in this session, whose inputs it matched by content, not from a clean
-  checkout with an empty `build/`: a full build takes about 100 minutes and
-  the sign-off command 45 more, which did not fit the session after the
-  closure fixes. Run `f5`'s sign-off and the release run were started by
-  hand with their own `--out` folders, side by side, on the database that
-  `make signoff` built, instead of through the `signoff-command` target.
+- The sign-off command inside `make signoff` of release run `r1` did not
+  compare the lock (the fresh clone had no lock folder beside it); the
+  release run on the same result did, and passed it.
 - Every timing figure rests on the typical-only SRAM views with a 10%
   derate, so the slack, clock and port figures are estimates; the SRAM
   power and the static drop are estimates too.
@@ -124,9 +148,9 @@ Open or weak, with their reasons:
   trial on `f3`'s placement), the tap inputs 88.6 ps and the gate copies
   81.7 ps. Register and SRAM clock pins stay under 60 ps at TT (sign-off
   31.5 ps in `f5`).
-- The lane stage table ran on `f5`'s database with `f5`'s sign-off
-  parasitics; the cloned-register list comes from `f4`'s placement stage,
-  which `f5` keeps.
+- The lane stage table and the cloned-register list were written from
+  release run `r1` (its database and sign-off parasitics, and its placement
+  stage); their bodies are the same as those from `f5` and `f4`.
 - The kit's clock gate model (a `when` condition on the `CLK` to `GCLK`
   arcs) leaves the registers behind the gates untimed in `shift` when
   OpenSTA reads the kit's libraries as they are. The hand-off read-back
