@@ -346,7 +346,9 @@ item                         state (run f5)
 SRAM timing views            typical only, so every timing figure is an
                              estimate (section 8)
 DRC                          judged on 122 of the die's 609 windows, the
-                             sign-off command's sample
+                             sign-off command's sample; five further draws
+                             on release run r1 passed too, and windows that
+                             no draw took are unjudged
 SPEF of each corner          the kit has one extraction rule set, so the
                              three corners share one nominal extraction
                              (section 10)

@@ -121,12 +121,18 @@ parasitics:
   ``doc/register_clones.txt``, whose bodies are the same as those of
   ``f5`` and ``f4``: every stage of lane 0 positive at SS, the worst +5.1 ps.
 
+The DRC check judges a sample of 122 of the die's 609 windows. Five more
+draws on ``r1``'s database (``signoff run signoff/v0f.toml --only drc
+--seed N``, N = 1 to 5, each with its own ``--out``, about 19 minutes each
+at four threads) all passed (tool lines in
+``runs/release_1_0_drc_draws.txt``).
+
 5. Open
 =======
 
 - Every timing figure rests on the typical-only SRAM views (estimates).
-- The sign-off DRC judged 122 of the die's 609 windows, the command's
-  sample.
+- The sign-off DRC judges sampled windows; six draws passed, and windows
+  that none took are unjudged.
 - The control mutant survivor (``u_selection_unit.slot_candidate`` with its
   reset stuck) is argued, not proved, to show only under a reset shorter
   than the stated minimum.

@@ -93,7 +93,7 @@ an estimate.
 | coverage | 90% lines and branches | 100% and 100%, three reasoned exclusions | met |
 | mutants | 85% and 70% | 30 of 30 and 19 of 20 (`f5`) | met |
 | static IR drop | <= 3% | 0.885% VDD, 0.78% VSS at the pair FIFO SRAM (`f5`; `f3` 3.30% and 3.55%) | met |
-| DRC (sign-off, sampled windows) | no class beyond a stock block's | 0 (`f5`, 122 of 609 windows) | met |
+| DRC (sign-off, sampled windows) | no class beyond a stock block's | 0 (`f5` and `r1`, 122 of 609 windows a draw; five more draws on `r1` with `--seed` also 0) | met |
 | detailed routing | no marker | 0 (`f5`) | met |
 | slew, capacitance, fanout | sign-off electrical | 13 of 13 items pass (`f5`; `f4` had 14 pins at 327.5 ps) | met |
 | final netlist against the RTL | sign-off rtl check | passes; 291 of 57,339 compare points rest on random runs (restructured multipliers) (`f5`) | met |
@@ -140,17 +140,17 @@ Open or weak, with their reasons:
 - Every timing figure rests on the typical-only SRAM views with a 10%
   derate, so the slack, clock and port figures are estimates; the SRAM
   power and the static drop are estimates too.
-- The sign-off DRC ran on 122 of the die's 609 windows (the command's
-  sample); the others are unjudged.
+- The sign-off DRC judges a sample of 122 of the die's 609 windows. On
+  release run `r1` the release run's draw and five further draws
+  (`--only drc --seed 1` to `5`, `runs/release_1_0_drc_draws.txt`) all
+  passed; windows that no draw took are unjudged, and the draws may
+  overlap.
 - No rule binds the input slew of the clock tree's own buffers. The clock
-  tree check now reports it by level: on `f5` with its sign-off parasitics,
-  at SS, the `clk` quarter buffer inputs read 85.4 ps (112 ps in the tree's
-  trial on `f3`'s placement), the tap inputs 88.6 ps and the gate copies
-  81.7 ps. Register and SRAM clock pins stay under 60 ps at TT (sign-off
-  31.5 ps in `f5`).
-- The lane stage table and the cloned-register list were written from
-  release run `r1` (its database and sign-off parasitics, and its placement
-  stage); their bodies are the same as those from `f5` and `f4`.
+  tree check now reports it by level: on `r1` with its sign-off
+  parasitics, the `clk` quarter buffer inputs read 85.4, 82.4 and 82.6 ps
+  at SS, TT and FF (112 ps at SS in the tree's trial on `f3`'s placement),
+  the tap inputs 88.6, 82.1 and 81.3 ps, and the gate copies 81.7 ps at SS.
+  Register and SRAM clock pins stay under 60 ps at TT (sign-off 31.5 ps).
 - The kit's clock gate model (a `when` condition on the `CLK` to `GCLK`
   arcs) leaves the registers behind the gates untimed in `shift` when
   OpenSTA reads the kit's libraries as they are. The hand-off read-back
