@@ -77,7 +77,7 @@ an estimate.
 |---|---|---|---|
 | core clock at SS func | 0 at sign-off | +5.1 ps (`f5`, sign-off slack check), worst in the lane's adder result sums; TT +152.6 ps, FF +206.8 ps | met |
 | hold at SS and FF, both modes | 0 | +3.3 ps worst at FF (`trk_data[119]` into the track loader), +23.1 ps at SS (`f5`) | met |
-| clock insertion and skew (clk, every register and SRAM pin) | <= 350 ps, <= 80 ps at every corner | SS 286.0 / 52.4 ps, TT 234.1 / 45.9 ps, FF 207.6 / 43.2 ps (`make clock-tree` on `f5` with the sign-off parasitics of `f4`, the same wires); `f3` was 414.8 / 101.4 ps at SS | met |
+| clock insertion and skew (clk, every register and SRAM pin) | <= 350 ps, <= 80 ps at every corner | SS 286.0 / 52.4 ps, TT 234.1 / 45.9 ps, FF 207.6 / 43.2 ps (`make clock-tree` on `r1` with its own sign-off parasitics; the same on `f5` with `f4`'s, the same wires); `f3` was 414.8 / 101.4 ps at SS | met |
 | clock slew at register pins (sign-off) | 60 ps at TT | 31.5 ps (`f5`) | met |
 | port skew (sign-off clocks) | 45.5 ps on clk | 21.9 ps at SS (`f5`) | met |
 | step slot use (workload) | >= 95% | 99.16% (bench `workload`) | met |
@@ -216,6 +216,7 @@ ImageMagick and GNU make.
 | `make place` | synthesis, floorplan, power grid and placement with cloning and scan, each stage rerun only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, global and detailed routing, the ECO stage and the SLVT swap on the routed database, fill and the GDS, with the routed picture |
 | `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `signoff run signoff/v0f.toml --release -j 8 --out build/signoff/v0f.release` | the release bars on the result of `make signoff` (how release 1.0 was made, after `make signoff SIGNOFF_FLAGS=--record` in a fresh clone) |
 | `make handoff`, `handoff-readback`, `handoff-readback-bad` | the hand-off views in `build/handoff/` and their read-back |
 | `make stage-table RUN=... COMMIT=...` | lane 0's stages with SS setup and FF hold slack on the sign-off parasitics |
 | `make clone-list RUN=... COMMIT=...`, `make pin-table` | the cloned-register list and the pin tables of the integration notes |
