@@ -160,7 +160,7 @@ timing inside the stage had reported one endpoint at -334.5 ps after the
 swaps, which the new session did not find; the stage now reads the
 parasitics again before its report.
 
-The sign-off command ran by hand on the swapped database as
+The sign-off command ran outside make on the swapped database as
 ``signoff run signoff/v0f.toml -j 7 --out build/signoff/f5 --record``,
 with an empty pending list. Its last lines::
 

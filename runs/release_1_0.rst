@@ -64,10 +64,10 @@ Step 1, the sign-off command inside ``make signoff`` (tool lines in
     SIGNOFF PASS v0f: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``lock`` was not applicable because the fresh clone had no lock folder
-beside it (``there is no ../shared/lock, so nothing was compared``), and
+beside it (the command said that nothing was compared), and
 ``record`` because ``--record`` writes the figures rather than comparing
-them. For step 2 the lock folder was linked beside the clone by hand, as
-the CI machine has it, and the lock comparison ran.
+them. For step 2 the lock folder was linked beside the clone, outside the
+repository, as the CI machine has it, and the lock comparison ran.
 
 Step 2, the release bars (tool lines in ``runs/release_1_0_release.txt``)::
 
