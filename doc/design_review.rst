@@ -245,3 +245,215 @@ at global route, with the project's clock check on the router's estimate
    * - cell counts and the trunk width
      - holds
      - 0.160 um is in the M6 and M7 width table. SLVT is 1.48% of the cells.
+
+5. Shared selection unit
+========================
+
+The shared schedule of the selection unit at ``LANES = 1`` (specification,
+sections 8.2 and 8.3) was read before its RTL, against the result records,
+the lane schedule, credits and order, the result writer, apply and the
+signals between units. Every row of the schedule table was checked by hand
+for operand readiness, unit window, single issue per cycle and chain
+adjacency, and every value register for its read distance. Each result was
+taken to be written into a register of its own at the end of cycle
+``c + 2`` and read from ``c + 3``, and the candidate inputs to be written at
+the end of cycle 0. Readiness, windows, single issue and adjacency hold for
+every row. The faults come from registers read more than 8 cycles after
+their write, from one truncation, and from rules that the text leaves open.
+A spacing named below is the distance to the next candidate at which a stale
+value is read. No simulation or timing run was made for this reading. Unit
+bench runs are runs of ``tb/unit/selection_unit_tb.sv`` checked against the
+reference model.
+
+The findings are listed below, the serious ones first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - cover
+   * - ``Dp`` is written at the end of cycle 12 and read as the addend of
+       the four window bounds in cycles 20 to 23 (issues 19 to 22, addend in
+       ``c + 1``). A candidate 8 cycles later writes its own ``Dp`` at the
+       end of cycle 20, so the ``LAMBDA_LOW``, ``K0S_HIGH`` and ``K0S_LOW``
+       bounds take the wrong ``Dp``. Spacings 8 to 10 fail.
+     - serious
+     - The bound unit reads a copy of ``Dp`` written in cycle 18 and read in
+       cycles 20 to 23 (specification 8.2).
+     - unit bench: candidates at every spacing from 8 to 24 cycles with
+       random data, and an elaboration check of the schedule table (operand
+       ready at issue, read within 8 cycles of its write) seen to fail on
+       this row
+   * - ``Q`` is read by ``R2`` in cycles 5 and 6, by ``Qp . Qp`` in 7 to 9
+       and by ``dot`` in 11 to 13. One register written with the input
+       conversion in cycle 1 is read by ``dot`` 10 to 12 cycles later, after
+       the next candidate has written it in its own cycle 1. Spacings 8 to
+       11 fail.
+     - serious
+     - ``Qp`` is written in cycle 6, from the decay vertex of cycle 2, and
+       read in cycles 7 to 13 (specification 8.2).
+     - unit bench: spacings 8 to 24, elaboration check of the table
+   * - ``dca_ok`` and ``radius_ok`` are held from cycle 10 and read by the
+       decision in cycle 31, 22 cycles after their write. The pointing
+       compare in cycle 27 reads the sign of ``dot``, written at the end of
+       cycle 15. Spacings 8 to 21 (flags) and 8 to 11 (``dot``) fail.
+     - serious
+     - Both flags enter the record stage written in cycle 12 and move with
+       it. ``dot > 0`` is copied in cycle 24 and read by the pointing compare
+       in cycle 29, after ``dd^2`` moved to the bound unit (cycles 23 and
+       24).
+     - unit bench: spacings 8 to 24 with candidates that fail one window
+       each, elaboration check of the table
+   * - The bound unit forms ``Dp 2^15 + Wt (b - mp - mn)``, so one shift by
+       15 gives ``Dp + floor(Wt (b - mp - mn) / 2^15)`` where the model adds
+       ``K(b)``, a truncation toward zero (specification 8.1). For a bound
+       below ``mp + mn`` (``K0S_LOW = 0`` to open the low side) the product
+       is negative, and with ``Dp + K > 0`` the unit's value is one less
+       whenever the product is not a multiple of 2^15. ``qb`` can then be one
+       less, and the low compare differs from the model for ``e1 e2`` from
+       ``(q - 1)^2`` up to ``q^2``.
+     - serious
+     - As in release 1.0: when ``b < mp + mn`` the low 15 bits of the addend
+       are set to ones, which makes the floor equal to ``Dp + K`` exactly, and
+       the division by ``2^sh`` truncates toward zero as a step of its own.
+       The specification now says so (8.2).
+     - unit bench with ``K0S_LOW = 0`` and ``LAMBDA_LOW = 14000``, and masses
+       near both bounds, records against the model
+   * - An accumulating operation issued in cycle ``c`` takes its addend into
+       the compressor in ``c + 1``, but the operation issued in ``c - 1``
+       leaves the final adder only at the end of ``c + 1``. A fed-back result
+       cannot give the consecutive chains of the table.
+     - minor
+     - None needed in the design: the accumulation is in the final adder
+       stage (``c + 2``), which adds the result register written at the end
+       of ``c + 1`` by the operation before. Section 8.2 now states the three
+       stages. The mass addends are taken in the tree stage from the unit's
+       own result (cycle 25) or from the Lambda and K0S copies.
+     - every unit bench run, since each candidate uses every chain
+   * - The shift ``sh`` (written at the end of cycle 20) drives the ``e()``
+       shifters of both mass operands and the four ``qb`` conversions, well
+       beyond one unit's multiplexer. ``e(N2 + ms(pi))`` is read in cycle
+       22, the first cycle of its energy result, so the shifter and the
+       operand multiplexer share that cycle. ``qb`` adds a shift with its own
+       truncation, a clamp and a magnitude in front of the mass multiplexer.
+     - minor
+     - Not taken before the trial: the shifters stay in front of the mass
+       operand registers as in release 1.0, and ``q`` is registered one cycle
+       after its bound (cycles 23 to 26). The placed timing of the trial
+       decides whether the extra registers are needed.
+     - timing report at SS after placement: paths from the ``sh`` copies
+       and the energy and bound results into the mass operand registers, and
+       the unit's rows in the worst-slack table
+   * - The operand selects at a 909 ps period. A select bit drives one leg of
+       both operands of one unit, at most 55 bits (bound and weight, 38 plus
+       17), 54 on the mass unit and 34 on momentum, with at most 8 legs a
+       unit.
+     - none found
+     - None needed. Each unit's selects come from a register of its own
+       loaded one cycle ahead (specification 8.2), so no select net has more
+       than 55 loads and no operand multiplexer more than 8 legs.
+     - timing report at SS after placement, and the list of cloned
+       registers if a select register is cloned
+   * - The last candidate of an event can come 4 cycles before its end pulse
+       and reads settings up to its cycle 24 (bounds in 19 to 22,
+       ``POINTING_COS2`` in 23 and 24), that is up to 20 cycles after the end
+       pulse. Section 6.5 releases the bank set when the token is passed,
+       section 14.3 when the trailer is written. An engine counted empty from
+       the token lets a waiting apply change those settings under the
+       candidate.
+     - minor
+     - None needed in the design: the loader frees a set only on
+       ``set_release``, when the trailer is written, and the engine is empty
+       only when no set is in use (sections 10.3 and 14.3), so the working
+       set cannot change while a pulse of the event is in flight. No
+       assertion on the working set was added.
+     - ``apply``: a pending apply waiting at the end pulse, with candidates
+       in the last 32 cycles of the event
+   * - At its cycle 0 a trailer can have four candidates of its event still
+       undecided (pulses 4, 12, 20 and 28 cycles before it), so a candidate
+       count taken into the record stages then misses them. The order itself
+       holds. Every output leaves 32 cycles after its pulse, and the next
+       event's first candidate comes at least one step (36 cycles) after the
+       end pulse.
+     - minor
+     - As planned: the trailer takes the event's candidate count in its own
+       cycle 31, when a candidate 4 cycles ahead has been decided, and the
+       count restarts there (specification 8.2).
+     - unit bench: a trailer exactly 4 cycles after an accepted candidate in
+       a train 8 apart. ``workload``: trailer counts against the model
+   * - Section 8.3 gives no output latency for the release 1.0 schedule, and
+       the 32-cycle outcome assertion is stated for ``LANES = 1``. A trailer 4
+       cycles behind a candidate leaves with it or ahead of it when the
+       candidate path is 4 or more cycles longer than the trailer stages.
+     - minor
+     - Section 8.3 states the latency at ``LANES = 2`` (33 cycles for every
+       pulse), and the trailer stages belong to the schedule that the top
+       selects.
+     - unit bench at ``LANES = 2``: a trailer 4 cycles after a candidate in
+       each arrival phase. ``workload`` at ``LANES = 2``
+   * - A switch to scan in the middle of a candidate shifts arbitrary values
+       through the cycle and select registers, so the design's assertions see
+       two selects of one unit in a cycle and pulses with no outcome 32
+       cycles later.
+     - minor
+     - The assertions rest from a rise of ``test_enable`` until the next
+       reset. Function resumes only after a reset (specification 8.2),
+       which clears the cycle registers.
+     - scan shift simulation through every chain with the assertions
+       compiled in. Unit bench: ``scan_en`` in each cycle of a candidate, then
+       ``rst_n``, then a candidate in the first cycle after it
+   * - With ``clamp(v, 22)`` a 22-bit signed range, ``X1 - X2`` and ``Qx``
+       need 23 bits signed, but ``D2`` and ``R2`` run on the 21 x 21 distance
+       unit.
+     - minor
+     - As in release 1.0: a separation beyond 17 bits enters as ``-2^16``
+       and a decay coordinate beyond 21 bits as ``-2^20``, whose squares fail
+       both windows for any setting. Section 8.2 now states the widths.
+     - unit bench: separations and vertex offsets at full scale
+   * - The text counts 47 products where the table has 48. No row forms
+       ``P . P``. ``Dp`` is ready only with its z term last (M2 z from cycle
+       9) and ``N_1`` only with z in cycle 8 or 9. With ``P`` formed in the
+       operand path, ``M1 x`` (written in cycle 3) lasts for ``dot`` only if
+       its x term is in cycle 11. The Lambda flag
+       cannot be held in cycle 29, because ``LAMBDA_LOW`` less Lambda is read
+       in 29.
+     - minor
+     - Corrected in section 8.2: 48 products, ``pp = (N_1 + N_2 + 2 Dp) >>
+       10`` formed in cycle 15, chains run x, y, z, and a table of the cycles
+       from which each flag is held. ``P`` is registered in cycles 6, 8 and
+       10.
+     - elaboration check of the schedule table
+   * - ``rst_n`` in any cycle of a candidate or a trailer.
+     - none found
+     - None needed. The cycle registers clear, so no record, credit, count or
+       release leaves, and the credits, the result writer and the loader
+       restart with the same reset (specification 8.2, 14.3). A candidate
+       writes every value register before it reads it, and the first
+       operation of a chain does not accumulate, so contents left from before
+       the reset are never used.
+     - ``reset_core``: ``rst_n`` in each of the 32 cycles after a candidate
+       and after an end pulse. Unit bench: a candidate in the first cycle
+       after reset
+   * - Two candidates less than 8 cycles apart at ``LANES = 1``, or less
+       than 4 at ``LANES = 2``.
+     - none found
+     - None needed. A lane writes back once an interval at a fixed residue,
+       lane 1 runs 4 cycles behind lane 0 (specification 6.4, 8.2), and no
+       candidate of an event follows its end pulse (6.5). At 7 cycles apart
+       the distance unit would be selected twice in cycle 9 of the first
+       candidate, which the unit's assertion reports.
+     - unit bench: candidates exactly 8 cycles apart starting in every
+       residue modulo 8, and a run at 7 apart that must make the interval
+       and double-select assertions fail. ``workload``
+   * - The result FIFO full with ``res_ready`` low while candidates and
+       trailers still arrive.
+     - none found
+     - None needed. 256 credits cover 256 FIFO words, four queue registers
+       and the output register. A pulse holds its credit until its record
+       leaves or cycle 32 returns it, and a token waits for a free credit, so
+       the lanes idle and no record is refused (specification 6.5, 9, 14.3).
+       The scheduler can see three returns and one take in one cycle.
+     - ``fifo_full`` and ``backpressure``

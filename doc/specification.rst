@@ -681,14 +681,15 @@ at least one hypothesis passes, and it then gives one candidate record
 
 At ``LANES = 1`` a lane writes back at most once every 8 cycles, at a fixed
 residue of its interval counter (section 6.4), so candidates come at least 8
-cycles apart. The unit then forms its 47 products on 7 shared multipliers
+cycles apart. The unit then forms its 48 products on 7 shared multipliers
 and the constant-coefficient energy unit, against 12 multipliers and the
 energy unit at an interval of 4. The cycle of a pulse is cycle 0. Every
-product is a three-stage multiply-accumulate (operands registered in cycle
-``c``, compressor tree with the addend in ``c + 1``, final add in ``c + 2``),
-so the result of an operation issued in cycle ``c`` is read in cycle
-``c + 3``; an accumulating operation adds the result of the operation issued
-one cycle before it.
+product is a three-stage multiply-accumulate: operands are registered at the
+end of the issue cycle ``c``, the compressor tree takes the addend in
+``c + 1``, and the final adder writes the result register at the end of
+``c + 2``, so the result is read in cycle ``c + 3``. An accumulating
+operation adds, in its own final adder stage, the result of the operation
+issued one cycle before it, which was written at the end of ``c + 1``.
 
 **Windows, not phases.** Each shared unit serves one candidate inside a
 window of at most 8 consecutive issue cycles, and the windows are fixed
@@ -696,97 +697,130 @@ offsets from the candidate's own cycle 0. A later candidate comes at least 8
 cycles later, so its window on any unit starts after the earlier one's ends,
 whatever the spacing and the phase. No candidate waits: every one starts in
 the cycle it arrives, and the unit is never busy for it. Every value register
-is written once per candidate and read at most 8 cycles after it is written,
-so the next candidate's write comes after the last read. Trailers use no
-multiplier; the record fields move through stages 4 cycles apart (written in
-cycles 0, 4, 8, ..., 28), which pulses at least 4 apart never overtake. Every
-pulse decides in cycle 31 and gives its outputs in cycle 32, so records,
-trailers, credits and counts leave in the order of their pulses, and a
-trailer follows the last candidate of its event by at least 4 cycles.
+is written once per candidate and read at most 8 cycles after its write, so
+the next candidate's write comes after the last read. A value needed later
+is copied: the coarse vertex ``Qp`` is written in cycle 6 and read in cycles
+7 to 13, ``Dp`` is copied in cycle 18 for the bound addends of cycles 20 to
+23, and ``dot > 0`` is copied in cycle 24 for the pointing compare in cycle
+29. The ``dca_ok`` and ``radius_ok`` flags and the record's vertex fields join
+the record stages in cycle 12.
 
-The table gives the issue cycle of every operation. ``r`` is the cycle in
-which its result is read; ``e(x)`` is ``(x >> sh)`` (section 8.1).
+Trailers use no multiplier. The record fields move through stages 4 cycles
+apart (written in cycles 0, 4, 8, ..., 28), which pulses at least 4 apart
+never overtake. Every pulse decides in cycle 31 and gives its outputs in
+cycle 32, so records, trailers, credits and counts leave in the order of
+their pulses. A trailer takes its event's candidate count in its own cycle
+31, when every candidate of the event, the last one at least 4 cycles ahead,
+has been decided.
 
-==========  ==========  ======  ===========================================  ====
+The table gives the issue cycle of every operation and the cycle ``r`` in
+which its result is read. Three-term chains run x, y, z. ``e(x)`` is
+``(x >> sh)`` (section 8.1). ``pp`` is ``(N_1 + N_2 + 2 Dp) >> 10``, which
+equals ``(P . P) >> 10`` exactly and is formed in cycle 15.
+
+==========  ==========  ======  ===========================================  ======
 unit        width       cycle   operation                                    r
-==========  ==========  ======  ===========================================  ====
-momentum    17 x 17     1       ``C1 w2``  (M1 x)                            4
-momentum                2       ``C2 w1``  (M2 x)                            5
-momentum                3       ``S1 w2``  (M1 y)                            6
-momentum                4       ``S2 w1``  (M2 y)                            7
-momentum                5       ``T1 w2``  (M1 z)                            8
-momentum                6       ``T2 w1``  (M2 z)                            9
+==========  ==========  ======  ===========================================  ======
+momentum    17 x 17     1       ``C1 w2`` (M1 x)                             4
+momentum                2       ``C2 w1`` (M2 x)                             5
+momentum                3       ``S1 w2`` (M1 y)                             6
+momentum                4       ``S2 w1`` (M2 y)                             7
+momentum                5       ``T1 w2`` (M1 z)                             8
+momentum                6       ``T2 w1`` (M2 z)                             9
 momentum                7       ``w1 w2 = W``                                10
-distance    21 x 21     2, 3,   ``D2``: separations squared, accumulated     7
-                        4
+distance    21 x 21     2 to 4  ``D2``: separations squared                  7
 distance                5, 6    ``R2``: decay vertex x and y squared         9
-distance                7, 8,   ``Qp . Qp``: coarse vertex squared           12
-                        9
-norm A      20 x 20     5       ``(16 RADIUS_MIN)^2`` as ``RADIUS_MIN^2``    8
+distance                7 to 9  ``Qp . Qp``: coarse vertex squared           12
+norm A      20 x 20     5       ``RADIUS_MIN^2``                             8
 norm A                  6       ``RADIUS_MAX^2``                             9
-norm A                  7, 8,   ``N_1``                                      12
-                        9
-norm A                  10, 11, ``N_2``                                      15
+norm A                  7 to 9  ``N_1``                                      12
+norm A                  10 to   ``N_2``                                      15
                         12
 norm B      20 x 20     6       ``DCA_CUT^2``                                9
-norm B                  8, 9,   ``Dp = M_1 . M_2``                           13
+norm B                  8 to    ``Dp = M_1 . M_2``                           13
                         10
-norm B                  11, 12, ``dot = P . Qp``                             16
+norm B                  11 to   ``dot = P . Qp``                             16
                         13
 weight      38 x 17     11, 12  ``W^2`` as high and low partial products      15
 weight                  16, 17  ``pp qq`` as high and low partial products    20
+energy      constant    16 to   ``N + ms(m)``: N1 proton, N2 proton,         19 to
+                        19      N1 pion, N2 pion                             22
 bound       38 x 17     19 to   ``Dp 2^15 + Wt (b - mp - mn)`` for            22 to
                         22      ``LAMBDA_HIGH``, ``LAMBDA_LOW``,              25
                                 ``K0S_HIGH``, ``K0S_LOW``
-bound                   23, 24  ``POINTING_COS2 pp qq``, high and low part   27
-energy      constant    16 to   ``N + ms(m)``: N1 proton, N2 proton,         19 to
-                        19      N1 pion, N2 pion                             22
-mass        27 x 27     21      ``dd^2``                                     24
-mass                    22      ``e(N1 + ms(p)) e(N2 + ms(pi))`` (Lambda)    25
+bound                   23, 24  ``dd^2`` as high and low partial products     27
+bound                   25, 26  ``POINTING_COS2 pp qq``, high and low part   29
+mass        27 x 27     22      ``e(N1 + ms(p)) e(N2 + ms(pi))`` (Lambda)    25
 mass                    23      ``e(N1 + ms(pi)) e(N2 + ms(pi))`` (K0S)      26
 mass                    24      ``q^2`` of ``LAMBDA_HIGH`` less Lambda        27
 mass                    25      anti-Lambda product less Lambda (delta)      28
 mass                    26      ``q^2`` of ``LAMBDA_LOW`` less Lambda         29
 mass                    27      ``q^2`` of ``K0S_HIGH`` less K0S              30
 mass                    28      ``q^2`` of ``K0S_LOW`` less K0S               31
-==========  ==========  ======  ===========================================  ====
+==========  ==========  ======  ===========================================  ======
 
 The windows are: momentum 1 to 7, distance 2 to 9, norm A 5 to 12, norm B 6
-to 13, weight 11 to 17, bound 19 to 24, energy 16 to 19 and mass 21 to 28.
-Each unit's operand multiplexer takes one-hot selects from a register of its
-own, loaded one cycle ahead from the candidate's cycle register, so no
-select fans out beyond the multiplexer of one unit, and every path from a
-select, through one multiplexer, into the operand register settles within
-one period: there is no multicycle path. The settings squared are formed
-again for every candidate, so a setting is read only while the candidate that
-uses it is in flight; the working set changes only while no event is inside
-the engine (section 10.3), so it never changes under a candidate.
+to 13, weight 11 to 17, energy 16 to 19, bound 19 to 26 and mass 22 to 28.
+``q`` of each limit is registered in cycles 23 to 26, one cycle after its
+bound, and read by the mass unit in cycles 24 to 28. The bound's addend sets
+its low 15 bits to ones when ``b < mp + mn``, so the shift by 15 truncates
+``K(b)`` toward zero, and the division by ``2^sh`` truncates toward zero as a
+step of its own (release 1.0 does the same).
 
-The unit holds ``dca_ok`` in cycle 10, ``radius_ok`` in cycle 10,
-``point_ok`` in cycle 28, the Lambda and anti-Lambda flags in cycles 29 and
-30, ``K0S`` high in cycle 31, and decides in cycle 31 with the last ``K0S``
-low compare.
+Each unit's operand multiplexer is an AND-OR tree on one-hot selects from a
+register of its own, loaded one cycle ahead from the candidate's cycle
+register. No select drives more than one unit's multiplexers (at most 55
+operand bits, at most 8 legs), and every path from a select through its
+multiplexer into the operand register settles within one period: there is
+no multicycle path. The settings squared are formed again for every
+candidate, so a setting is read only while the candidate that uses it is in
+flight. The working set changes only while no event is inside the engine,
+and an event stays inside until its trailer is written (``set_release``,
+sections 10.3 and 14.3), so the settings never change under a candidate.
+
+The operand widths hold every value exactly. A separation beyond 17 bits
+enters the distance unit as ``-2^16`` and a decay coordinate beyond 21 bits
+as ``-2^20``, whose squares fail ``DCA_CUT`` and ``RADIUS_MAX`` for any
+setting. ``dot`` needs 41 bits with its sign, so norm B keeps 46.
+
+The window flags are held as below and read by the decision in cycle 31.
+
+=====================================  ===============
+flag                                   held from cycle
+=====================================  ===============
+``dca_ok``, ``radius_ok``              10
+Lambda high                            28
+anti-Lambda high                       29
+Lambda and anti-Lambda low, ``point``  30
+K0S high                               31
+=====================================  ===============
 
 **Checks in the design.** The unit asserts that two candidates never come
-closer than the interval, that pulses are at least 4 cycles apart, that no
-shared unit is selected twice in one cycle, and that every pulse gives its
-outcome (a record, or a credit for a candidate that failed) exactly 32
-cycles later unless a reset came between: no candidate is dropped and none
-waits past its slot.
+closer than the interval, that pulses are at least 4 cycles apart and never
+coincide, that no shared unit is selected twice in one cycle, and that every
+pulse, and only a pulse, gives its outcome (a record, or a credit for a
+candidate that failed) exactly 32 cycles later unless a reset came between:
+no candidate is dropped and none waits past its slot. The assertions are
+off from a rise of ``scan_en`` until the next reset.
 
-**Reset and scan.** A reset clears the cycle registers, so every candidate in
-flight is dropped with no output, as the credits of the lane scheduler are
-reset with it. A switch to scan in the middle of a candidate shifts its
-registers; the block is reset before function resumes (section 19).
+**Reset and scan.** A reset clears the cycle and select registers, so every
+candidate in flight is dropped with no output, as the credits of the lane
+scheduler are reset with it. A candidate writes every value register before
+reading it, and the first operation of every chain does not accumulate, so
+values left from before a reset are never used. A switch to scan in the
+middle of a candidate shifts its registers, and the block is reset before
+function resumes (section 19).
 
 8.3 Two lanes
 -------------
 
 At ``LANES = 2`` candidates can come 4 cycles apart, and the unit keeps the
 schedule of release 1.0: 12 multipliers and the energy unit, each serving one
-operation in each phase of a four-cycle slot that starts on phase 0, with the
-phase of arrival added back at the release so that the latency stays fixed.
-The top chooses the schedule from ``LANES``.
+operation in each phase of a four-cycle slot that starts on phase 0. A pulse
+waits for the next phase 0, and the phase in which it arrived is added back
+at the release, so every pulse gives its outputs 33 cycles after it arrives,
+and order holds as at one lane. The top chooses the schedule from
+``LANES``.
 
 9. Result writer
 ================
@@ -1055,7 +1089,8 @@ signal                          from                     to                     
 The rules below hold on these signals:
 
 * ``candidate_valid`` and ``event_end_valid`` are single-cycle pulses, never
-  high in the same cycle, at least 4 cycles apart. ``event_end_valid`` comes
+  high in the same cycle, at least 4 cycles apart. Two ``candidate_valid``
+  pulses are at least ``8 / LANES`` cycles apart. ``event_end_valid`` comes
   after the last candidate of its event.
 * The selection unit takes every pulse, and the result writer takes every
   record, with no ready. The credits make room for them.
