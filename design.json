@@ -27,6 +27,8 @@
     "rtl/selection_mac.sv",
     "rtl/selection_float_to_fixed.sv",
     "rtl/selection_energy.sv",
+    "rtl/selection_slotted.sv",
+    "rtl/selection_shared.sv",
     "rtl/selection_unit.sv",
     "rtl/result_writer.sv",
     "rtl/register_apb.sv",

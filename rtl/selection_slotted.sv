@@ -1,8 +1,8 @@
 // ============================================================================
-// selection_unit.sv : windows, candidate records and event trailers
+// selection_slotted.sv : selection at one candidate every four cycles
 // ============================================================================
 
-module selection_unit
+module selection_slotted
   import v0f_pkg::*;
 (
   input  logic             clk,

@@ -353,7 +353,9 @@ module v0f
   // Selection unit
   // --------------------------------------------------------------------------
 
-  selection_unit u_selection_unit (
+  selection_unit #(
+    .LANES (LANES)
+  ) u_selection_unit (
     .clk                      (clk),
     .reset                    (reset),
     .test_enable              (scan_en),

@@ -157,6 +157,6 @@ text   = ["if (lane_accepted[lane])"]
 reason = "with LANES = 1 the candidate clock gate opens only when lane_accepted[0] is set (scan_en, which also opens it, is held low in function), so the hold arm needs a second lane"
 
 [[coverage.exclude]]
-module = "selection_unit"
-text   = ["held_candidate.q_over_pt_pos[15] ?", "held_candidate.q_over_pt_neg[15] ?"]
+module = "selection_shared"
+text   = ["candidate.q_over_pt_pos[15] ?", "candidate.q_over_pt_neg[15] ?"]
 reason = "the track loader stores a track with the q/pT sign bit clear only in the positive bank and one with it set only in the negative bank, dropping zero, so the positive track's q/pT is never negated and the negative track's always is"
