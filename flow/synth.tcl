@@ -26,6 +26,11 @@ foreach dir $::env(DESIGN_INCLUDES) {
 foreach master $macro_masters {
     lappend slang_args --blackboxed-module $master
 }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend slang_args -G $parameter
+    }
+}
 yosys read_slang {*}$slang_args {*}$::env(DESIGN_FILES)
 yosys hierarchy -check -top $top
 

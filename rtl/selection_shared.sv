@@ -1345,10 +1345,10 @@ module selection_shared
   end
 
   assert property (@(posedge clk) disable iff (reset || scan_seen || test_enable)
-    candidate_valid |-> (slot_candidate[INTERVAL-1:1] == '0));
+    !candidate_valid || (slot_candidate[INTERVAL-1:1] == '0));
 
   assert property (@(posedge clk) disable iff (reset || scan_seen || test_enable)
-    (candidate_valid | event_end_valid) |-> (slot_any[3:1] == '0) && !(candidate_valid && event_end_valid));
+    !(candidate_valid || event_end_valid) || ((slot_any[3:1] == '0) && !(candidate_valid && event_end_valid)));
 
   assert property (@(posedge clk) disable iff (reset || scan_seen || test_enable)
     $onehot0(momentum_select) && $onehot0(distance_select) && $onehot0(norm_a_select)

@@ -80,3 +80,13 @@ sim-four-state: $(BENCH_VVP)
 	@status=0; plusargs="+test=$(TEST)$(if $(SEED), +seed=$(SEED))"; \
 	$(call bench_run,vvp -n $(BENCH_VVP),four_state_); \
 	exit $$status
+
+# The same runs at LANES = 2, from a copy of the top whose default is 2
+LANES2_BENCH_DIR := build/bench_lanes2
+
+.PHONY: sim-lanes2
+sim-lanes2:
+	mkdir -p $(LANES2_BENCH_DIR)
+	sed 's/parameter int LANES = 1/parameter int LANES = 2/' rtl/v0f.sv > $(LANES2_BENCH_DIR)/v0f.sv
+	grep -q 'parameter int LANES = 2' $(LANES2_BENCH_DIR)/v0f.sv
+	$(MAKE) sim BENCH_DIR=$(LANES2_BENCH_DIR) BENCH_RTL="$(filter-out rtl/v0f.sv,$(BENCH_RTL)) $(LANES2_BENCH_DIR)/v0f.sv"

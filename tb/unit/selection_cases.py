@@ -10,18 +10,34 @@ Each line is one directive, in the order the bench applies it:
     probe <value> ...                   intermediates of the candidate above
     trailer <gap> <hex> <record>        event_end_summary and its trailer
     reset <gap>                         core reset while traffic is in flight
+    scan <gap> <length>                 test_enable high for <length> cycles
     end <count>                         number of directives above
 
-<gap> is the number of idle cycles before the pulse. Expected records come
-from model/v0f_model.py. With --probes the file has no resets, and each
-candidate is followed by the named intermediates of the selection arithmetic
-in PROBE_NAMES order, which the bench compares with the pipeline registers
-that hold them.
+<gap> is the number of idle cycles before the pulse, the reset or the scan,
+counted from the cycle after the pulse above. A reset or scan gap of -1
+starts it in the cycle of that pulse. A pulse after a reset with gap 0 comes
+in the first cycle after the reset ends. Every scan is followed by a reset.
+Expected records come from model/v0f_model.py.
 
-With --long the file instead holds one event of more records than the
-trailer count holds, then enough empty events to wrap the event number.
+--lanes sets the spacing rules of the build: candidates at least 8 / LANES
+cycles apart, and every pulse at least 4 cycles after the one before.
 
-usage: selection_cases.py SEED DIRECTIVES FILE [--probes | --long]
+With --probes each candidate is followed by the named intermediates of the
+selection arithmetic in PROBE_NAMES order, which the bench compares with the
+pipeline registers that hold them, and the file has no resets. The other
+modes replace the random traffic:
+
+    --long      one event of more records than the trailer count holds, then
+                enough empty events to wrap the event number
+    --interval  in each of 8 phase steps, one long event of candidates exactly
+                at the interval, then short events whose trailer comes exactly
+                4 cycles after the last candidate and exactly 4 before the next
+    --resets    a reset in every cycle 0 to RESET_OFFSETS - 1 after a pulse
+    --scan      a scan in every cycle 0 to RESET_OFFSETS - 1 after a pulse,
+                then a reset and exact traffic
+
+usage: selection_cases.py SEED DIRECTIVES FILE [--lanes N]
+                          [--probes] [--long | --interval | --resets | --scan]
 """
 
 import math
@@ -414,11 +430,72 @@ def directed_event(rng, settings):
 # Directives
 # ============================================================================
 
-def gap(rng):
+# closest spacing of any two pulses
+PULSE_SPACING = 4
+
+# cycles after a pulse covered by the reset and scan runs, past the outcome
+RESET_OFFSETS = 37
+
+
+class Spacing:
+    """Cycle of the last pulse and of the last candidate, from which the
+    smallest legal gap before the next pulse follows."""
+
+    def __init__(self, lanes):
+        self.interval = 8 // lanes
+        self.clear()
+
+    def clear(self):
+        self.last_pulse = None
+        self.last_candidate = None
+
+    def least(self, trailer):
+        if self.last_pulse is None:
+            return 0
+        least = PULSE_SPACING - 1
+        if not trailer and self.last_candidate is not None:
+            least = max(least, self.last_candidate + self.interval - self.last_pulse - 1)
+        return least
+
+    def take(self, trailer, gap):
+        gap = max(gap, self.least(trailer))
+        cycle = 0 if self.last_pulse is None else self.last_pulse + gap + 1
+        self.last_pulse = cycle
+        if not trailer:
+            self.last_candidate = cycle
+        return gap
+
+
+def random_gap(rng):
     return 3 if rng.random() < 0.6 else rng.randint(3, 14)
 
 
-def long_lines(rng):
+def gap(rng, spacing, trailer):
+    return spacing.take(trailer, random_gap(rng))
+
+
+def candidate_line(gap_cycles, candidate, settings, probes):
+    result = model.select(candidate, settings)
+    lines = ["candidate %d %081x %d %016x" % (gap_cycles, model.pack_candidate(candidate),
+                                              result["accepted"], result["record"])]
+    if probes:
+        values = intermediates(candidate, settings)
+        lines.append("probe " + " ".join(str(values[name]) for name in PROBE_NAMES))
+    return lines, result["accepted"]
+
+
+def random_summary(rng, event_number):
+    return {"bank_set": event_number & 1, "positive": rng.randint(0, 256),
+            "negative": rng.randint(0, 256), "zero_drops": rng.randint(0, 63),
+            "overflow_drops": rng.randint(0, 63)}
+
+
+def trailer_line(gap_cycles, event_number, accepted, summary):
+    return "trailer %d %08x %016x" % (gap_cycles, pack_summary(summary),
+                                      trailer_record(event_number, accepted, summary))
+
+
+def long_lines(rng, spacing):
     """One event past 65535 records, then a wrap of the event number."""
     settings = model.reset_settings()
     while True:
@@ -428,7 +505,7 @@ def long_lines(rng):
             break
     lines = ["settings %070x" % pack_settings(settings)]
     word = "%081x 1 %016x" % (model.pack_candidate(candidate), result["record"])
-    lines += ["candidate 3 " + word] * 65540
+    lines += ["candidate %d %s" % (spacing.interval - 1, word)] * 65540
     summary = {"bank_set": 0, "positive": 256, "negative": 256, "zero_drops": 63, "overflow_drops": 63}
     for event_number in range(65538):
         lines.append("trailer 3 %08x %016x" % (pack_summary(summary),
@@ -440,13 +517,137 @@ def long_lines(rng):
     return lines
 
 
-def main():
-    seed = int(sys.argv[1])
-    directives_wanted = int(sys.argv[2])
-    path = sys.argv[3]
-    probes = "--probes" in sys.argv[4:]
-    rng = random.Random(seed)
-    lines = long_lines(rng) if "--long" in sys.argv[4:] else []
+def wide_settings(rng):
+    settings = model.reset_settings()
+    settings.update(DCA_CUT=0xFFFF, RADIUS_MIN=0, RADIUS_MAX=0xFFFF, POINTING_COS2=rng.getrandbits(16),
+                    K0S_LOW=0, K0S_HIGH=0xFFFF, LAMBDA_LOW=0, LAMBDA_HIGH=0xFFFF)
+    return settings
+
+
+# ============================================================================
+# Directed runs
+# ============================================================================
+
+INTERVAL_STEPS  = 8
+INTERVAL_EVENT  = 150
+BOUNDARY_EVENTS = 30
+
+
+def interval_lines(rng, spacing, probes):
+    """Candidates exactly at the interval and trailers exactly 4 cycles from
+    the pulses on either side, with the first candidate of step s on phase s
+    of an 8-cycle count. Only one settings line is used, so that the count
+    runs on unbroken."""
+    settings = wide_settings(rng)
+    lines = ["settings %070x" % pack_settings(settings)]
+    spacing.clear()
+    event_number = 0
+    for phase in range(INTERVAL_STEPS):
+        # first candidate of the step on its phase
+        least = spacing.least(False)
+        while spacing.last_pulse is not None and (spacing.last_pulse + least + 1) % 8 != phase:
+            least += 1
+        sizes = [INTERVAL_EVENT] + [rng.choice([0, 1, 1, 2, 3]) for _ in range(BOUNDARY_EVENTS)]
+        first = True
+        for size in sizes:
+            accepted = 0
+            for _ in range(size):
+                new_lines, passed = candidate_line(spacing.take(False, least if first else 0),
+                                                   new_candidate(rng), settings, probes)
+                lines += new_lines
+                accepted += passed
+                first = False
+            lines.append(trailer_line(spacing.take(True, 0), event_number, accepted,
+                                      random_summary(rng, event_number)))
+            event_number = (event_number + 1) & 0xFFFF
+    return lines
+
+
+class Events:
+    """Event number and accepted count of the event in progress, as the
+    unit counts them since its last reset."""
+
+    def __init__(self, rng, spacing, settings):
+        self.rng = rng
+        self.spacing = spacing
+        self.settings = settings
+        self.lines = []
+        self.clear()
+
+    def clear(self):
+        self.number = 0
+        self.accepted = 0
+        self.spacing.clear()
+
+    def candidate(self, gap_cycles):
+        new_lines, passed = candidate_line(self.spacing.take(False, gap_cycles), new_candidate(self.rng),
+                                           self.settings, False)
+        self.lines += new_lines
+        self.accepted += passed
+
+    def trailer(self, gap_cycles):
+        self.lines.append(trailer_line(self.spacing.take(True, gap_cycles), self.number, self.accepted,
+                                       random_summary(self.rng, self.number)))
+        self.number = (self.number + 1) & 0xFFFF
+        self.accepted = 0
+
+
+def interrupted_lines(rng, spacing, scan):
+    """Traffic broken by a reset, or by a scan and then a reset, in every
+    cycle from the pulse of a target to past its outcome, each followed by
+    one exact event."""
+    events = Events(rng, spacing, model.reset_settings())
+    rounds = 2 if scan else 4
+    for round_index in range(rounds):
+        for offset in range(RESET_OFFSETS):
+            if offset == 0 or rng.random() < 0.1:
+                events.settings = rng.choice([random_settings(rng), wide_settings(rng)])
+                events.lines.append("settings %070x" % pack_settings(events.settings))
+                spacing.clear()
+
+            # Round 1 has the target alone. The others add a lead-in and
+            # pulses after the target that still come before the reset.
+            kind = round_index if round_index < 3 else rng.randrange(3)
+            for _ in range(0 if kind == 1 else rng.choice([1, 2, 5])):
+                events.candidate(random_gap(rng))
+            if kind == 2 and rng.random() < 0.5:
+                events.trailer(random_gap(rng))
+            else:
+                events.candidate(random_gap(rng))
+            target = spacing.last_pulse
+            while kind != 1:
+                trailer = rng.random() < 0.3
+                follower_gap = max(spacing.least(trailer), random_gap(rng))
+                if spacing.last_pulse + follower_gap + 1 - target >= offset:
+                    break
+                if trailer:
+                    events.trailer(follower_gap)
+                else:
+                    events.candidate(follower_gap)
+
+            interrupt_gap = offset - (spacing.last_pulse - target) - 1
+            if scan:
+                events.lines.append("scan %d %d" % (interrupt_gap, rng.randint(1, 6)))
+                events.lines.append("reset %d" % rng.randint(0, 4))
+            else:
+                events.lines.append("reset %d" % interrupt_gap)
+            events.clear()
+
+            # one exact event, its first pulse often in the first cycle after the reset
+            size = rng.choice([0, 1, 2, 3, 5])
+            first_gap = 0 if rng.random() < 0.5 else random_gap(rng)
+            for index in range(size):
+                events.candidate(first_gap if index == 0 else random_gap(rng))
+            events.trailer(first_gap if size == 0 else random_gap(rng))
+    return events.lines
+
+
+# ============================================================================
+# Random traffic
+# ============================================================================
+
+def traffic_lines(rng, spacing, directives_wanted, probes):
+    lines = []
     event_number = 0
     while len(lines) < directives_wanted:
         settings = random_settings(rng)
@@ -463,28 +664,46 @@ def main():
             if edged is not None:
                 settings = edged
         lines.append("settings %070x" % pack_settings(settings))
+        spacing.clear()
         accepted = 0
         reset_at = rng.randint(0, count) if rng.random() < 0.05 and not probes else None
         for index, candidate in enumerate(candidates):
             if index == reset_at:
                 break
-            result = model.select(candidate, settings)
-            accepted += result["accepted"]
-            lines.append("candidate %d %081x %d %016x" % (gap(rng), model.pack_candidate(candidate),
-                                                          result["accepted"], result["record"]))
-            if probes:
-                values = intermediates(candidate, settings)
-                lines.append("probe " + " ".join(str(values[name]) for name in PROBE_NAMES))
+            new_lines, passed = candidate_line(gap(rng, spacing, False), candidate, settings, probes)
+            lines += new_lines
+            accepted += passed
         if reset_at is not None:
             lines.append("reset %d" % rng.randint(0, 40))
+            spacing.clear()
             event_number = 0
             continue
-        summary = {"bank_set": event_number & 1, "positive": rng.randint(0, 256),
-                   "negative": rng.randint(0, 256), "zero_drops": rng.randint(0, 63),
-                   "overflow_drops": rng.randint(0, 63)}
-        lines.append("trailer %d %08x %016x" % (gap(rng), pack_summary(summary),
-                                                trailer_record(event_number, accepted, summary)))
+        summary = random_summary(rng, event_number)
+        lines.append(trailer_line(gap(rng, spacing, True), event_number, accepted, summary))
         event_number = (event_number + 1) & 0xFFFF
+    return lines
+
+
+def main():
+    seed = int(sys.argv[1])
+    directives_wanted = int(sys.argv[2])
+    path = sys.argv[3]
+    options = sys.argv[4:]
+    lanes = int(options[options.index("--lanes") + 1]) if "--lanes" in options else 1
+    if lanes not in (1, 2):
+        sys.exit("selection_cases.py: --lanes must be 1 or 2")
+    probes = "--probes" in options
+    rng = random.Random(seed)
+    spacing = Spacing(lanes)
+    if "--long" in options:
+        lines = long_lines(rng, spacing)
+    elif "--interval" in options:
+        lines = interval_lines(rng, spacing, probes)
+    elif "--resets" in options or "--scan" in options:
+        lines = interrupted_lines(rng, spacing, "--scan" in options)
+    else:
+        lines = []
+    lines += traffic_lines(rng, spacing, directives_wanted - len(lines), probes)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
         handle.write("end %d\n" % len(lines))
