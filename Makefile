@@ -111,6 +111,18 @@ $(STAGE_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha256
 	$(if $(DESIGN_TOP),,$(error $(DESIGN_JSON) is missing or names no top))
 	$(call run_stage,1_synth,STAGE_OUT=$@ $(YOSYS) -c flow/synth.tcl)
 
+# The same synthesis at LANES = 2, to show that the other lane count still
+# maps. Its netlist feeds no stage.
+LANES2_DIR := build/lanes2
+
+.PHONY: synth-lanes2
+synth-lanes2:
+	@mkdir -p $(LANES2_DIR)
+	STAGE_OUT=$(LANES2_DIR)/1_synth.v REPORT_DIR=$(LANES2_DIR) SYNTH_PARAMETERS=LANES=2 \
+	  $(YOSYS) -c flow/synth.tcl > $(LANES2_DIR)/synth.log 2>&1 || { tail -20 $(LANES2_DIR)/synth.log; exit 1; }
+	grep -q 'g_slotted' $(LANES2_DIR)/1_synth.v && ! grep -q 'g_shared' $(LANES2_DIR)/1_synth.v
+	grep -m 1 'cells$$' $(LANES2_DIR)/synth_stat.txt
+
 $(STAGE_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256
 	$(call run_stage,2_floorplan,STAGE_IN=$(STAGE_DIR)/1_synth.v STAGE_OUT=$@ $(OPENROAD) flow/floorplan.tcl)
 
@@ -299,3 +311,4 @@ include tb/scan.mk
 include tb/own_checks.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
+include flow/area.mk

@@ -1112,58 +1112,64 @@ The rules below hold on these signals:
 
 The block is a rectangle of 1.4:1 at 53% utilization, where utilization is
 the area of standard cells (taps included, fill and decap excluded) and
-macros over the core area. The outline was fixed at RTL freeze and no longer
-follows synthesis. It is given below as lower-left and upper-right corners.
+macros over the core area. The outline of release 1.1 was fixed at its RTL
+freeze from the shared selection unit's trial (section 15.2). It is given
+below as lower-left and upper-right corners.
 
 =======  ==================  ======================  =============
 item     lower left (um)     upper right (um)        area (um2)
 =======  ==================  ======================  =============
-die      0.000, 0.000        282.636, 202.500        57,233.8
-core     1.080, 1.080        281.556, 201.420        56,190.6
+die      0.000, 0.000        274.320, 196.560        53,920.3
+core     1.080, 1.080        273.240, 195.480        52,907.9
 =======  ==================  ======================  =============
 
-The core holds exactly 742 rows of 0.270 um and 5,194 sites of 0.054 um. The
-die area must lie between 57,150 and 57,300 um2. Each cell counts with the
+The core holds exactly 720 rows of 0.270 um and 5,040 sites of 0.054 um. The
+die area must lie between 53,850 and 54,000 um2. Each cell counts with the
 area of its LEF outline. The placed and routed design must stay within one
 percentage point of the target, so its utilization lies between 52.0% and
-54.0%.
+54.0%. Release 1.0 has a die of 282.636 x 202.500 um (57,233.8 um2), sized
+in the same way from its run f3.
 
 15.2 Derivation
 ---------------
 
-The outline comes from the area measured on the routed database of run f3,
-sized as in the table below.
+The outline comes from the area measured on the placed database of trial
+t12 (the frozen RTL, synthesized and placed at the release 1.0 outline's
+settings on this outline), grown by the share that release 1.0 gained from
+placement to its final database (run r1: 51.8% placed, 53.21% final, so
+4.04% of the standard-cell area), and sized as in the table below.
 
 =========================================  ==========================
 item                                       value
 =========================================  ==========================
-standard cells with taps (run f3)          20,375.1 um2
+standard cells with taps (trial t12)       17,866.8 um2
+grown by 4.04% to the final database       18,588.6 um2
 ten macros                                 9,480.2 um2
-core area at 53%                           56,330.8 um2
-core height at 1.4:1                       200.590 um
-core height, whole row pairs               200.340 um (371 pairs)
-core width, 1.4 times the height           280.476 um (5,194 sites)
-core area                                  56,190.6 um2
-utilization of run f3 in this core         53.1%
+core area at 53%                           52,960.0 um2
+core height at 1.4:1                       194.494 um
+core height, whole row pairs               194.400 um (360 pairs)
+core width, 1.4 times the height           272.160 um (5,040 sites)
+core area                                  52,907.9 um2
+estimated final utilization in this core   53.05%
 margin, core to die edge                   1.080 um on each side
-die                                        282.636 x 202.500 um
+die                                        274.320 x 196.560 um
 =========================================  ==========================
 
 The height is rounded to an even number of rows, and 1.4 times that height
-falls on the site grid exactly.
+falls on the site grid exactly (1.4 times a row pair is 14 sites).
 
 15.3 Macro row
 --------------
 
 All ten SRAMs sit in one row along the north edge, west to east in data-flow
-order. The top edge of the row is 0.012 um below the core's top edge, which
+order. The top edge of the row is 0.024 um below the core's top edge, which
 puts the macros' M4 pins on the M4 tracks. The row contains the circle group
 (two columns, set 0 over set 1, the positive column placed FN and the
 negative column N so that their pins face one 12 um channel), the pair FIFO
 (FN, with a channel of its own), the two track pairs (positive FN, negative
 N, pins facing a 12 um channel) and the result FIFO (FN, facing the free
 strip east of the row, where the result writer sits). The row is 185.4 um
-long and leaves a 95.1 um strip on the east side. Macro backs stand 4 um
+long and leaves an 86.8 um strip on the east side (95.1 um in release 1.0). Macro backs stand 4 um
 apart.
 
 In each circle column, set 1 stands 0.048 um below set 0. The ``rd_out[0]``
@@ -1183,7 +1189,9 @@ placement, and the placed channels are held under 50% cell density.
 
 Track ports are on the west edge, result ports on the east edge, and APB,
 clocks, resets and scan on the south edge, with ``clk`` and ``pclk`` near its
-middle. Signals use M1 to M7, with pins on M4 to M7.
+middle. Signals use M1 to M7, with pins on M4 to M7. The track ports take
+the west edge below the macro row, from the core's bottom to the halo under
+the circle columns (108.3 um, against 114.3 um in release 1.0).
 
 16. Power grid
 ==============
@@ -1277,8 +1285,42 @@ M6 pitch (um)  M7 pitch (um)  VDD drop
 A 10 um pitch on both layers meets the budget with margin. It takes about
 7% of the M6 tracks and 17% of the M7 tracks, and signals use little of M7.
 
+16.3 Grid at the 1.1 outline
+----------------------------
+
+The grid keeps its structure and pitches on the smaller outline. The worst
+drop is found at an SRAM (section 16.2), and the ten SRAMs keep their power,
+their place in the macro row and the straps over them. The logic's current
+falls with its area, and the M8 and M9 mesh spans 3% less in each direction
+to the worst SRAM, so the block's share of the budget can only shrink. The
+sign-off drop of the closure run checks it.
+
 17. Placement
 =============
+
+Global placement spreads the cells to a target density of 0.50, the
+highest share of a placement bin that cells may take. The standard cells
+cover about 41% of the core outside the macros, so a target
+of 0.62 (release 1.0, with no stated reason) lets the placer pack the
+middle of the core and leave its south-west, south-east and north-east
+corners empty, as the release 1.0 picture shows. On this outline, trial t12
+placed the frozen RTL at both targets; the results are below.
+
+==================================  ==============  ==============
+figure after placement (SS)         density 0.62    density 0.50
+==================================  ==============  ==============
+worst setup slack                   -7.1 ps         -1.7 ps
+total negative slack                -13.7 ps        -3.0 ps
+standard-cell and macro area        27,347 um2      27,432 um2
+legalized wire length (HPWL)        586,010 um      642,461 um
+empty corners                       three           none
+==================================  ==============  ==============
+
+At 0.50 the cells fill the core evenly, timing is better, and the area is
+within 0.3%. The wire length is 9.6% longer, which costs switching power in
+the wires; release 1.0 routed with no overflow and under 20% of its global
+routing resources, so the longer wires find room. The figures rest on the
+typical-only SRAM views and are estimates.
 
 17.1 Register cloning
 ---------------------
@@ -1359,6 +1401,12 @@ clock pin and every SRAM clock pin, at every corner. Insertion is measured
 from the ``clk`` port and skew is the spread of the late arrivals. The tree
 is designed for 330 ps and 70 ps at SS, so that extraction and routing
 detours stay inside the limits.
+
+At the 1.1 outline the tree keeps its levels and cells. Its sinks fell by
+6% (17,792 flops and clock gates at synthesis, against 18,944 in release
+1.0) and the core's width and height by 3%, so each tap keeps about the same
+number of clone groups and each level about the same span. The design
+targets of 330 ps and 70 ps at SS stand.
 
 18.1 Structure
 --------------

@@ -48,9 +48,10 @@ set synth_delay_ps    [expr {round(0.6 * $synth_period_ps)}]
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Fixed at RTL freeze from the area measured in run f3, at 53% and 1.4:1.
-set die_area          {0 0 282.636 202.500}
-set core_area         {1.080 1.080 281.556 201.420}
+# Fixed at the RTL freeze of release 1.1 from the area placed in trial t12,
+# at 53% and 1.4:1.
+set die_area          {0 0 274.320 196.560}
+set core_area         {1.080 1.080 273.240 195.480}
 
 # Synthesized area grows by the scan swap (8% measured), taps and port
 # buffers (2%), and the clock tree with hold repair (5% estimated).
@@ -92,6 +93,9 @@ set cut_pitch_m8_m9   0.114
 # plain one.
 set repair_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
 set tap_distance      25
-set place_density     0.62
+
+# Cells cover about 41% of the core beside the macros. At 0.62 the placer
+# packed the middle and left three corners empty, 5 ps worse at placement.
+set place_density     0.50
 set setup_margin_ps   0
 set repair_tns_pct    100

@@ -33,8 +33,9 @@ proc um {value} {
 # Targets
 # ----------------------------------------------------------------------------
 
-set target_die         {0 0 282.636 202.500}
-set target_core        {1.080 1.080 281.556 201.420}
+set target_die         {0 0 274.320 196.560}
+set target_core        {1.080 1.080 273.240 195.480}
+set die_area_window    {53850 54000}
 set target_utilization 0.53
 set utilization_band   0.04
 set target_aspect      1.4
@@ -47,8 +48,15 @@ set clock_window       10.0
 set limits [read [open signoff/v0f.limits.toml]]
 regexp -line {^top_layer\s*=\s*"(\w+)"} $limits -> signal_top
 regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $limits -> supply_top
-if {![regexp {figure\s*=\s*"die_area_um2"\s*min\s*=\s*([0-9.]+)\s*max\s*=\s*([0-9.]+)} $limits -> die_area_min die_area_max]} {
+if {![regexp {figure\s*=\s*"die_area_um2"\s*min\s*=\s*([0-9.]+)\s*max\s*=\s*([0-9.]+)} $limits -> goal_min goal_max]} {
     error "no die_area_um2 goal in signoff/v0f.limits.toml"
+}
+
+# The locked goal still holds release 1.0's outline. A miss of it passes
+# only while signoff/pending lists it.
+set pending_goal 0
+if {[file exists signoff/pending]} {
+    set pending_goal [regexp -line {^v0f:goals:die_area_um2\s} [read [open signoff/pending]]]
 }
 
 # West to east, with the orientation that puts each macro's pins on the
@@ -94,8 +102,13 @@ judge [expr {$die_box eq [lmap value $target_die {format %.3f $value}]}] outline
 judge [expr {$core_box eq [lmap value $target_core {format %.3f $value}]}] outline:core "core $core_box um"
 
 set die_area_um2 [expr {[um [$die dx]] * [um [$die dy]]}]
+lassign $die_area_window die_area_min die_area_max
 judge [expr {$die_area_um2 >= $die_area_min && $die_area_um2 <= $die_area_max}] outline:die_area \
-    [format "%.1f um2, goal %s to %s" $die_area_um2 $die_area_min $die_area_max]
+    [format "%.1f um2, specification %s to %s" $die_area_um2 $die_area_min $die_area_max]
+set goal_met [expr {$die_area_um2 >= $goal_min && $die_area_um2 <= $goal_max}]
+judge [expr {$goal_met || $pending_goal}] outline:die_area_goal \
+    [format "%.1f um2, locked goal %s to %s, %s" $die_area_um2 $goal_min $goal_max \
+        [expr {$goal_met ? "met" : ($pending_goal ? "missed and listed in signoff/pending" : "missed and not listed in signoff/pending")}]]
 
 set row_height_dbu [expr {round($row_height * $dbu)}]
 set site_width_dbu [expr {round($site_width * $dbu)}]
