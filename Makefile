@@ -311,4 +311,3 @@ include tb/scan.mk
 include tb/own_checks.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
-include flow/area.mk
