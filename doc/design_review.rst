@@ -283,10 +283,10 @@ The findings are listed below, the serious ones first.
      - serious
      - The bound unit reads a copy of ``Dp`` written in cycle 18 and read in
        cycles 20 to 23 (specification 8.2).
-     - unit bench: candidates at every spacing from 8 to 24 cycles with
-       random data, and an elaboration check of the schedule table (operand
-       ready at issue, read within 8 cycles of its write) seen to fail on
-       this row
+     - unit bench runs ``probe1`` and ``probe2`` (random spacings of 8 to 15
+       cycles, every intermediate register against the model at the cycle of
+       the table) and ``interval1`` (candidates exactly 8 apart in every
+       phase). No elaboration check of the table was written.
    * - ``Q`` is read by ``R2`` in cycles 5 and 6, by ``Qp . Qp`` in 7 to 9
        and by ``dot`` in 11 to 13. One register written with the input
        conversion in cycle 1 is read by ``dot`` 10 to 12 cycles later, after
@@ -295,7 +295,7 @@ The findings are listed below, the serious ones first.
      - serious
      - ``Qp`` is written in cycle 6, from the decay vertex of cycle 2, and
        read in cycles 7 to 13 (specification 8.2).
-     - unit bench: spacings 8 to 24, elaboration check of the table
+     - unit bench runs ``probe1``, ``probe2`` and ``interval1``
    * - ``dca_ok`` and ``radius_ok`` are held from cycle 10 and read by the
        decision in cycle 31, 22 cycles after their write. The pointing
        compare in cycle 27 reads the sign of ``dot``, written at the end of
@@ -305,8 +305,8 @@ The findings are listed below, the serious ones first.
        it. ``dot > 0`` is copied in cycle 24 and read by the pointing compare
        in cycle 29, after ``dd^2`` moved to the bound unit (cycles 23 and
        24).
-     - unit bench: spacings 8 to 24 with candidates that fail one window
-       each, elaboration check of the table
+     - unit bench runs ``probe1``, ``probe2`` (flags probed at the cycles of
+       the flag table) and ``interval1``
    * - The bound unit forms ``Dp 2^15 + Wt (b - mp - mn)``, so one shift by
        15 gives ``Dp + floor(Wt (b - mp - mn) / 2^15)`` where the model adds
        ``K(b)``, a truncation toward zero (specification 8.1). For a bound
@@ -320,8 +320,9 @@ The findings are listed below, the serious ones first.
        are set to ones, which makes the floor equal to ``Dp + K`` exactly, and
        the division by ``2^sh`` truncates toward zero as a step of its own.
        The specification now says so (8.2).
-     - unit bench with ``K0S_LOW = 0`` and ``LAMBDA_LOW = 14000``, and masses
-       near both bounds, records against the model
+     - unit bench probe and traffic runs: settings are drawn at random,
+       often 0 or an extreme, and the four ``q`` values are probed against
+       the model. No directed run with masses near both bounds was written.
    * - An accumulating operation issued in cycle ``c`` takes its addend into
        the compressor in ``c + 1``, but the operation issued in ``c - 1``
        leaves the final adder only at the end of ``c + 1``. A fed-back result
@@ -425,7 +426,8 @@ The findings are listed below, the serious ones first.
        10`` formed in cycle 15, chains run x, y, z, and a table of the cycles
        from which each flag is held. ``P`` is registered in cycles 6, 8 and
        10.
-     - elaboration check of the schedule table
+     - unit bench probe runs, which read every register at the cycle that
+       section 8.2 gives
    * - ``rst_n`` in any cycle of a candidate or a trailer.
      - none found
      - None needed. The cycle registers clear, so no record, credit, count or

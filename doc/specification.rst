@@ -29,8 +29,10 @@ Settings and counters are reached over APB from the south edge.
 The lane count ``LANES`` is a parameter of the top, 1 or 2. It is set once
 from the placed cell count (section 13).
 
-The RTL is frozen at commit ``93ea768``. A later change to it needs a reason
-from a report, a review or a failing test.
+The RTL of release 1.0 was frozen at commit ``93ea768``. The RTL of release
+1.1, with the selection unit at the lane's rate (section 8.2), is frozen at
+commit ``6293196``. A later change to it needs a reason from a report, a
+review or a failing test.
 
 2. Ports
 ========
@@ -1398,7 +1400,15 @@ the worst test-enable slew was 145.0 ps, and none was over the limit.
 ``clk`` enters at the middle of the south edge, next to ``pclk``. Insertion
 delay must be at most 350 ps and skew at most 80 ps over every register
 clock pin and every SRAM clock pin, at every corner. Insertion is measured
-from the ``clk`` port and skew is the spread of the late arrivals. The tree
+from the ``clk`` port and skew is the spread of the late arrivals. The 80 ps
+limit counts that spread, with one derate on every sink, because the 5% OCV
+derate between early and late paths is already taken by the setup and hold
+analysis of every path, and counting it here again would charge it twice.
+``report_clock_latency`` subtracts the earliest arrival at the early derate
+from the latest at the late derate, so it reads about a tenth of the
+insertion more (87.1 ps against 52.4 ps at SS in release 1.0). The clock
+tree check gives both figures at every corner, and a chip balancing its tree
+to the block uses the first. The tree
 is designed for 330 ps and 70 ps at SS, so that extraction and routing
 detours stay inside the limits.
 

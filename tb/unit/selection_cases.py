@@ -35,9 +35,15 @@ modes replace the random traffic:
     --resets    a reset in every cycle 0 to RESET_OFFSETS - 1 after a pulse
     --scan      a scan in every cycle 0 to RESET_OFFSETS - 1 after a pulse,
                 then a reset and exact traffic
+    --saturated events of one candidate whose z clamps at 2^21 - 1 on one
+                side for one or both tracks, DCA_CUT open or on its edge
+    --carries   events of one candidate with a mass window limit on the edge
+                where one LSB of an energy, carried in from its dropped
+                bits, decides the test
 
-usage: selection_cases.py SEED DIRECTIVES FILE [--lanes N]
-                          [--probes] [--long | --interval | --resets | --scan]
+usage: selection_cases.py SEED DIRECTIVES FILE [--lanes N] [--probes]
+                          [--long | --interval | --resets | --scan |
+                           --saturated | --carries]
 """
 
 import math
@@ -643,6 +649,154 @@ def interrupted_lines(rng, spacing, scan):
 
 
 # ============================================================================
+# Clamp and carry edges
+# ============================================================================
+
+EDGE_EVENTS = 200
+
+# largest magnitude of a clamped 22-bit position
+POSITION_LIMIT = (1 << 21) - 1
+
+# energies whose Wt m lies this close to a multiple of 2^14
+CARRY_MARGIN = 1 << 7
+
+# hypothesis, its window registers and bound names, and the sum of each track
+CARRY_TESTS = [
+    ("K0S",         "K0S",    "k0s",    "sum_pos_pion",   "sum_neg_pion"),
+    ("Lambda",      "LAMBDA", "lambda", "sum_pos_proton", "sum_neg_pion"),
+    ("anti-Lambda", "LAMBDA", "lambda", "sum_pos_pion",   "sum_neg_proton"),
+]
+
+
+def clamped_candidate(rng):
+    """A decay past the z range on one side. Either both z clamp, or one
+    clamps and the other lies at most 360 inside the limit, so that D2 stays
+    within the record's dca field. Tracks lean toward that side, so that the
+    pointing test can pass."""
+    candidate = decay_candidate(rng)
+    sign = rng.choice([1, -1])
+    clamped = rng.choice([["pos"], ["neg"], ["pos", "neg"], ["pos", "neg"]])
+    for side in ("pos", "neg"):
+        if side in clamped:
+            z = rng.choice([POSITION_LIMIT + 1, rng.randint(POSITION_LIMIT + 1, 1 << 29)])
+        else:
+            z = POSITION_LIMIT - rng.choice([0, 1, rng.randint(0, 360)])
+        candidate["position_z_" + side] = model.norm(sign * ((z << 16) + rng.getrandbits(16)))
+        candidate["tan_lambda_" + side] = (sign * rng.randint(2000, 32767)) & 0xFFFF
+    return candidate
+
+
+def clamped_event(rng):
+    """A clamped candidate, accepted where a few tries allow, with DCA_CUT
+    open or on the edge of its D2."""
+    for _ in range(50):
+        candidate = clamped_candidate(rng)
+        settings = wide_settings(rng)
+        settings["POINTING_COS2"] = rng.choice([0, 0, rng.getrandbits(16)])
+        distance = model.select(candidate, settings)["D2"]
+        cut = math.isqrt(distance)
+        if cut * cut < distance:
+            cut += 1
+        settings["DCA_CUT"] = rng.choice([0xFFFF, cut, cut, min(0xFFFF, cut + rng.randint(1, 1000))])
+        if model.select(candidate, settings)["accepted"]:
+            break
+    return candidate, settings
+
+
+def carry_weights(rng):
+    """q/pT magnitudes for which Wt m of one mass lies within CARRY_MARGIN of
+    a multiple of 2^14, and the direction of that carry."""
+    while True:
+        weights = [rng.randint(150, 900), rng.randint(150, 900)]
+        weight = (weights[0] * weights[1]) ** 2 >> 24
+        for mass in rng.sample([model.PION_MASS2, model.PROTON_MASS2], 2):
+            fraction = weight * mass % (1 << 14)
+            if fraction >= (1 << 14) - CARRY_MARGIN:
+                return weights, mass, 1
+            if fraction < CARRY_MARGIN:
+                return weights, mass, -1
+
+
+def carry_event(rng):
+    """A mass window limit on the edge of one test, where a carry into or a
+    borrow from the LSB of an energy next to one would change the outcome,
+    or None. Every other window is open."""
+    weights, mass, direction = carry_weights(rng)
+    candidate = decay_candidate(rng)
+    candidate["q_over_pt_pos"] = weights[0]
+    candidate["q_over_pt_neg"] = (-weights[1]) & 0xFFFF
+    settings = wide_settings(rng)
+    settings["POINTING_COS2"] = 0
+    result = model.select(candidate, settings)
+    if not (result["dca_ok"] and result["radius_ok"] and result["point_ok"]):
+        return None
+
+    tests = [entry for entry in CARRY_TESTS
+             if mass == model.PION_MASS2 or "proton" in entry[3] + entry[4]]
+    name, register, bound, first_sum, second_sum = rng.choice(tests)
+    edge = rng.choice(["low", "high"])
+    key = register + "_" + edge.upper()
+
+    def holds(limit):
+        trial = dict(settings)
+        trial[key] = limit
+        return model.select(candidate, trial)["mass"][name][edge + "_ok"]
+
+    low, high = 0, 0xFFFF
+    if holds(low) == holds(high):
+        return None
+    while high - low > 1:
+        middle = (low + high) // 2
+        if holds(middle) == holds(0):
+            low = middle
+        else:
+            high = middle
+
+    # Both limits beside the edge are tried, and the one kept is where the
+    # energies moved one LSB toward the carry change the test.
+    for limit in rng.sample([low, high], 2):
+        settings[key] = limit
+        values = intermediates(candidate, settings)
+        shift = values["shift"]
+        q = values["q_%s_%s" % (bound, edge)]
+        energies = []
+        for sum_name in (first_sum, second_sum):
+            step = direction if ("proton" in sum_name) == (mass == model.PROTON_MASS2) else 0
+            energies.append((values[sum_name] >> shift, (values[sum_name] + step) >> shift))
+        product = energies[0][0] * energies[1][0]
+        moved = energies[0][1] * energies[1][1]
+        if edge == "high":
+            outcome = q >= 0 and product <= q * q
+            changed = q >= 0 and moved <= q * q
+        else:
+            outcome = q <= 0 or product >= q * q
+            changed = q <= 0 or moved >= q * q
+        if outcome != changed:
+            return candidate, settings
+    return None
+
+
+def edge_lines(rng, spacing, clamped):
+    """EDGE_EVENTS events of one candidate each, from clamped_event or
+    carry_event, each with its own settings."""
+    lines = []
+    event_number = 0
+    while event_number < EDGE_EVENTS:
+        event = clamped_event(rng) if clamped else carry_event(rng)
+        if event is None:
+            continue
+        candidate, settings = event
+        lines.append("settings %070x" % pack_settings(settings))
+        spacing.clear()
+        new_lines, accepted = candidate_line(gap(rng, spacing, False), candidate, settings, False)
+        lines += new_lines
+        lines.append(trailer_line(gap(rng, spacing, True), event_number, accepted,
+                                  random_summary(rng, event_number)))
+        event_number += 1
+    return lines
+
+
+# ============================================================================
 # Random traffic
 # ============================================================================
 
@@ -701,6 +855,8 @@ def main():
         lines = interval_lines(rng, spacing, probes)
     elif "--resets" in options or "--scan" in options:
         lines = interrupted_lines(rng, spacing, "--scan" in options)
+    elif "--saturated" in options or "--carries" in options:
+        lines = edge_lines(rng, spacing, "--saturated" in options)
     else:
         lines = []
     lines += traffic_lines(rng, spacing, directives_wanted - len(lines), probes)

@@ -22,8 +22,11 @@ SELECTION_CASES   := tb/unit/selection_cases.py model/v0f_model.py
 # and wraps the event number. The interval run keeps candidates exactly at
 # the interval and trailers exactly 4 cycles from their neighbours in every
 # phase, and the reset and scan runs interrupt a pulse in every cycle up to
-# past its outcome.
-SELECTION_RUNS     := probe1 probe2 traffic1 traffic2 long1 interval1 resets1 scan1
+# past its outcome. The saturated run clamps the z of one or both tracks on
+# the same side, and the carries run puts a mass limit where one energy LSB,
+# carried in from the dropped bits of Wt m, decides the test. Both run
+# without probes, so they fail only on what the unit outputs.
+SELECTION_RUNS     := probe1 probe2 traffic1 traffic2 long1 interval1 resets1 scan1 saturated1 carries1
 SELECTION_PHASED   := interval1
 SELECTION_BAD_RUN  := traffic1
 
@@ -80,6 +83,14 @@ $(1)/resets%.cases: $(SELECTION_CASES)
 $(1)/scan%.cases: $(SELECTION_CASES)
 	mkdir -p $$(@D)
 	python3 tb/unit/selection_cases.py $$* 0 $$@ --lanes $(2) --scan
+
+$(1)/saturated%.cases: $(SELECTION_CASES)
+	mkdir -p $$(@D)
+	python3 tb/unit/selection_cases.py $$* 0 $$@ --lanes $(2) --saturated
+
+$(1)/carries%.cases: $(SELECTION_CASES)
+	mkdir -p $$(@D)
+	python3 tb/unit/selection_cases.py $$* 0 $$@ --lanes $(2) --carries
 endef
 
 $(eval $(call selection_cases,$(SELECTION_DIR),1))
