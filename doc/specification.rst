@@ -989,27 +989,33 @@ instances                      macro                 size (um)       written by 
 ==============
 
 ``LANES`` is set to 1. The first synthesis of the full design with the flow's
-Yosys script (ASAP7 LVT, SS, before the scan swap) gave the counts below.
+Yosys script (ASAP7 LVT, SS, before the scan swap) gave the counts of
+release 1.0 below. Release 1.1 shares the selection unit's multipliers at
+one lane (section 8.2) and keeps release 1.0's unit at two lanes.
 
-=========  ===========  ====================  ==============================
-``LANES``  cells        standard-cell area    notes
-=========  ===========  ====================  ==============================
-1          138,230      17,567 um2            placed: 145,056 with taps and
-                                              repair buffers
-2          184,739      23,116 um2            over 1.5 times the planned
-                                              140,000 cells
-=========  ===========  ====================  ==============================
+=========  ===========  ===========  ====================  =========================
+release    ``LANES``    cells        standard-cell area    notes
+=========  ===========  ===========  ====================  =========================
+1.0        1            138,230      17,567 um2            first synthesis; 140,766
+                                                           at the RTL freeze
+1.0        2            184,739      23,116 um2            over 1.5 times the
+                                                           planned 140,000 cells
+1.1        1            128,582      16,167 um2            trial t12
+1.1        2            188,812      23,647 um2            ``make synth-lanes2``
+=========  ===========  ===========  ====================  =========================
 
-Both are far above the estimate of about 50,000 cells, and one lane is the
-nearer. The planned size was corrected from this first synthesis to 140,000
+All are far above the estimate of about 50,000 cells, and one lane is the
+nearer. The planned size was corrected from the first synthesis to 140,000
 cells, next to the estimate of about 50,000. Synthesis may give up to 1.5
-times the planned size, buffers and ties aside. The exact integer arithmetic of the specification sets the size: the
-loader's exact reciprocal and center products take about 15,600 cells, the
-pair generator's squares about 10,300, the selection unit about 49,000 (some
-47 products a candidate at one candidate every 4 cycles), and each lane with
-the scheduler about 45,000. With one lane, candidates come at most every 8
-cycles, so the selection unit could share its multipliers over 8 cycles and
-lose about half of them. That change is open.
+times the planned size, buffers and ties aside. The exact integer arithmetic
+of the specification sets the size: the loader's exact reciprocal and center
+products take about 15,600 cells, the pair generator's squares about 10,300,
+and each lane with the scheduler about 45,000. The selection unit took about
+49,000 cells in release 1.0 at one candidate every 4 cycles. At one lane,
+candidates come at most every 8 cycles, and release 1.1 shares its
+multipliers over 8 cycles: 8 units in place of 13, and 12,184 cells fewer for
+the block. The area breakdown (``doc/area_breakdown.rst``) gives every unit
+by kind.
 
 14. Unit boundaries
 ===================
@@ -1136,23 +1142,23 @@ in the same way from its run f3.
 ---------------
 
 The outline comes from the area measured on the placed database of trial
-t12 (the frozen RTL, synthesized and placed at the release 1.0 outline's
-settings on this outline), grown by the share that release 1.0 gained from
-placement to its final database (run r1: 51.8% placed, 53.21% final, so
-4.04% of the standard-cell area), and sized as in the table below.
+t12 (the frozen RTL, placed on this outline at a density of 0.50), grown by
+the share that release 1.0 gained from placement to its final database (run
+r1: 51.8% placed, 53.21% final, so 4.04% of the standard-cell area), and
+sized as in the table below.
 
 =========================================  ==========================
 item                                       value
 =========================================  ==========================
-standard cells with taps (trial t12)       17,866.8 um2
-grown by 4.04% to the final database       18,588.6 um2
+standard cells with taps (trial t12)       17,951.8 um2
+grown by 4.04% to the final database       18,677.1 um2
 ten macros                                 9,480.2 um2
-core area at 53%                           52,960.0 um2
-core height at 1.4:1                       194.494 um
-core height, whole row pairs               194.400 um (360 pairs)
+core area at 53%                           53,126.9 um2
+core height at 1.4:1                       194.802 um
+core height, whole row pairs (down)        194.400 um (360 pairs)
 core width, 1.4 times the height           272.160 um (5,040 sites)
 core area                                  52,907.9 um2
-estimated final utilization in this core   53.05%
+estimated final utilization in this core   53.22%
 margin, core to die edge                   1.080 um on each side
 die                                        274.320 x 196.560 um
 =========================================  ==========================
