@@ -311,3 +311,4 @@ include tb/scan.mk
 include tb/own_checks.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
+include flow/area.mk
