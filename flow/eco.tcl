@@ -213,7 +213,10 @@ global_route \
 filler_placement $fill_masters
 global_connect
 
-set route_iterations 5
+# The ECO's routing is the one the database keeps. At 5 iterations it left
+# 5 markers on the 1.1 outline (two M1 spacings, an M3 spacing to VDD, an
+# M2 short), so the router may go on to 20; it stops once none is left.
+set route_iterations 20
 
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $routing_clock
