@@ -35,6 +35,51 @@ foreach net [$block getNets] {
 utl::report "$renamed nets renamed apart from instances"
 
 # ----------------------------------------------------------------------------
+# Scan-out ports
+# ----------------------------------------------------------------------------
+
+# When a chain's last flop drove its scan_out net directly, the tree stage's
+# reorder gave the new port buffer its own output as input, so the chain
+# ended nowhere (run c11, chain 1). Such a buffer is joined to the last flop
+# of its chain again, before timing and routing.
+set chain_tails [dict create]
+set handle [open $::env(SCAN_CHAINS)]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^chain (\d+) } $line -> index]} {
+        set chain $index
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+        dict set chain_tails $chain $name
+    }
+}
+close $handle
+
+set rejoined 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+        continue
+    }
+    set buffer [$block findInst "scan_out_buffer_$index"]
+    if {$buffer eq "NULL"} {
+        continue
+    }
+    set input [$buffer findITerm [lindex $port_buffer 1]]
+    if {[$input getNet] ne [[$buffer findITerm [lindex $port_buffer 2]] getNet]} {
+        continue
+    }
+    if {![dict exists $chain_tails $index]} {
+        error "scan_out_buffer_$index drives its own input and chain $index is not in $::env(SCAN_CHAINS)"
+    }
+    set tail [$block findInst [dict get $chain_tails $index]]
+    if {$tail eq "NULL" || [[$tail findITerm QN] getNet] eq "NULL"} {
+        error "the last flop of chain $index, [dict get $chain_tails $index], has no QN net"
+    }
+    $input disconnect
+    $input connect [[$tail findITerm QN] getNet]
+    incr rejoined
+}
+utl::report "$rejoined scan_out buffers joined to the last flop of their chain"
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 
@@ -152,9 +197,14 @@ repair_design
 # Setup and hold
 # ----------------------------------------------------------------------------
 
+# Routing again and sign-off's extraction took 11 ps from the hold that the
+# ECO repaired on an input path in run c11 (trk_data[71], -0.8 ps at FF
+# against a 10 ps margin), so the ECO repairs hold to 20 ps.
+set eco_hold_margin_ps 20
+
 repair_timing -setup -setup_margin $post_cts_setup_margin -repair_tns $repair_tns_pct
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $post_cts_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $post_cts_setup_margin
 set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
