@@ -198,13 +198,15 @@ repair_design
 # ----------------------------------------------------------------------------
 
 # Routing again and sign-off's extraction took 11 ps from the hold that the
-# ECO repaired on an input path in run c11 (trk_data[71], -0.8 ps at FF
-# against a 10 ps margin), so the ECO repairs hold to 20 ps.
-set eco_hold_margin_ps 20
+# ECO repaired on a track input in run c11 (trk_data[71], -0.8 ps at FF
+# against the 10 ps margin). A 20 ps margin on every path inserted 11,286
+# buffers, so only the clk inputs are repaired as if their data came 10 ps
+# earlier, for this session alone.
+set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {trk_valid trk_data[*] trk_last res_ready}]
 
 repair_timing -setup -setup_margin $post_cts_setup_margin -repair_tns $repair_tns_pct
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $post_cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $post_cts_setup_margin
 set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------

@@ -56,7 +56,7 @@ if {![regexp {figure\s*=\s*"die_area_um2"\s*min\s*=\s*([0-9.]+)\s*max\s*=\s*([0-
 # only while signoff/pending lists it.
 set pending_goal 0
 if {[file exists signoff/pending]} {
-    set pending_goal [regexp -line {^v0f:goals:die_area_um2\s} [read [open signoff/pending]]]
+    set pending_goal [regexp -line {^v0f:goals:die_area_um2(/min)?\s} [read [open signoff/pending]]]
 }
 
 # West to east, with the orientation that puts each macro's pins on the
