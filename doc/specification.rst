@@ -1361,11 +1361,15 @@ scan flops, and they are stitched into the chains like every other flop.
 
 The placement stage lists every cloned register with its fanout and worst
 slack after global placement, and each copy with its fanout and its worst
-slack on the legal placement. In run f4, 11 of the ``clk`` registers with
-more than 24 loads met the slack bound after global placement (worst slack
--19.0 ps, TNS -100 ps), and they received 92 copies, 57 of them for the
-core's registered reset. Placement ended at -1.9 ps (TNS -5.9 ps). These
-figures rest on the typical-only SRAM views and are estimates.
+slack on the legal placement. In run f4 of release 1.0, 11 of the ``clk``
+registers with more than 24 loads met the slack bound after global
+placement (worst slack -19.0 ps, TNS -100 ps), and they received 92 copies,
+57 of them for the core's registered reset; placement ended at -1.9 ps (TNS
+-5.9 ps). In the 1.1 candidate (runs c11 and c14, one placement), 11
+registers met it (worst slack -18.7 ps, TNS -167 ps) and received 84 copies,
+55 of them for the registered reset; placement ended at -1.7 ps (TNS
+-3.0 ps). These figures rest on the typical-only SRAM views and are
+estimates.
 
 17.2 Scan enable tree
 ---------------------
