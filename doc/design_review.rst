@@ -413,7 +413,8 @@ The findings are listed below, the serious ones first.
      - As in release 1.0: a separation beyond 17 bits enters as ``-2^16``
        and a decay coordinate beyond 21 bits as ``-2^20``, whose squares fail
        both windows for any setting. Section 8.2 now states the widths.
-     - unit bench: separations and vertex offsets at full scale
+     - unit bench runs ``saturated1`` (z clamped on one or both tracks) and
+       the random traffic runs; no run drives x and y to full scale
    * - The text counts 47 products where the table has 48. No row forms
        ``P . P``. ``Dp`` is ready only with its z term last (M2 z from cycle
        9) and ``N_1`` only with z in cycle 8 or 9. With ``P`` formed in the
@@ -448,8 +449,10 @@ The findings are listed below, the serious ones first.
        the distance unit would be selected twice in cycle 9 of the first
        candidate, which the unit's assertion reports.
      - unit bench: candidates exactly 8 cycles apart starting in every
-       residue modulo 8, and a run at 7 apart that must make the interval
-       and double-select assertions fail. ``workload``
+       residue modulo 8 (``interval1``). Fed the interval-4 traffic of
+       ``LANES = 2`` (candidates 4 apart), the ``LANES = 1`` bench stopped
+       on the unit's interval assertion; that run is not kept as a target.
+       ``workload``
    * - The result FIFO full with ``res_ready`` low while candidates and
        trailers still arrive.
      - none found

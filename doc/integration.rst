@@ -17,10 +17,19 @@ fitter, which abuts the west edge, and records go to the event builder
 across a channel on the east edge. APB, both clocks, both resets and the
 scan ports are on the south edge.
 
-The block is signed off in run f5 and released as 1.0 from run r1, a
-rebuild of the same database from an empty build folder (section 9). Each
-figure below names the run that gave it. Timing figures rest on the typical-only SRAM views
-(section 8), so they are estimates.
+These notes describe release 1.1, which is a candidate and is not signed
+off (section 9). It has the function and the ports of release 1.0. Its
+selection unit shares its multipliers over the 8 cycles between the
+candidates of one lane (specification, section 8.2), its outline is smaller
+(section 2.1), and its cells are placed at a density of 0.50. The closure
+run of the candidate is c14 (commit ``7bd131c``). Its stages up to detailed
+routing were built in run c11 (commit ``f8875c9``) from the same stage
+inputs, and c14 ran the ECO, the SLVT swap, the GDS, the sign-off command
+and the project's own checks on them. Each figure below names the run that
+gave it. Release 1.0 (runs f5 and r1) keeps its figures in its run record,
+and they appear here only where the text compares. The timing, clock, power
+and drop figures rest on the typical-only SRAM views (section 8), so they
+are estimates.
 
 2. Outline and pins
 ===================
@@ -28,22 +37,25 @@ figure below names the run that gave it. Timing figures rest on the typical-only
 2.1 Outline
 -----------
 
-The outline is a rectangle, fixed at RTL freeze. Coordinates in this
-document count from the lower left corner of the die.
+The outline is a rectangle, fixed at RTL freeze (specification, section
+15.1). Coordinates in this document count from the lower left corner of the
+die. The outline and its use are listed below.
 
 =========================  ============================================
 item                       value
 =========================  ============================================
-die                        282.636 x 202.500 um
-core                       280.476 x 200.340 um, 1.080 um inside the die
-utilization                53.2% (run f5)
+die                        274.320 x 196.560 um, 53,920.3 um2
+core                       272.160 x 194.400 um from (1.080, 1.080)
+utilization                53.4% (run c14)
 SRAMs                      ten, in one row along the north edge
-signal layers              M1 to M7, pins on M4 to M7
+signal layers              M1 to M7, pins on M5 to M7
 supply                     M8 mesh inside the block, M9 straps as pins
 =========================  ============================================
 
-The block uses all nine metal layers over its whole outline, so the chip
-routes nothing across it.
+Run c14 measured this die and core. The die of release 1.0 was
+282.636 x 202.500 um (57,233.8 um2), so a chip floorplan made for it must
+be redone, and every pin has moved (section 2.2). The block uses all nine
+metal layers over its whole outline, so the chip routes nothing across it.
 
 2.2 Signal pins
 ---------------
@@ -52,43 +64,44 @@ The signal pins are listed below by edge and layer. The position is that of
 the pin's center along its edge (y on the west and east edges, x on the
 south edge), and a bus takes one row for each run of contiguous bits. The
 table was written by ``scripts/pin_table.tcl`` (``make pin-table``) from the
-final database of run f5 (commit ``02cd2bc``), whose pins are those of run
-f3.
+final database of run c11 (commit ``f8875c9``). The pins are placed with
+the floorplan and the ECO does not move them, so they are the same pins as
+those of run c14, whose final database gives the same table.
 
 =====  =====  ====================  ===  ====  ==================  =============
 edge   layer  port                  dir  pins  position (um)       pin (um)
 =====  =====  ====================  ===  ====  ==================  =============
-west   M6     ``trk_data[127:0]``   in   128   92.880 to 109.520   0.069 x 0.032
-west   M6     ``trk_valid``         in   1     93.264              0.069 x 0.032
-west   M6     ``trk_ready``         out  1     97.104              0.069 x 0.032
-west   M6     ``trk_last``          in   1     104.656             0.069 x 0.032
-east   M4     ``res_data[63:0]``    out  64    98.076 to 104.412   0.084 x 0.024
-east   M4     ``res_valid``         out  1     98.172              0.084 x 0.024
-east   M4     ``res_ready``         in   1     99.612              0.084 x 0.024
-east   M4     ``res_last``          out  1     99.708              0.084 x 0.024
-south  M5     ``apb_addr[11:0]``    in   12    71.388 to 129.852   0.024 x 0.084
-south  M5     ``apb_wdata[31:10]``  in   22    71.580 to 134.844   0.024 x 0.084
-south  M5     ``apb_enable``        in   1     129.948             0.024 x 0.084
-south  M5     ``apb_rdata[31:0]``   out  32    130.044 to 133.020  0.024 x 0.084
-south  M5     ``apb_ready``         out  1     133.116             0.024 x 0.084
-south  M5     ``apb_sel``           in   1     133.212             0.024 x 0.084
-south  M5     ``apb_slverr``        out  1     133.308             0.024 x 0.084
-south  M5     ``apb_wdata[5:0]``    in   6     133.404 to 135.228  0.024 x 0.084
-south  M5     ``clk``               in   1     135.324             0.024 x 0.084
-south  M5     ``pclk``              in   1     141.276             0.024 x 0.084
-south  M5     ``scan_out[7:0]``     out  8     147.324 to 148.092  0.024 x 0.084
-south  M5     ``scan_en``           in   1     147.612             0.024 x 0.084
-south  M5     ``rst_n``             in   1     148.188             0.024 x 0.084
-south  M5     ``presetn``           in   1     148.284             0.024 x 0.084
-south  M5     ``scan_in[7:0]``      in   8     148.380 to 149.052  0.024 x 0.084
-south  M7     ``apb_wdata[9:6]``    in   4     134.736 to 135.248  0.032 x 0.069
-south  M7     ``apb_write``         in   1     134.864             0.032 x 0.069
+west   M6     ``trk_data[127:0]``   in   128   89.936 to 106.576   0.069 x 0.032
+west   M6     ``trk_valid``         in   1     90.320              0.069 x 0.032
+west   M6     ``trk_ready``         out  1     94.160              0.069 x 0.032
+west   M6     ``trk_last``          in   1     101.712             0.069 x 0.032
+east   M6     ``res_data[63:0]``    out  64    94.032 to 102.480   0.069 x 0.032
+east   M6     ``res_valid``         out  1     94.160              0.069 x 0.032
+east   M6     ``res_ready``         in   1     96.080              0.069 x 0.032
+east   M6     ``res_last``          out  1     96.208              0.069 x 0.032
+south  M5     ``apb_addr[11:0]``    in   12    67.164 to 125.628   0.024 x 0.084
+south  M5     ``apb_wdata[31:10]``  in   22    67.356 to 130.620   0.024 x 0.084
+south  M5     ``apb_enable``        in   1     125.724             0.024 x 0.084
+south  M5     ``apb_rdata[31:0]``   out  32    125.820 to 128.796  0.024 x 0.084
+south  M5     ``apb_ready``         out  1     128.892             0.024 x 0.084
+south  M5     ``apb_sel``           in   1     128.988             0.024 x 0.084
+south  M5     ``apb_slverr``        out  1     129.084             0.024 x 0.084
+south  M5     ``apb_wdata[6:0]``    in   7     129.180 to 131.100  0.024 x 0.084
+south  M5     ``clk``               in   1     131.196             0.024 x 0.084
+south  M5     ``scan_out[7:0]``     out  8     143.196 to 143.964  0.024 x 0.084
+south  M5     ``scan_en``           in   1     143.484             0.024 x 0.084
+south  M5     ``rst_n``             in   1     144.060             0.024 x 0.084
+south  M5     ``presetn``           in   1     144.156             0.024 x 0.084
+south  M5     ``scan_in[7:0]``      in   8     144.252 to 144.924  0.024 x 0.084
+south  M7     ``apb_wdata[9:7]``    in   3     130.768 to 131.152  0.032 x 0.069
+south  M7     ``apb_write``         in   1     130.896             0.032 x 0.069
+south  M7     ``pclk``              in   1     137.168             0.032 x 0.069
 =====  =====  ====================  ===  ====  ==================  =============
 
 The fitter abuts the west edge, so its track stream pins must face these
-M6 pins at the same positions. ``apb_addr[1:0]`` and ``apb_wdata[31:24]``
-are not read, because the registers are 32-bit words on word addresses and
-none is wider than 24 bits.
+M6 pins at the same positions. The result pins moved from M4 in release 1.0
+to M6. ``apb_addr[1:0]`` and ``apb_wdata[31:24]`` are not read, because the
+registers are 32-bit words on word addresses and none is wider than 24 bits.
 
 3. Supply
 =========
@@ -98,13 +111,13 @@ none is wider than 24 bits.
 
 The supply pins are upright M9 straps over the full core height, listed
 below. The table was written by the same script from the same database
-(run f5).
+(run c11, the same pins as c14).
 
 =======  =====  ======  ==========  ==========  ==================  ==================
 net      layer  straps  width (um)  pitch (um)  centers             extent
 =======  =====  ======  ==========  ==========  ==================  ==================
-``VDD``  M9     14      1.600       20.000      x 8.080 to 268.080  y 1.071 to 201.429
-``VSS``  M9     14      1.600       20.000      x 6.080 to 266.080  y 1.071 to 201.429
+``VDD``  M9     14      1.600       20.000      x 8.080 to 268.080  y 1.071 to 195.489
+``VSS``  M9     14      1.600       20.000      x 6.080 to 266.080  y 1.071 to 195.489
 =======  =====  ======  ==========  ==========  ==================  ==================
 
 3.2 Grid at the chip
@@ -125,24 +138,28 @@ change sides within each pair.
 
 The block's share of the static drop is the drop inside the block with ideal
 sources along all 28 M9 straps, at the power of the testbench workload at TT
-(0.7 V). The sign-off figures are listed below (run f4).
+(0.7 V). The sign-off figures of run c14 are listed below. They rest on
+the fixed SRAM powers and the typical-only SRAM views, so they are
+estimates (section 8).
 
 ======  ======  =======  =====  ========================================
 rail    drop    mV       limit  worst point
 ======  ======  =======  =====  ========================================
-VDD     0.89%   6.20     3%     ``u_pair_fifo``
-VSS     0.78%   5.47     3%     ``u_pair_fifo``
+VDD     1.02%   7.11     3%     ``clock_clk_tap_46`` (49.14, 150.93)
+VSS     0.75%   5.28     3%     ``u_pair_fifo`` (54.70, 174.24)
 ======  ======  =======  =====  ========================================
 
-The power behind these figures is 83.6 mW (run f4), about 120 mA on each
-rail, with 3.0 mW for each 256x128 SRAM, 2.0 mW for each 256x64 and 1.2 mW
-for the 256x32 added to the workload's power. Because the sources are
-ideal along the whole length of each strap, the drop of the chip's bumps,
-its grid and the M9 straps between the chip's feed points adds to the
-block's share. The chip's share is what its limit leaves after the
-block's. The specification's drop budget gives the block 2.0% and leaves
-1.0% for the chip. The worst point of the block lies at the pair FIFO SRAM
-in the macro row along the north edge.
+The power behind these figures is 82.8 mW (run c14, against 83.6 mW in
+release 1.0), about 118 mA on each rail, with 3.0 mW for each 256x128
+SRAM, 2.0 mW for each 256x64 and 1.2 mW for the 256x32 added to the
+workload's power. Because the sources are ideal along the whole length of
+each strap, the drop of the chip's bumps, its grid and the M9 straps between
+the chip's feed points adds to the block's share. The chip's share is what
+its limit leaves after the block's. The specification's drop budget gives
+the block 2.0% and leaves 1.0% for the chip. The worst VDD point of the
+block is a ``clk`` tap buffer just below the pair FIFO SRAM, and the worst
+VSS point is that SRAM, in the macro row along the north edge. In release
+1.0 both lay at the pair FIFO SRAM, with 0.89% on VDD.
 
 4. Clocks
 =========
@@ -151,44 +168,54 @@ in the macro row along the north edge.
 ----------------------
 
 Insertion is measured from the clock port to every register and SRAM clock
-pin, and skew is the spread of the late arrivals (specification, section
-18). The mean arrival over the registers is the reference of the port
-budgets (section 5), and the port spread is the farthest that a register on
-a port path lies from that mean. The figures below, all in ps, come from the
-project's clock tree check (insertion and skew) and from sign-off (mean and
-port spread), both on the sign-off parasitics of run f4, whose wires run f5 keeps.
+pin. The skew that the 80 ps limit counts is the spread of the late
+arrivals, with one derate on every sink (specification, section 18),
+because the 5% OCV derate between early and late paths is already in the
+setup and hold analysis of every path. ``report_clock_latency`` subtracts
+the earliest arrival at the early derate from the latest at the late
+derate, so its figure, given below as the skew with derates, reads about a
+tenth of the insertion more. A chip that balances its tree to the block
+uses the first figure.
 
-=====  ======  =====  =========  =====  ===========
-clock  corner  mean   insertion  skew   port spread
-=====  ======  =====  =========  =====  ===========
-clk    SS      240.1  286.0      52.4   21.9
-clk    TT      194.4  234.1      45.9   19.8
-clk    FF      170.6  207.6      43.2   19.5
-pclk   SS      166.8  194.2      33.6   19.3
-pclk   TT      127.2  148.2      28.1   16.5
-pclk   FF      105.2  123.3      25.5   14.9
-=====  ======  =====  =========  =====  ===========
+The mean arrival over the registers is the reference of the port budgets
+(section 5), and the port spread is the farthest that a register on a port
+path lies from that mean. The figures below, all in ps, come from the
+project's clock tree check (insertion and both skews) and from sign-off
+(mean and port spread), both on the sign-off parasitics of run c14. The
+SRAM clock pins are sinks of the tree, so every figure is an estimate
+(section 8).
 
-The same check on release run r1, whose database is that of run f5, with
-r1's own sign-off parasitics gave the same figures. It also reports the
-input slew of the tree's own cells, which no rule binds (the slew limit
-binds the register and SRAM clock pins). The worst ``clk`` figures of r1,
-in ps, by level:
+=====  ======  =====  =========  =====  ============  ===========
+clock  corner  mean   insertion  skew   skew with     port spread
+                                        derates
+=====  ======  =====  =========  =====  ============  ===========
+clk    SS      245.7  291.2      47.3   83.2          20.2
+clk    TT      199.4  237.8      40.7   69.0          18.2
+clk    FF      175.4  210.7      37.8   62.1          17.4
+pclk   SS      143.2  164.7      26.6   49.8          13.0
+pclk   TT      106.2  122.2      20.2   36.8          9.8
+pclk   FF      85.5   98.8       17.3   30.1          9.1
+=====  ======  =====  =========  =====  ============  ===========
+
+The ``clk`` tree must keep its insertion within 350 ps and its skew within
+80 ps at each corner, and in run c14 it does at every corner. Sign-off
+allows a port spread of 45.5 ps on ``clk`` and 500 ps on ``pclk``. Each
+clock port drives a root buffer just inside the core, and the block is
+timed with a ``BUFx2_ASAP7_75t_L`` driving the port, so its figures start
+at the port.
+
+The check also reports the input slew of the tree's own cells, which no
+rule binds (the slew limit binds the register and SRAM clock pins). The
+worst ``clk`` figures of run c14, in ps, by level:
 
 ===========  ====  ====  ====
 level        SS    TT    FF
 ===========  ====  ====  ====
-centre       43.9  42.2  42.6
-quarter      85.4  82.4  82.6
-branch       47.4  42.9  42.9
-tap          88.6  82.1  81.3
+centre       43.1  41.5  41.9
+quarter      93.5  89.9  89.8
+branch       49.4  45.2  45.1
+tap          69.7  64.3  63.1
 ===========  ====  ====  ====
-
-The ``clk`` tree must keep its insertion within 350 ps and its skew within
-80 ps at each corner, and it does at every corner. Sign-off allows
-a port spread of 45.5 ps on ``clk`` and 500 ps on ``pclk``. Each clock port
-drives a root buffer just inside the core, and the block is timed with a
-``BUFx2_ASAP7_75t_L`` driving the port, so its figures start at the port.
 
 4.2 Balance with the fitter and the event builder
 -------------------------------------------------
@@ -209,9 +236,11 @@ per corner serves all copies. The port spread lies inside the block's
 timing and takes nothing from the chip.
 
 The chip can plan its trees on the limits of 350 ps insertion and 80 ps
-skew, but the balance is set on the measured mean insertion of the released
-block at each corner. ``pclk`` is balanced in the same way against the APB
-master, where the 5 ns budgets leave far more room.
+skew, but the balance is set on the measured mean insertion of the block at
+each corner. The figures of section 4.1 are those of the candidate, and the
+balance must be taken again from the run that signs off release 1.1.
+``pclk`` is balanced in the same way against the APB master, where the 5 ns
+budgets leave far more room.
 
 5. Port budgets
 ===============
@@ -222,7 +251,7 @@ maximum delay after that edge, and not before the edge. An output leaves
 the outside its maximum delay before the next edge and holds until that
 edge. Each input is driven by a ``BUFx2_ASAP7_75t_L`` in the block's
 timing. The budgets of both modes are listed below, in ps, with the load
-that each output drives.
+that each output drives. They are those of release 1.0.
 
 ==================================================  =====  =====  =====  ===  =========
 ports                                               mode   clock  max    min  load (fF)
@@ -275,7 +304,7 @@ leaves the core running with its working settings, and a ``rst_n`` alone
 leaves the APB side running, with its staged settings in use only after the
 next apply. A transfer in progress when a reset is asserted is discarded,
 as the interface specification (section 4) describes. After both resets no
-control output is unknown (run f5, four-state check). ``res_data`` stays
+control output is unknown (run c14, four-state check). ``res_data`` stays
 unknown until the first record and must be read only with ``res_valid``.
 
 7. Scan
@@ -287,25 +316,26 @@ which also opens the clock gates, at 100 MHz on both clocks. Capture runs
 in the ``func`` mode with ``scan_en`` low. No chain crosses between the
 clocks. The scan flops have only an inverted output, so a chain with an odd
 count of flops gives its input back inverted. The chains are listed below
-(run f5).
+(run c14).
 
 =====  ========  =====  ===========
 chain  clock     flops  scan_out
 =====  ========  =====  ===========
-0      ``clk``   2,600  true
-1      ``clk``   2,601  inverted
-2      ``clk``   2,600  true
-3      ``clk``   2,601  inverted
-4      ``clk``   2,600  true
-5      ``clk``   2,601  inverted
-6      ``clk``   2,601  inverted
+0      ``clk``   2,436  true
+1      ``clk``   2,437  inverted
+2      ``clk``   2,437  inverted
+3      ``clk``   2,437  inverted
+4      ``clk``   2,437  inverted
+5      ``clk``   2,437  inverted
+6      ``clk``   2,437  inverted
 7      ``pclk``  579    inverted
 =====  ========  =====  ===========
 
-A full load takes 2,601 ``clk`` cycles (26.0 us at 100 MHz), and chain 7
+A full load takes 2,437 ``clk`` cycles (24.4 us at 100 MHz), and chain 7
 shifts in 579 ``pclk`` cycles over the same time. The flow writes the order
 of each chain, from ``scan_in`` to ``scan_out``, beside the database. Each
-chain shifted a pattern through the routed netlist of run f5 in simulation.
+chain shifted a pattern through the routed netlist of run c14 in
+simulation.
 
 The kit's clock gates (``ICGx*``) carry a ``when`` condition on their
 ``CLK`` to ``GCLK`` arcs. OpenSTA reads it as a gate that passes no edge
@@ -313,8 +343,8 @@ once ``scan_en`` holds the gate open, so with the kit's libraries as they
 are, the registers behind the gates go untimed in ``shift``. Sign-off
 times them, since the sign-off command reads copies of the sequential
 libraries without that condition, and the hand-off read-back does the same
-in a run-time copy of its own (section 10). The
-chip's timing of ``shift`` must do likewise, or it misses those paths.
+in a run-time copy of its own (section 10). The chip's timing of ``shift``
+must do likewise, or it misses those paths.
 
 8. SRAM timing views
 ====================
@@ -332,23 +362,31 @@ checked against a slow or a fast SRAM view.
 9. What is not signed off
 =========================
 
-Run f5 is signed off: the sign-off command gave ``SIGNOFF PASS`` with 28
-checks passed, and every own check of the project passed on the same
-database. Release run r1 rebuilt that database from an empty build folder,
-and its sign-off and own checks passed again with the same figures
-(README, section "Release 1.0"). Setup at SS in ``func`` holds with +5.1 ps and hold with +3.3 ps
-at FF, and every port budget is met. What the sign-off does not cover, and
-what the chip team must therefore keep in mind, is listed below.
+Release 1.1 is a candidate and is not signed off. In run c14 the sign-off
+command gave ``SIGNOFF OPEN v0f (not signed off): 27 passed; open: goals``,
+and every own check of the project passed on the same database. The only
+open item is the die-area goal. The locked limits still hold release 1.0's
+die area of 57,150 to 57,300 um2, and c14 gives ``die_area_um2/min: 53920
+(at least 57150)``, which is the outline of release 1.1 (53,920.3 um2)
+inside the specification's window of 53,850 to 54,000 um2 (specification,
+section 15.1). The item stays on the list of pending sign-off items until
+the locked limits take the new outline. The release run of the sign-off
+command (``--release``) has not been made on c14. Setup at SS in ``func``
+holds with +6.0 ps and hold with +5.4 ps at FF, and every port budget is met
+(run c14, estimates on the typical-only SRAM views). What the sign-off does
+not cover, and what the chip team must therefore keep in mind, is listed
+below.
 
 ===========================  =================================================
-item                         state (run f5)
+item                         state (run c14)
 ===========================  =================================================
+die-area goal                open: 53,920.3 um2 against the locked 57,150 to
+                             57,300 um2 of release 1.0
 SRAM timing views            typical only, so every timing figure is an
                              estimate (section 8)
-DRC                          judged on 122 of the die's 609 windows, the
-                             sign-off command's sample; five further draws
-                             on release run r1 passed too, and windows that
-                             no draw took are unjudged
+DRC                          judged on 112 of the die's 560 windows, the
+                             sign-off command's sample; no further draw was
+                             run, and the other windows are unjudged
 SPEF of each corner          the kit has one extraction rule set, so the
                              three corners share one nominal extraction
                              (section 10)
@@ -391,11 +429,12 @@ setup and hold slack of each mode and corner must lie within 2 ps of the
 sign-off run's (``HANDOFF_SIGNOFF`` names its report). Last, each timing
 model must read as cell ``v0f``, and the clock-to-output delay of every
 output must be shortest at FF and longest at SS, which a model that took
-another corner's delays breaks. On run f5's database all twelve slacks
-matched sign-off's within 0.00 ps, among them setup at SS in ``func``
-(+5.119 ps) and hold at FF (+3.274 ps against 3.277). ``make
-handoff-readback-bad`` plants one fault in each view (a netlist without
-``trk_last``, a SPEF without one net, an abstract whose M5 obstruction ends
-0.5 um short of the top edge, and the SS model under the FF name) and must
-see each one caught.
+another corner's delays breaks. ``make handoff-readback-bad`` plants one
+fault in each view (a netlist without ``trk_last``, a SPEF without one net,
+an abstract whose M5 obstruction ends 0.5 um short of the top edge, and the
+SS model under the FF name) and must see each one caught.
 
+On run c14's database all twelve slacks matched sign-off's within 0.00 ps,
+among them setup at SS in ``func`` (+5.985 ps against +5.985 ps) and hold at
+FF (+5.373 ps against +5.373 ps), and ``make handoff-readback-bad`` caught
+each of the four faults.

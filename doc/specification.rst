@@ -1557,12 +1557,12 @@ most shift links stay inside one leaf. A link between leaves can carry the
 whole skew between a gated and a free branch as a hold miss in shift. The
 chains hold these flops:
 
-=======  =======  ======
-chain    clock    flops
-=======  =======  ======
-0 to 6   ``clk``  2,600 or 2,601 each
-7        ``pclk`` 579
-=======  =======  ======
+=======  ========  ======================
+chain    clock     flops
+=======  ========  ======================
+0 to 6   ``clk``   2,436 or 2,437 each
+7        ``pclk``  579
+=======  ========  ======================
 
 SDFH has only an inverted output, so a chain inverts once for each flop on
 it. The flow writes the order of every chain, from ``scan_in`` to

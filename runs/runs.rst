@@ -18,7 +18,9 @@ SRAMs have typical-only views with a 10% derate, so all timing figures are
 estimates. Run ``f1`` is recorded in ``first_full_pass.rst``, runs ``f2``
 and ``f3`` in ``second_pass.rst``, runs ``f4`` and ``f5`` in
 ``closure_pass.rst``, and the release run ``r1``, whose netlists and DEF
-files equal ``f5``'s, in ``release_1_0.rst``.
+files equal ``f5``'s, in ``release_1_0.rst``. Trial ``t12`` of the release
+1.1 RTL is recorded in ``selection_trial.rst``, and the release 1.1
+candidate runs ``c11`` and ``c14`` in ``release_1_1_candidate.rst``.
 
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 run    RTL and flow               stage      WNS (ps)  TNS (ps)     hold    overflow  DRC    area (util.)
@@ -62,6 +64,21 @@ f5     ``02cd2bc``, SLVT swap on  swap       +5.1      0.0          +4.1    0   
 r1     ``757fd86``, make signoff  sign-off   +5.1      0.0          pass    -         0      53.2%
        from a fresh clone and an
        empty build/ (release 1.0)
+t12a   ``d956fe8`` (1.1 RTL),     placement  -7.1      -13.7        -       -         -      51.7%
+       new outline, density 0.62
+t12b   the same, density 0.50     placement  -1.7      -3.0         -       -         -      51.8%
+c11    ``f8875c9``, make signoff  placement  -1.7      -3.0         -       -         -      52%
+       from a fresh clone (1.1    tree       0.0       0.0          +10.0   -         -      53%
+       candidate)                 global     -51.6     -10,419      -2.5    0         -      53%
+                                  route
+                                  detailed   -13.7     -420.6       -4.6    -         4      53%
+                                  route
+                                  ECO        -10.7     -143.0       +4.4    0         5      53%
+                                  swap       +8.1      0.0          +4.4    0         5      53%
+                                  sign-off   +8.1      0.0          -0.8    -         0      53.4%
+c14    ``7bd131c``, make signoff  ECO        -9.3      -143.1       +4.3    0         0      53.4%
+       on c11's routed database   swap       +6.0      0.0          +5.4    0         0      53.4%
+       (1.1 candidate)            sign-off   +6.0      0.0          +5.4    -         0      53.4%
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 Rows ``f2`` detailed route and ECO and ``f3`` ECO are timed on the ECO
@@ -74,6 +91,14 @@ the ECO stage's extraction, the ``f4`` and ``f5`` sign-off rows by the
 sign-off command, and the DRC column of those rows is the sign-off DRC of
 the sampled windows (the router's own count is 0 after detailed routing and
 after the ECO's reroute).
+
+Rows ``c11`` and ``c14`` follow the same rules. Their detailed-route, ECO
+and swap DRC columns give the router's own markers, which ``c11`` ended
+with (five after the ECO's reroute, with a scan chain left unconnected and
+one hold miss, so its sign-off failed); ``c14`` took ``c11``'s databases
+through detailed routing and its ECO ended with none. The ``c14`` ECO row
+is timed with the clk inputs' minimum delay 10 ps earlier, as that stage
+repairs them.
 
 2. Placement timing
 ===================

@@ -15,15 +15,102 @@ fresh clone of commit `757fd86` with an empty `build/` ran `make signoff
 SIGNOFF_FLAGS=--record`, whose sign-off command gave `SIGNOFF PASS v0f: 27
 passed` and whose own checks all passed, and `signoff run signoff/v0f.toml
 --release` on its result gave `SIGNOFF PASS v0f: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults`. Its netlists and DEF files are
-byte for byte those of run `f5` (record `runs/closure_pass.rst`), and its
-GDS differs only in its time stamps.
+frozen, antenna, rebuilt, levels, faults`. It stays buildable: a clone of
+`757fd86` and `make signoff` rebuild it.
 
-The RTL is frozen at commit `b3ca9cc`, which changed the result and pair
-FIFOs so that `res_ready` reaches only register enables and the output
-stage (the setup miss of run `f3`).
+Release 1.1 is a **candidate, not signed off**. Its selection unit shares
+its multipliers over the 8 cycles in which one lane can deliver a candidate
+(specification, section 8.2), at unchanged function (the locked top-level
+testbench passes all nine runs) and targets, on a new outline of
+274.320 x 196.560 um (53,920.3 um2, against 57,233.8 um2). Its RTL is frozen
+at commit `6293196` and its outline at `5b03079`. Its closure run `c14`
+(commit `7bd131c`, record `runs/release_1_1_candidate.rst`) gave `SIGNOFF
+OPEN v0f (not signed off): 27 passed; open: goals`, the open item being
+only the locked die-area goal, which still holds release 1.0's outline,
+and every own check passed. Release 1.1 itself (`make signoff` from a
+clean checkout, then `--release`) waits for the locked limits to take the
+new outline.
 
-![routed layout](runs/v0f_route.png)
+![routed layout of the 1.1 candidate](runs/v0f_route.png)
+
+## Release 1.1 candidate
+
+Release 1.1 keeps release 1.0's function, ports and targets and takes out
+area that was not function. The selection unit of release 1.0 took one
+candidate every 4 cycles, while one lane delivers at most one every 8; it
+now forms its 48 products on 7 shared multipliers and the energy unit, each
+serving a candidate within a window of 8 cycles, with no waiting and a fixed
+32-cycle outcome (specification 8.2; release 1.0's unit stays for
+`LANES = 2`, section 8.3). The plan was reviewed before the RTL
+(`doc/design_review.rst`, section 5). The block and its breakdown by unit
+and kind (`make area-breakdown`, `doc/area_breakdown.rst`) shrank as below;
+the aims of the job, the unit near half and the block 20,000 cells smaller,
+were not reached, because the registers, adders and compares of the unit
+stay (`runs/selection_trial.rst`).
+
+| figure | release 1.0 (`r1`) | 1.1 candidate | source |
+|---|---|---|---|
+| synthesized cells | 140,766 | 128,582 | flow synthesis |
+| selection unit alone | 57,019 cells | 39,770 cells (-30%) | `runs/selection_trial.rst` |
+| selection unit, split by kind | 7,260 um2 | 5,236 um2 (-27.9%) | `doc/area_breakdown.rst` |
+| multiplier units in the selection unit | 13 | 8 | specification 8.2 |
+
+The outline is 53% of the area placed in trial `t12`, grown by release
+1.0's share from placement to the final database, at 1.4:1: die 274.320 x
+196.560 um (53,920.3 um2), core 272.160 x 194.400 um (specification 15.1
+and 15.2). The placement density is 0.50 in place of 0.62, chosen from the
+trial: the core fills evenly and placement timing is 5 ps better, for 9.6%
+more wire (specification 17). The macro row, pin edges, grid and clock tree
+levels are kept, each for the reason that section 15 to 18 of the
+specification gives. The locked die-area goal still holds release 1.0's
+outline, so `v0f:goals:die_area_um2/min` is listed in `signoff/pending`.
+
+### Closure run c14
+
+Run `c11` was `make signoff` from a fresh clone of `f8875c9`. It failed on
+four causes, each fixed at its stage and recorded in
+`runs/release_1_1_candidate.rst`: the tree stage's chain reorder left
+`scan_out[1]` driven by a buffer looped on itself (now the ECO stage joins
+such a buffer to its chain's last flop), the ECO's router stopped at 5
+iterations with five markers (now up to 20), one track input missed hold
+by 0.8 ps at FF (now the ECO repairs the clk inputs with 10 ps more), and
+the pending row named the goal instead of its item. Run `c14` is `make
+signoff SIGNOFF_FLAGS=--record` in a clone of `7bd131c`, whose stage
+inputs through detailed routing equal `c11`'s, so its build folder took
+`c11`'s databases through `7_route` and ran the ECO, the SLVT swap, the
+GDS, the sign-off command and the own checks. Timing, power and drop rest
+on the typical-only SRAM views and are estimates.
+
+| target | limit | c14 | r1 (release 1.0) | state |
+|---|---|---|---|---|
+| core clock at SS func | 0 at sign-off | +5.985 ps; TT +123.8, FF +153.5 ps | +5.119 ps | met |
+| hold at SS and FF, both modes | 0 | +5.373 ps at FF, +29.5 ps at SS | +3.277 ps | met |
+| clk insertion, every corner | <= 350 ps | SS 291.2, TT 237.8, FF 210.7 ps | 286.0, 234.1, 207.6 | met |
+| clk skew (late spread, one derate) | <= 80 ps | SS 47.3, TT 40.7, FF 37.8 ps | 52.4, 45.9, 43.2 | met |
+| clk skew with early and late derates | not judged (specification 18) | SS 83.2, TT 69.0, FF 62.1 ps | 87.1, 72.8, 66.2 | reported |
+| step latency, fixed | <= 40 cycles | 36 cycles for each of 10,204 steps | 36 | met |
+| step slot use (workload) | >= 95% | 99.16% | 99.16% | met |
+| synthesized cells | about 50,000 (estimate); <= 1.5 x 140,000 | 128,582 | 140,766 | over the estimate |
+| placed cells | | 133,034 | 144,662 | |
+| standard-cell area | | 18,593.6 um2 | 20,215.1 um2 | |
+| die | spec 53,850 to 54,000 um2; locked goal 57,150 to 57,300 um2 | 274.320 x 196.560 um, 53,920.3 um2 | 57,233.8 um2 | locked goal pending |
+| utilization | 53% within one point | 53.42% | 53.21% | met |
+| power (`power_mw`) | | 82.81 mW | 83.57 mW | |
+| wire length (sign-off) | | 784,570 um | 760,656 um | |
+| SLVT share | <= 25% | 2.06% | 1.61% | met |
+| static IR drop | <= 3% | 1.016% VDD | 0.885% | met |
+| DRC (sampled windows), router markers | no class beyond stock, none | 0 and 0 | 0 and 0 | met |
+| scan, four-state, scan shift | own checks | all pass | all pass | met |
+| bench, coverage, mutants | 9 runs; 90%; 85% and 70% | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | | met |
+| sign-off verdict | only the die-area goal open | `SIGNOFF OPEN v0f: 27 passed; open: goals` | `SIGNOFF PASS` | met for the candidate |
+
+The lane stage table (`doc/lane_stage_table.rst`, every stage positive at
+SS) and the cloned-register list (`doc/register_clones.txt`) are `c14`'s,
+and the integration notes follow it. `make handoff` wrote the views of
+`c14`, and `make handoff-readback` passed with all twelve slacks (setup and
+hold, `func` and `shift`, SS, TT and FF) within 0.00 ps of sign-off's (SS
+func setup 0.005985 ns against 0.005985 ns). `make handoff-readback-bad` caught each of its four planted faults.
+
 
 ## Release 1.0
 
@@ -59,7 +146,7 @@ Before that, the release bars had been run on `f5` as built in the
 content-keyed build cache (`runs/release_signoff.txt`, `SIGNOFF PASS v0f:
 29 passed`).
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from run `f5` (record `runs/closure_pass.rst`): the database
 that make built from commit `b896d63` through the ECO stage (run `f4`), with
@@ -116,9 +203,13 @@ the figures and an open reduction.
 ## What is closed and what is open
 
 Closed: ports, clocks and memories; the specification, interface
-specification, review table and the review of the clock tree plan; the
-bit-exact reference model and its cases; the full RTL at `LANES = 1`; the
-self-checking testbench with full line and branch coverage in CI; the
+specification, review table and the reviews of the clock tree plan and of
+the shared selection unit; the bit-exact reference model and its cases;
+the full RTL at `LANES = 1`, with release 1.0's selection unit kept for
+`LANES = 2` (`make sim-lanes2` passes all nine runs, `make synth-lanes2`
+maps 188,812 cells); the self-checking testbench with full line and branch
+coverage in CI; the selection unit's bench at both lane counts (`make -f
+tb/unit/selection_unit.mk selection`, 20 runs, and `selection-bad`); the
 constraints of both modes; the flow from RTL to GDS under make (synthesis
 that keeps register names and start values, fixed outline, power grid from
 a drop budget, register cloning and the scan enable tree at placement, the
@@ -126,41 +217,51 @@ designed clock tree, global and detailed routing, the ECO stage and the
 SLVT swap stage on the routed database); the project's own checks (scan
 shift, scan chains, four-state, clock tree, SLVT share, utilization, step
 latency), each with a twin that feeds it a faulty input and was seen to
-fail; the hand-off views with their read-back (`make handoff`,
-`make handoff-readback`); the lane stage table (`doc/lane_stage_table.rst`),
-the cloned-register list (`doc/register_clones.txt`) and the integration
-notes (`doc/integration.rst`); release 1.0, made by `make signoff` from a
-fresh clone with an empty `build/` and passed by the release bars.
+fail; the area breakdown (`make area-breakdown`); the hand-off views with
+their read-back; the lane stage table, the cloned-register list and the
+integration notes; release 1.0, made by `make signoff` from a fresh clone
+with an empty `build/` and passed by the release bars; the release 1.1
+candidate `c14`, `SIGNOFF OPEN` with only the die-area goal open.
 
 Open or weak, with their reasons:
 
-- The sign-off command inside `make signoff` of release run `r1` did not
-  compare the lock (the fresh clone had no lock folder beside it); the
-  release run on the same result did, and passed it.
+- `v0f:goals:die_area_um2/min` stands in `signoff/pending`: the locked
+  goal holds release 1.0's outline (57,150 to 57,300 um2) until the locked
+  limits take release 1.1's (53,920.3 um2). Release 1.1 is not signed off
+  and its release run is not made.
+- The area aims of the job were missed: the selection unit lost 30% of its
+  cells, not half, and the block 12,184 synthesized cells, not 20,000. The
+  multipliers went from 13 to 8, but the unit's registers (about 4,000
+  flops), adders and compares stay (`doc/area_breakdown.rst`,
+  `runs/selection_trial.rst`). The cell count (133,034 placed) stays far
+  above the estimate of about 50,000.
+- The tree stage's chain reorder still leaves a chain without an end when
+  its last flop drove the scan_out net directly; the ECO stage repairs it.
+  Fixing the tree stage redoes every stage from the tree on, which `c14`
+  did not.
+- `c14` took `c11`'s databases through detailed routing (same stage
+  inputs); no build of the final commit from an empty `build/` was made.
+- The sign-off mutant draw leaves two survivors in the shared selection
+  unit (28 of 30). The unit bench runs `saturated1` and `carries1` catch
+  both, each seen to fail on its mutant, but the sign-off command counts
+  only the top-level bench, which is locked.
 - Every timing figure rests on the typical-only SRAM views with a 10%
   derate, so the slack, clock and port figures are estimates; the SRAM
   power and the static drop are estimates too.
-- The sign-off DRC judges a sample of 122 of the die's 609 windows. On
-  release run `r1` the release run's draw and five further draws
-  (`--only drc --seed 1` to `5`, `runs/release_1_0_drc_draws.txt`) all
-  passed; windows that no draw took are unjudged, and the draws may
-  overlap.
-- No rule binds the input slew of the clock tree's own buffers. The clock
-  tree check now reports it by level: on `r1` with its sign-off
-  parasitics, the `clk` quarter buffer inputs read 85.4, 82.4 and 82.6 ps
-  at SS, TT and FF (112 ps at SS in the tree's trial on `f3`'s placement),
-  the tap inputs 88.6, 82.1 and 81.3 ps, and the gate copies 81.7 ps at SS.
-  Register and SRAM clock pins stay under 60 ps at TT (sign-off 31.5 ps).
+- The sign-off DRC judges a sample of the die's windows; windows that no
+  draw took are unjudged. Release 1.0 had six draws; `c14` had one.
+- No rule binds the input slew of the clock tree's own buffers. On `c14`
+  the `clk` quarter buffer inputs read 93.5, 89.9 and 89.8 ps at SS, TT and
+  FF, the tap inputs 69.7, 64.3 and 63.1 ps. Register and SRAM clock pins
+  stay under 60 ps at TT (sign-off 32.1 ps).
 - The kit's clock gate model (a `when` condition on the `CLK` to `GCLK`
   arcs) leaves the registers behind the gates untimed in `shift` when
   OpenSTA reads the kit's libraries as they are. The hand-off read-back
   reads run-time copies without that condition, as the sign-off command
   does; the integration notes (section 7) tell the chip to do the same.
-- The control mutant survivor (the lost reset of
-  `u_selection_unit.slot_candidate`) is argued, not proved, to show only
-  under a reset shorter than the stated minimum.
-- The cell count (144,662 placed) stands far above the estimate of about
-  50,000, as explained above.
+- Release 1.0's control mutant survivor (the lost reset of the selection
+  unit's `slot_candidate`) was argued, not proved; at `LANES = 1` that unit
+  is no longer elaborated, and the 1.1 draw's control mutants all die.
 
 The design is flat, so there is no hierarchy and no flat-timing script.
 Neither SDC limits the slew on clock paths, so no own clock-slew script is
@@ -215,7 +316,7 @@ ImageMagick and GNU make.
 | `bash .ci/run` | the test command: model self-check, bench, coverage and mutants on the RTL, flow through placement with its checks, the scan chain check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement with cloning and scan, each stage rerun only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, global and detailed routing, the ECO stage and the SLVT swap on the routed database, fill and the GDS, with the routed picture |
-| `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (now `c14`'s figures; release 1.0's are in its commit), `SIGNOFF_FLAGS=--release` applies the release bars |
 | `signoff run signoff/v0f.toml --release -j 8 --out build/signoff/v0f.release` | the release bars on the result of `make signoff` (how release 1.0 was made, after `make signoff SIGNOFF_FLAGS=--record` in a fresh clone) |
 | `make handoff`, `handoff-readback`, `handoff-readback-bad` | the hand-off views in `build/handoff/` and their read-back |
 | `make stage-table RUN=... COMMIT=...` | lane 0's stages with SS setup and FF hold slack on the sign-off parasitics |
@@ -224,6 +325,9 @@ ImageMagick and GNU make.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make scan-shift`, `four-state`, `step-latency`, `clock-tree`, `slvt-share`, `utilization`, `scan-chains` | each own check alone; each has a `-bad` twin that feeds it a faulty input and must see it fail |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make area-breakdown` | cells and area by unit and kind for release 1.0 (`757fd86`) and the working tree, written to `doc/area_breakdown.rst` |
+| `make -f tb/unit/selection_unit.mk selection`, `selection-bad` | the selection unit's bench at `LANES = 1` and `2`, and its failing twin |
+| `make sim-lanes2`, `make synth-lanes2` | the top-level testbench and synthesis at `LANES = 2` |
 
 Make `build/` a link to a cache folder before a long run; a clean clone
 builds into a plain `build/` folder.
