@@ -52,7 +52,7 @@ stay (`runs/selection_trial.rst`).
 |---|---|---|---|
 | synthesized cells | 140,766 | 128,582 | flow synthesis |
 | selection unit alone | 57,019 cells | 39,770 cells (-30%) | `runs/selection_trial.rst` |
-| selection unit, split by kind | 7,260 um2 | 5,236 um2 (-27.9%) | `doc/area_breakdown.rst` |
+| selection unit, split by kind | 7,479.1 um2 | 5,390.4 um2 (-27.9%) | `doc/area_breakdown.rst` |
 | multiplier units in the selection unit | 13 | 8 | specification 8.2 |
 
 The outline is 53% of the area placed in trial `t12`, grown by release
