@@ -1296,12 +1296,15 @@ A 10 um pitch on both layers meets the budget with margin. It takes about
 16.3 Grid at the 1.1 outline
 ----------------------------
 
-The grid keeps its structure and pitches on the smaller outline. The worst
-drop is found at an SRAM (section 16.2), and the ten SRAMs keep their power,
-their place in the macro row and the straps over them. The logic's current
-falls with its area, and the M8 and M9 mesh spans 3% less in each direction
-to the worst SRAM, so the block's share of the budget can only shrink. The
-sign-off drop of the closure run checks it.
+The grid keeps its structure and pitches on the smaller outline. The ten
+SRAMs keep their power, their place in the macro row and the straps over
+them, and the logic's current falls with its area, so the plan kept the
+pitches. The closure run c14 read 1.02% on VDD (0.885% in release 1.0),
+with the worst point at a clock tap buffer just below the pair FIFO SRAM
+rather than at the SRAM itself, and 0.75% on VSS at the pair FIFO. Both are
+inside the block's 2.0% and the 3% limit. The rise was not traced to the
+parts of the grid, so the shares of section 16.2 are not remeasured for
+release 1.1. These figures are estimates.
 
 17. Placement
 =============
