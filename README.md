@@ -245,6 +245,9 @@ Open or weak, with their reasons:
   unit (28 of 30). The unit bench runs `saturated1` and `carries1` catch
   both, each seen to fail on its mutant, but the sign-off command counts
   only the top-level bench, which is locked.
+- The static drop of `c14` rose to 1.016% on VDD (0.885% in release 1.0),
+  now worst at a clock tap buffer below the pair FIFO SRAM; it is inside
+  the block's 2.0% budget, but the rise was not traced to the grid's parts.
 - Every timing figure rests on the typical-only SRAM views with a 10%
   derate, so the slack, clock and port figures are estimates; the SRAM
   power and the static drop are estimates too.
