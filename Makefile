@@ -75,7 +75,7 @@ LATE_TCL         := $(FLOW_TCL) flow/multi_corner.tcl flow/route_settings.tcl fl
 CTS_INPUTS       := $(STAGE_DIR)/4_place.odb $(STAGE_DIR)/4_scan_chains.txt flow/cts.tcl flow/clock_root.tcl flow/clock_gate_clone.tcl flow/clock_tree.tcl flow/scan_enable.tcl flow/scan_reorder.tcl $(FUNC_SDC) $(LATE_TCL)
 GRT_INPUTS       := $(STAGE_DIR)/5_cts.odb flow/grt.tcl $(FUNC_SDC) $(LATE_TCL)
 ROUTE_INPUTS     := $(STAGE_DIR)/6_grt.odb flow/route.tcl $(FLOW_TCL) flow/route_settings.tcl
-ECO_INPUTS       := $(STAGE_DIR)/7_route.odb $(STAGE_DIR)/5_scan_chains.txt flow/eco.tcl flow/scan_enable.tcl $(FUNC_SDC) $(LATE_TCL)
+ECO_INPUTS       := $(STAGE_DIR)/7_route.odb flow/eco.tcl flow/scan_enable.tcl $(FUNC_SDC) $(LATE_TCL)
 VT_SWAP_INPUTS   := $(STAGE_DIR)/8_eco.odb $(REPORT_DIR)/8_eco_after.spef flow/vt_swap.tcl $(FUNC_SDC) $(LATE_TCL)
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
@@ -144,7 +144,7 @@ $(STAGE_DIR)/7_route.odb: $(STAMP_DIR)/route.sha256
 
 # The ECO on the routed database routes on eight threads and repairs on four.
 $(STAGE_DIR)/8_eco.odb: $(STAMP_DIR)/eco.sha256
-	$(call run_stage,8_eco,STAGE_IN=$(STAGE_DIR)/7_route.odb SCAN_CHAINS=$(STAGE_DIR)/5_scan_chains.txt STAGE_OUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,8_eco,STAGE_IN=$(STAGE_DIR)/7_route.odb STAGE_OUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
 
 $(REPORT_DIR)/8_eco_after.spef: $(STAGE_DIR)/8_eco.odb
 

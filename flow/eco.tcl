@@ -35,51 +35,6 @@ foreach net [$block getNets] {
 utl::report "$renamed nets renamed apart from instances"
 
 # ----------------------------------------------------------------------------
-# Scan-out ports
-# ----------------------------------------------------------------------------
-
-# When a chain's last flop drove its scan_out net directly, the tree stage's
-# reorder gave the new port buffer its own output as input, so the chain
-# ended nowhere (run c11, chain 1). Such a buffer is joined to the last flop
-# of its chain again, before timing and routing.
-set chain_tails [dict create]
-set handle [open $::env(SCAN_CHAINS)]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {^chain (\d+) } $line -> index]} {
-        set chain $index
-    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
-        dict set chain_tails $chain $name
-    }
-}
-close $handle
-
-set rejoined 0
-foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
-        continue
-    }
-    set buffer [$block findInst "scan_out_buffer_$index"]
-    if {$buffer eq "NULL"} {
-        continue
-    }
-    set input [$buffer findITerm [lindex $port_buffer 1]]
-    if {[$input getNet] ne [[$buffer findITerm [lindex $port_buffer 2]] getNet]} {
-        continue
-    }
-    if {![dict exists $chain_tails $index]} {
-        error "scan_out_buffer_$index drives its own input and chain $index is not in $::env(SCAN_CHAINS)"
-    }
-    set tail [$block findInst [dict get $chain_tails $index]]
-    if {$tail eq "NULL" || [[$tail findITerm QN] getNet] eq "NULL"} {
-        error "the last flop of chain $index, [dict get $chain_tails $index], has no QN net"
-    }
-    $input disconnect
-    $input connect [[$tail findITerm QN] getNet]
-    incr rejoined
-}
-utl::report "$rejoined scan_out buffers joined to the last flop of their chain"
-
-# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 

@@ -105,6 +105,17 @@ foreach entry $chains {
         set order [linsert [lreplace $order $keep $keep] end $keeper]
     }
 
+    # A chain whose order is unchanged keeps its links and its port driver
+    # as placement and repair left them.
+    if {$order eq $flops} {
+        puts $out_file "chain $index $clock [llength $order]"
+        foreach inst $order {
+            puts $out_file "  [$inst getName]"
+        }
+        utl::report "Scan chain $index kept in placement order over [dict size $groups] clock nets"
+        continue
+    }
+
     # SI of each flop from the QN before it; buffers that fed an SI alone
     # are left without loads and removed.
     set previous $head_net
@@ -130,12 +141,18 @@ foreach entry $chains {
     }
 
     # Repair may have hung functional loads on the net of the scan_out port
-    # buffer. Those loads and the old buffer move to a net of their own, and
+    # buffer. Those loads and the old driver move to a net of their own, and
     # the port, whose net keeps its name, gets a buffer of its own on the new
-    # last flop.
+    # last flop. Where a flop drove the port net directly, its QN moves to
+    # that net as well; if it is also the new last flop, the port buffer is
+    # fed from the moved net and never from the port net itself, which
+    # would leave the buffer driving its own input.
     set port [$block findBTerm "scan_out\[$index\]"]
     set port_net [$port getNet]
     set old_driver [chain_driver $port_net]
+    if {$old_driver eq ""} {
+        error "scan_out\[$index\] has no driver before the reorder"
+    }
     set box [[$old_driver getInst] getBBox]
     set buffer_x [$box xMin]
     set buffer_y [$box yMin]
@@ -144,7 +161,9 @@ foreach entry $chains {
         $iterm disconnect
         $iterm connect $functional_net
     }
-    if {[llength [$functional_net getITerms]] == 1 && [regexp {^BUF} [[[$old_driver getInst] getMaster] getName]]} {
+    if {$previous eq $port_net} {
+        set previous $functional_net
+    } elseif {[llength [$functional_net getITerms]] == 1 && [regexp {^BUF} [[[$old_driver getInst] getMaster] getName]]} {
         odb::dbInst_destroy [$old_driver getInst]
         odb::dbNet_destroy $functional_net
     }
@@ -154,6 +173,9 @@ foreach entry $chains {
     [$out_buffer findITerm [lindex $port_buffer_cell 2]] connect $port_net
     $out_buffer setLocation $buffer_x $buffer_y
     $out_buffer setPlacementStatus PLACED
+    if {[[$out_buffer findITerm [lindex $port_buffer_cell 1]] getNet] eq $port_net} {
+        error "scan_out_buffer_$index drives its own input"
+    }
 
     puts $out_file "chain $index $clock [llength $order]"
     foreach inst $order {

@@ -52,12 +52,6 @@ if {![regexp {figure\s*=\s*"die_area_um2"\s*min\s*=\s*([0-9.]+)\s*max\s*=\s*([0-
     error "no die_area_um2 goal in signoff/v0f.limits.toml"
 }
 
-# The locked goal still holds release 1.0's outline. A miss of it passes
-# only while signoff/pending lists it.
-set pending_goal 0
-if {[file exists signoff/pending]} {
-    set pending_goal [regexp -line {^v0f:goals:die_area_um2(/min)?\s} [read [open signoff/pending]]]
-}
 
 # West to east, with the orientation that puts each macro's pins on the
 # side named in the floorplan.
@@ -106,9 +100,8 @@ lassign $die_area_window die_area_min die_area_max
 judge [expr {$die_area_um2 >= $die_area_min && $die_area_um2 <= $die_area_max}] outline:die_area \
     [format "%.1f um2, specification %s to %s" $die_area_um2 $die_area_min $die_area_max]
 set goal_met [expr {$die_area_um2 >= $goal_min && $die_area_um2 <= $goal_max}]
-judge [expr {$goal_met || $pending_goal}] outline:die_area_goal \
-    [format "%.1f um2, locked goal %s to %s, %s" $die_area_um2 $goal_min $goal_max \
-        [expr {$goal_met ? "met" : ($pending_goal ? "missed and listed in signoff/pending" : "missed and not listed in signoff/pending")}]]
+judge $goal_met outline:die_area_goal \
+    [format "%.1f um2, locked goal %s to %s" $die_area_um2 $goal_min $goal_max]
 
 set row_height_dbu [expr {round($row_height * $dbu)}]
 set site_width_dbu [expr {round($site_width * $dbu)}]

@@ -98,10 +98,9 @@ min    = 95.0
 # Outline, fixed at RTL freeze
 # ----------------------------------------------------------------------------
 
-# 53% of a 280.476 x 200.340 um core (1.4:1), with a 1.08 um margin to the
-# die edge: 282.636 x 202.500 um.
+# 53% of a 272.160 x 194.400 um core (1.4:1), with a 1.08 um margin to the
+# die edge: 274.320 x 196.560 um (53,920.3 um2).
 [[goal]]
 figure = "die_area_um2"
-min    = 57150
-max    = 57300
-
+min    = 53850
+max    = 54000
