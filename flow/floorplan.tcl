@@ -161,7 +161,11 @@ proc port_names {patterns} {
 set middle     [expr {$die_ux / 2.0}]
 set row_bottom [expr {[tcl::mathfunc::min {*}[lmap column $columns {lindex $column 1}]] - $macro_halo}]
 
-set_io_pin_constraint -pin_names [port_names {trk_*}] -region left:[format %.2f $core_ly]-[format %.2f $row_bottom]
+# The fitter abuts the west edge, so the track pins keep bus order, from
+# bit 0 at the bottom up, with the handshake above the data.
+set track_pins [lmap bit [lsort -integer [lmap name [port_names {trk_data*}] {regexp -inline {\d+} $name}]] {format "trk_data\[%d\]" $bit}]
+lappend track_pins trk_valid trk_last trk_ready
+set_io_pin_constraint -group -order -pin_names $track_pins -region left:[format %.2f $core_ly]-[format %.2f $row_bottom]
 set_io_pin_constraint -pin_names [port_names {res_*}] -region right:*
 set_io_pin_constraint -pin_names [port_names {apb_*}] \
     -region bottom:[format %.2f [expr {$middle - 70}]]-[format %.2f [expr {$middle - 6}]]

@@ -327,7 +327,28 @@ foreach bterm [$block getBTerms] {
         lappend clock_offsets [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - [um [$die xMax]] / 2)}]
     }
 }
+# Track pins in bus order up the west edge, handshake above the data
+set track_order {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match trk_* $name]} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lappend track_order [list $name [expr {[$box yMin] + [$box yMax]}]]
+}
+set track_expected [lmap bit [lsort -integer [lmap entry $track_order {
+    if {![regexp {^trk_data\[(\d+)\]$} [lindex $entry 0] -> bit]} continue
+    set bit
+}]] {format "trk_data\[%d\]" $bit}]
+lappend track_expected trk_valid trk_last trk_ready
+set track_actual [lmap entry [lsort -integer -index 1 $track_order] {lindex $entry 0}]
+set track_first_miss [lsearch -exact -not [lmap actual $track_actual expected $track_expected {expr {$actual eq $expected}}] 1]
+
 judge [expr {[llength $misplaced] == 0}] pins:sides "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
+judge [expr {[llength $track_order] == 131 && $track_first_miss < 0}] pins:track_order \
+    [expr {$track_first_miss < 0 ? "[llength $track_order] track pins in bus order from the bottom" :
+           "pin [expr {$track_first_miss + 1}] from the bottom is [lindex $track_actual $track_first_miss], expected [lindex $track_expected $track_first_miss]"}]
 judge [expr {[llength $off_layers] == 0}] pins:layers "signals on $signal_layers, supplies on $supply_top, [llength $off_layers] off [lrange $off_layers 0 4]"
 judge [expr {[llength $clock_offsets] == 2 && [tcl::mathfunc::max {*}$clock_offsets] <= $clock_window}] pins:clocks \
     "clk and pclk within [format %.1f [tcl::mathfunc::max 0 {*}$clock_offsets]] um of the south middle"
