@@ -152,11 +152,12 @@ repair_design
 # Setup and hold
 # ----------------------------------------------------------------------------
 
-# Routing again and sign-off's extraction took 11 ps from the hold that the
-# ECO repaired on a track input in run c11 (trk_data[71], -0.8 ps at FF
-# against the 10 ps margin). A 20 ps margin on every path inserted 11,286
-# buffers, so only the clk inputs are repaired as if their data came 10 ps
-# earlier, for this session alone.
+# The clk port budgets count from a register pin picked at the mean clock
+# arrival. This session holds SS and FF and reads the SDC before its
+# extraction, so it picks another pin than sign-off's one-corner FF session,
+# up to 7 ps later (run c11, trk_data[71] at -0.8 ps). The clk inputs are
+# therefore repaired as if their data came 10 ps earlier, in this session
+# alone. A 20 ps margin on every path inserted 11,286 buffers.
 set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {trk_valid trk_data[*] trk_last res_ready}]
 
 repair_timing -setup -setup_margin $post_cts_setup_margin -repair_tns $repair_tns_pct
