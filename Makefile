@@ -306,6 +306,23 @@ signoff: $(STAGE_DIR)/8_final.gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# The static drop of each supply, traced around its worst point from the
+# sign-off drop map. A diagnosis aid, not a check.
+DROP_DB  ?= build/signoff/v0f/layout/final.odb
+DROP_DIR ?= build/signoff/v0f/ir
+DROP_OUT ?= $(REPORT_DIR)
+
+.PHONY: drop-trace
+drop-trace:
+	@mkdir -p $(DROP_OUT); \
+	for supply in VDD VSS; do \
+	    STAGE_DB=$(DROP_DB) DROP_MAP=$(DROP_DIR)/$$supply.voltage.csv SUPPLY=$$supply SUPPLY_VOLTS=0.7 \
+	        openroad -no_init -exit scripts/drop_trace.tcl > $(DROP_OUT)/drop_trace_$$supply.txt 2>&1 || true; \
+	    grep -q "^drop_trace: done" $(DROP_OUT)/drop_trace_$$supply.txt \
+	        || { tail -5 $(DROP_OUT)/drop_trace_$$supply.txt; echo "FAIL drop-trace: $$supply"; exit 1; }; \
+	    echo "drop-trace $$supply: $$(grep -m1 '^worst drop' $(DROP_OUT)/drop_trace_$$supply.txt)"; \
+	done
+
 include tb/sim.mk
 include tb/scan.mk
 include tb/own_checks.mk

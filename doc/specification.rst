@@ -1197,9 +1197,23 @@ placement, and the placed channels are held under 50% cell density.
 
 Track ports are on the west edge, result ports on the east edge, and APB,
 clocks, resets and scan on the south edge, with ``clk`` and ``pclk`` near its
-middle. Signals use M1 to M7, with pins on M4 to M7. The track ports take
-the west edge below the macro row, from the core's bottom to the halo under
-the circle columns (108.3 um, against 114.3 um in release 1.0).
+middle. Signals use M1 to M7, with pins on M4 to M7.
+
+The fitter abuts the west edge, so its output pins must meet the track pins
+exactly. The track pins therefore stand in bus order on M6, one every
+0.128 um (two M6 tracks), from ``trk_data[0]`` at y = 92.752 um up to
+``trk_data[127]`` at 109.008 um, followed by ``trk_valid``, ``trk_last`` and
+``trk_ready`` (109.392 um). The floorplan allows the group the west edge from
+the core's bottom (1.08 um) to the halo under the circle columns
+(109.41 um). The pin placer runs before any cell is placed and puts the group
+at the top of that span, next to the macro row, where the track loader's
+input registers are then placed. Section 2.2 of the integration notes lists
+every pin from the final database, and the fitter's pin order follows it.
+
+The result, APB and scan pins are placed by the pin placer inside their
+spans, and their buses are not in bit order. The event builder across the
+east channel and the chip's APB routing take the positions from the
+integration notes or the LEF view.
 
 16. Power grid
 ==============
@@ -1544,6 +1558,22 @@ registers, before timing repair. Hold is repaired at SS and FF with a
 10 ps margin, and the scan chains are reordered so that neighbours share a
 leaf.
 
+The ECO on the routed database repairs the ``clk`` input ports (``trk_valid``,
+``trk_data``, ``trk_last`` and ``res_ready``) with 10 ps more, as if their data
+came 10 ps earlier. Their budgets count from one register pin that the SDC
+picks at the mean clock arrival, and the pick depends on the session. The
+ECO holds SS and FF and reads the SDC before its extraction, while sign-off
+times FF alone on its own extraction. In run c11 the ECO counted
+``trk_data[71]`` from a pin at 167.5 ps and sign-off from one at 160.8 ps, so
+a hold slack of +5.9 ps in the ECO read -0.8 ps at sign-off. The data path
+(34.0 ps from the port to the D pin) and the capture latency (185.1 ps) were
+the same in both reports. The two extractions also agree: on the final
+database of run c14, the flow's SPEF and sign-off's give the same FF hold
+slack on ``trk_data[71]`` to 0.1 fs (29.667 ps). The port's driving cell and
+load come from the same SDC in both. Only a repair session with FF alone
+would pick sign-off's pin, and the ECO must repair setup at SS in the same
+session, so the margin stays on the ``clk`` input ports and on no other path.
+
 19. Scan, clock gating and threshold voltage
 ============================================
 
@@ -1557,8 +1587,13 @@ runs up and down in bands of ten rows. No chain ends on a synchronizer's
 first stage, whose output would otherwise reach ``scan_out``. After the
 tree, each chain keeps its flops but is reordered by clock leaf, so that
 most shift links stay inside one leaf. A link between leaves can carry the
-whole skew between a gated and a free branch as a hold miss in shift. The
-chains hold these flops:
+whole skew between a gated and a free branch as a hold miss in shift. Each
+``scan_out`` port then gets a buffer of its own on the chain's new last flop,
+and any functional loads on the old port net move to a net of their own.
+Where a flop drove the port net directly, its output moves with those
+loads, and if it is also the new last flop, the new buffer is fed from the
+moved net. A chain whose order comes out
+unchanged keeps its links and its port driver. The chains hold these flops:
 
 =======  ========  ======================
 chain    clock     flops

@@ -124,8 +124,19 @@ dict for {key members} $pins {
         } else {
             set span "[um $first] to [um $last]"
         }
+        # Bit order along the edge, from the lower coordinate up
+        set by_position [lmap member [lsort -real -index 1 $run] {lindex $member 0}]
+        if {[llength $run] == 1} {
+            set bit_order single
+        } elseif {$by_position eq [lmap member $run {lindex $member 0}]} {
+            set bit_order "low bit first"
+        } elseif {$by_position eq [lreverse [lmap member $run {lindex $member 0}]]} {
+            set bit_order "high bit first"
+        } else {
+            set bit_order mixed
+        }
         set order [lsearch {west east south north} $edge]
-        lappend rows [list $order $layer $first $edge $layer "``$label``" $direction [llength $run] $span $size]
+        lappend rows [list $order $layer $first $edge $layer "``$label``" $direction [llength $run] $span $bit_order $size]
         incr pin_count [llength $run]
     }
 }
@@ -208,7 +219,7 @@ if {[llength $failures]} {
     exit 1
 }
 
-set signal_table [simple_table {edge layer port dir pins "position (um)" "pin (um)"} \
+set signal_table [simple_table {edge layer port dir pins "position (um)" "bit order" "pin (um)"} \
     [lmap row $rows {lrange $row 3 end}]]
 set supply_table [simple_table {net layer straps "width (um)" "pitch (um)" centers extent} $straps]
 
