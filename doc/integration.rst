@@ -17,17 +17,15 @@ fitter, which abuts the west edge, and records go to the event builder
 across a channel on the east edge. APB, both clocks, both resets and the
 scan ports are on the south edge.
 
-These notes describe release 1.1, which is a candidate and is not signed
-off (section 9). It has the function and the ports of release 1.0. Its
-selection unit shares its multipliers over the 8 cycles between the
+These notes describe release 1.1, signed off in run r2 (commit
+``5caef8e``, section 9). It has the function and the ports of release 1.0.
+Its selection unit shares its multipliers over the 8 cycles between the
 candidates of one lane (specification, section 8.2), its outline is smaller
-(section 2.1), and its cells are placed at a density of 0.50. The closure
-run of the candidate is c14 (commit ``7bd131c``). Its stages up to detailed
-routing were built in run c11 (commit ``f8875c9``) from the same stage
-inputs, and c14 ran the ECO, the SLVT swap, the GDS, the sign-off command
-and the project's own checks on them. Each figure below names the run that
-gave it. Release 1.0 (runs f5 and r1) keeps its figures in its run record,
-and they appear here only where the text compares. The timing, clock, power
+(section 2.1), its cells are placed at a density of 0.50, and its track
+pins stand in bus order (section 2.2). Run r2 built every stage from an
+empty build folder, and each figure below names the run that gave it.
+Release 1.0 (runs f5 and r1) keeps its figures in its run record, and they
+appear here only where the text compares. The timing, clock, power
 and drop figures rest on the typical-only SRAM views (section 8), so they
 are estimates.
 
@@ -46,13 +44,13 @@ item                       value
 =========================  ============================================
 die                        274.320 x 196.560 um, 53,920.3 um2
 core                       272.160 x 194.400 um from (1.080, 1.080)
-utilization                53.4% (run c14)
+utilization                53.4% (run r2)
 SRAMs                      ten, in one row along the north edge
 signal layers              M1 to M7, pins on M5 to M7
 supply                     M8 mesh inside the block, M9 straps as pins
 =========================  ============================================
 
-Run c14 measured this die and core. The die of release 1.0 was
+Run r2 measured this die and core. The die of release 1.0 was
 282.636 x 202.500 um (57,233.8 um2), so a chip floorplan made for it must
 be redone, and every pin has moved (section 2.2). The block uses all nine
 metal layers over its whole outline, so the chip routes nothing across it.
@@ -63,43 +61,48 @@ metal layers over its whole outline, so the chip routes nothing across it.
 The signal pins are listed below by edge and layer. The position is that of
 the pin's center along its edge (y on the west and east edges, x on the
 south edge), and a bus takes one row for each run of contiguous bits. The
-table was written by ``scripts/pin_table.tcl`` (``make pin-table``) from the
-final database of run c11 (commit ``f8875c9``). The pins are placed with
-the floorplan and the ECO does not move them, so they are the same pins as
-those of run c14, whose final database gives the same table.
+bit order tells whether the bits rise with the position, fall with it or
+follow no order. The table was written by ``scripts/pin_table.tcl`` (``make
+pin-table``) from the final database of run r2 (commit ``5caef8e``). The
+pins are placed with the floorplan, and no later stage moves them.
 
-=====  =====  ====================  ===  ====  ==================  =============
-edge   layer  port                  dir  pins  position (um)       pin (um)
-=====  =====  ====================  ===  ====  ==================  =============
-west   M6     ``trk_data[127:0]``   in   128   89.936 to 106.576   0.069 x 0.032
-west   M6     ``trk_valid``         in   1     90.320              0.069 x 0.032
-west   M6     ``trk_ready``         out  1     94.160              0.069 x 0.032
-west   M6     ``trk_last``          in   1     101.712             0.069 x 0.032
-east   M6     ``res_data[63:0]``    out  64    94.032 to 102.480   0.069 x 0.032
-east   M6     ``res_valid``         out  1     94.160              0.069 x 0.032
-east   M6     ``res_ready``         in   1     96.080              0.069 x 0.032
-east   M6     ``res_last``          out  1     96.208              0.069 x 0.032
-south  M5     ``apb_addr[11:0]``    in   12    67.164 to 125.628   0.024 x 0.084
-south  M5     ``apb_wdata[31:10]``  in   22    67.356 to 130.620   0.024 x 0.084
-south  M5     ``apb_enable``        in   1     125.724             0.024 x 0.084
-south  M5     ``apb_rdata[31:0]``   out  32    125.820 to 128.796  0.024 x 0.084
-south  M5     ``apb_ready``         out  1     128.892             0.024 x 0.084
-south  M5     ``apb_sel``           in   1     128.988             0.024 x 0.084
-south  M5     ``apb_slverr``        out  1     129.084             0.024 x 0.084
-south  M5     ``apb_wdata[6:0]``    in   7     129.180 to 131.100  0.024 x 0.084
-south  M5     ``clk``               in   1     131.196             0.024 x 0.084
-south  M5     ``scan_out[7:0]``     out  8     143.196 to 143.964  0.024 x 0.084
-south  M5     ``scan_en``           in   1     143.484             0.024 x 0.084
-south  M5     ``rst_n``             in   1     144.060             0.024 x 0.084
-south  M5     ``presetn``           in   1     144.156             0.024 x 0.084
-south  M5     ``scan_in[7:0]``      in   8     144.252 to 144.924  0.024 x 0.084
-south  M7     ``apb_wdata[9:7]``    in   3     130.768 to 131.152  0.032 x 0.069
-south  M7     ``apb_write``         in   1     130.896             0.032 x 0.069
-south  M7     ``pclk``              in   1     137.168             0.032 x 0.069
-=====  =====  ====================  ===  ====  ==================  =============
+=====  =====  ====================  ===  ====  ==================  =============  =============
+edge   layer  port                  dir  pins  position (um)       bit order      pin (um)
+=====  =====  ====================  ===  ====  ==================  =============  =============
+west   M6     ``trk_data[127:0]``   in   128   92.752 to 109.008   low bit first  0.069 x 0.032
+west   M6     ``trk_valid``         in   1     109.136             single         0.069 x 0.032
+west   M6     ``trk_last``          in   1     109.264             single         0.069 x 0.032
+west   M6     ``trk_ready``         out  1     109.392             single         0.069 x 0.032
+east   M6     ``res_data[63:0]``    out  64    94.032 to 102.480   mixed          0.069 x 0.032
+east   M6     ``res_valid``         out  1     94.160              single         0.069 x 0.032
+east   M6     ``res_ready``         in   1     96.080              single         0.069 x 0.032
+east   M6     ``res_last``          out  1     96.208              single         0.069 x 0.032
+south  M5     ``apb_addr[11:0]``    in   12    67.164 to 125.628   mixed          0.024 x 0.084
+south  M5     ``apb_wdata[31:10]``  in   22    67.356 to 130.620   mixed          0.024 x 0.084
+south  M5     ``apb_enable``        in   1     125.724             single         0.024 x 0.084
+south  M5     ``apb_rdata[31:0]``   out  32    125.820 to 128.796  mixed          0.024 x 0.084
+south  M5     ``apb_ready``         out  1     128.892             single         0.024 x 0.084
+south  M5     ``apb_sel``           in   1     128.988             single         0.024 x 0.084
+south  M5     ``apb_slverr``        out  1     129.084             single         0.024 x 0.084
+south  M5     ``apb_wdata[6:0]``    in   7     129.180 to 131.100  low bit first  0.024 x 0.084
+south  M5     ``clk``               in   1     131.196             single         0.024 x 0.084
+south  M5     ``scan_out[7:0]``     out  8     143.196 to 143.964  mixed          0.024 x 0.084
+south  M5     ``scan_en``           in   1     143.484             single         0.024 x 0.084
+south  M5     ``rst_n``             in   1     144.060             single         0.024 x 0.084
+south  M5     ``presetn``           in   1     144.156             single         0.024 x 0.084
+south  M5     ``scan_in[7:0]``      in   8     144.252 to 144.924  low bit first  0.024 x 0.084
+south  M7     ``apb_wdata[9:7]``    in   3     130.768 to 131.152  mixed          0.032 x 0.069
+south  M7     ``apb_write``         in   1     130.896             single         0.032 x 0.069
+south  M7     ``pclk``              in   1     137.168             single         0.032 x 0.069
+=====  =====  ====================  ===  ====  ==================  =============  =============
 
 The fitter abuts the west edge, so its track stream pins must face these
-M6 pins at the same positions. The result pins moved from M4 in release 1.0
+M6 pins at the same positions and in the same order. The track pins stand
+one every 0.128 um (two M6 tracks), from ``trk_data[0]`` at 92.752 um up to
+``trk_data[127]`` at 109.008 um, with ``trk_valid``, ``trk_last`` and
+``trk_ready`` above them, next to the macro row (specification, section
+15.4). The result, APB and scan buses follow the pin placer's order, and
+the abstract view (section 10) gives each pin's place. The result pins moved from M4 in release 1.0
 to M6. ``apb_addr[1:0]`` and ``apb_wdata[31:24]`` are not read, because the
 registers are 32-bit words on word addresses and none is wider than 24 bits.
 
@@ -111,7 +114,39 @@ registers are 32-bit words on word addresses and none is wider than 24 bits.
 
 The supply pins are upright M9 straps over the full core height, listed
 below. The table was written by the same script from the same database
-(run c11, the same pins as c14).
+(run r2).
+
+=======  =============  =============
+edge   layer  port                  dir  pins  position (um)       bit order      pin (um)
+=====  =====  ====================  ===  ====  ==================  =============  =============
+west   M6     ``trk_data[127:0]``   in   128   92.752 to 109.008   low bit first  0.069 x 0.032
+west   M6     ``trk_valid``         in   1     109.136             single         0.069 x 0.032
+west   M6     ``trk_last``          in   1     109.264             single         0.069 x 0.032
+west   M6     ``trk_ready``         out  1     109.392             single         0.069 x 0.032
+east   M6     ``res_data[63:0]``    out  64    94.032 to 102.480   mixed          0.069 x 0.032
+east   M6     ``res_valid``         out  1     94.160              single         0.069 x 0.032
+east   M6     ``res_ready``         in   1     96.080              single         0.069 x 0.032
+east   M6     ``res_last``          out  1     96.208              single         0.069 x 0.032
+south  M5     ``apb_addr[11:0]``    in   12    67.164 to 125.628   mixed          0.024 x 0.084
+south  M5     ``apb_wdata[31:10]``  in   22    67.356 to 130.620   mixed          0.024 x 0.084
+south  M5     ``apb_enable``        in   1     125.724             single         0.024 x 0.084
+south  M5     ``apb_rdata[31:0]``   out  32    125.820 to 128.796  mixed          0.024 x 0.084
+south  M5     ``apb_ready``         out  1     128.892             single         0.024 x 0.084
+south  M5     ``apb_sel``           in   1     128.988             single         0.024 x 0.084
+south  M5     ``apb_slverr``        out  1     129.084             single         0.024 x 0.084
+south  M5     ``apb_wdata[6:0]``    in   7     129.180 to 131.100  low bit first  0.024 x 0.084
+south  M5     ``clk``               in   1     131.196             single         0.024 x 0.084
+south  M5     ``scan_out[7:0]``     out  8     143.196 to 143.964  mixed          0.024 x 0.084
+south  M5     ``scan_en``           in   1     143.484             single         0.024 x 0.084
+south  M5     ``rst_n``             in   1     144.060             single         0.024 x 0.084
+south  M5     ``presetn``           in   1     144.156             single         0.024 x 0.084
+south  M5     ``scan_in[7:0]``      in   8     144.252 to 144.924  low bit first  0.024 x 0.084
+south  M7     ``apb_wdata[9:7]``    in   3     130.768 to 131.152  mixed          0.032 x 0.069
+south  M7     ``apb_write``         in   1     130.896             single         0.032 x 0.069
+south  M7     ``pclk``              in   1     137.168             single         0.032 x 0.069
+=====  =====  ====================  ===  ====  ==================  =============  =============
+
+.. supply pins of /var/cache/v0f/r2/build/v0f/8_final.odb
 
 =======  =====  ======  ==========  ==========  ==================  ==================
 net      layer  straps  width (um)  pitch (um)  centers             extent
@@ -138,28 +173,29 @@ change sides within each pair.
 
 The block's share of the static drop is the drop inside the block with ideal
 sources along all 28 M9 straps, at the power of the testbench workload at TT
-(0.7 V). The sign-off figures of run c14 are listed below. They rest on
+(0.7 V). The sign-off figures of run r2 are listed below. They rest on
 the fixed SRAM powers and the typical-only SRAM views, so they are
 estimates (section 8).
 
 ======  ======  =======  =====  ========================================
 rail    drop    mV       limit  worst point
 ======  ======  =======  =====  ========================================
-VDD     1.02%   7.11     3%     ``clock_clk_tap_46`` (49.14, 150.93)
-VSS     0.75%   5.28     3%     ``u_pair_fifo`` (54.70, 174.24)
+VDD     0.87%   6.12     3%     ``u_pair_fifo`` (54.70, 174.62)
+VSS     0.75%   5.27     3%     ``u_pair_fifo`` (54.70, 174.24)
 ======  ======  =======  =====  ========================================
 
-The power behind these figures is 82.8 mW (run c14, against 83.6 mW in
+The power behind these figures is 82.8 mW (run r2, against 83.6 mW in
 release 1.0), about 118 mA on each rail, with 3.0 mW for each 256x128
 SRAM, 2.0 mW for each 256x64 and 1.2 mW for the 256x32 added to the
 workload's power. Because the sources are ideal along the whole length of
 each strap, the drop of the chip's bumps, its grid and the M9 straps between
 the chip's feed points adds to the block's share. The chip's share is what
 its limit leaves after the block's. The specification's drop budget gives
-the block 2.0% and leaves 1.0% for the chip. The worst VDD point of the
-block is a ``clk`` tap buffer just below the pair FIFO SRAM, and the worst
-VSS point is that SRAM, in the macro row along the north edge. In release
-1.0 both lay at the pair FIFO SRAM, with 0.89% on VDD.
+the block 2.0% and leaves 1.0% for the chip. The worst point of both
+rails is the pair FIFO SRAM, in the macro row along the north edge, as in
+release 1.0 (0.89% on VDD). In the candidate's run c14 a ``clk`` tap buffer
+placed at a rail end beside that SRAM's branch buffer read 1.02%
+(specification, section 16.3).
 
 4. Clocks
 =========
@@ -181,7 +217,7 @@ The mean arrival over the registers is the reference of the port budgets
 (section 5), and the port spread is the farthest that a register on a port
 path lies from that mean. The figures below, all in ps, come from the
 project's clock tree check (insertion and both skews) and from sign-off
-(mean and port spread), both on the sign-off parasitics of run c14. The
+(mean and port spread), both on the sign-off parasitics of run r2. The
 SRAM clock pins are sinks of the tree, so every figure is an estimate
 (section 8).
 
@@ -189,16 +225,16 @@ SRAM clock pins are sinks of the tree, so every figure is an estimate
 clock  corner  mean   insertion  skew   skew with     port spread
                                         derates
 =====  ======  =====  =========  =====  ============  ===========
-clk    SS      245.7  291.2      47.3   83.2          20.2
-clk    TT      199.4  237.8      40.7   69.0          18.2
-clk    FF      175.4  210.7      37.8   62.1          17.4
-pclk   SS      143.2  164.7      26.6   49.8          13.0
-pclk   TT      106.2  122.2      20.2   36.8          9.8
-pclk   FF      85.5   98.8       17.3   30.1          9.1
+clk    SS      246.6  284.1      39.9   76.6          16.6
+clk    TT      200.1  231.8      34.5   63.1          13.4
+clk    FF      176.1  205.6      32.5   57.1          12.4
+pclk   SS      144.6  168.0      24.9   49.5          13.8
+pclk   TT      107.3  125.2      19.9   37.5          10.9
+pclk   FF      86.7   101.8      17.9   31.3          9.5
 =====  ======  =====  =========  =====  ============  ===========
 
 The ``clk`` tree must keep its insertion within 350 ps and its skew within
-80 ps at each corner, and in run c14 it does at every corner. Sign-off
+80 ps at each corner, and in run r2 it does at every corner. Sign-off
 allows a port spread of 45.5 ps on ``clk`` and 500 ps on ``pclk``. Each
 clock port drives a root buffer just inside the core, and the block is
 timed with a ``BUFx2_ASAP7_75t_L`` driving the port, so its figures start
@@ -206,15 +242,15 @@ at the port.
 
 The check also reports the input slew of the tree's own cells, which no
 rule binds (the slew limit binds the register and SRAM clock pins). The
-worst ``clk`` figures of run c14, in ps, by level:
+worst ``clk`` figures of run r2, in ps, by level:
 
 ===========  ====  ====  ====
 level        SS    TT    FF
 ===========  ====  ====  ====
-centre       43.1  41.5  41.9
-quarter      93.5  89.9  89.8
-branch       49.4  45.2  45.1
-tap          69.7  64.3  63.1
+centre       39.6  37.8  38.2
+quarter      92.8  89.2  89.2
+branch       67.7  64.4  65.0
+tap          64.3  57.2  55.9
 ===========  ====  ====  ====
 
 4.2 Balance with the fitter and the event builder
@@ -237,8 +273,7 @@ timing and takes nothing from the chip.
 
 The chip can plan its trees on the limits of 350 ps insertion and 80 ps
 skew, but the balance is set on the measured mean insertion of the block at
-each corner. The figures of section 4.1 are those of the candidate, and the
-balance must be taken again from the run that signs off release 1.1.
+each corner. The figures of section 4.1 are those of release 1.1 (run r2).
 ``pclk`` is balanced in the same way against the APB master, where the 5 ns
 budgets leave far more room.
 
@@ -304,7 +339,7 @@ leaves the core running with its working settings, and a ``rst_n`` alone
 leaves the APB side running, with its staged settings in use only after the
 next apply. A transfer in progress when a reset is asserted is discarded,
 as the interface specification (section 4) describes. After both resets no
-control output is unknown (run c14, four-state check). ``res_data`` stays
+control output is unknown (run r2, four-state check). ``res_data`` stays
 unknown until the first record and must be read only with ``res_valid``.
 
 7. Scan
@@ -316,25 +351,25 @@ which also opens the clock gates, at 100 MHz on both clocks. Capture runs
 in the ``func`` mode with ``scan_en`` low. No chain crosses between the
 clocks. The scan flops have only an inverted output, so a chain with an odd
 count of flops gives its input back inverted. The chains are listed below
-(run c14).
+(run r2).
 
 =====  ========  =====  ===========
 chain  clock     flops  scan_out
 =====  ========  =====  ===========
-0      ``clk``   2,436  true
-1      ``clk``   2,437  inverted
-2      ``clk``   2,437  inverted
-3      ``clk``   2,437  inverted
-4      ``clk``   2,437  inverted
-5      ``clk``   2,437  inverted
-6      ``clk``   2,437  inverted
+0      ``clk``   2,428  true
+1      ``clk``   2,429  inverted
+2      ``clk``   2,429  inverted
+3      ``clk``   2,429  inverted
+4      ``clk``   2,429  inverted
+5      ``clk``   2,429  inverted
+6      ``clk``   2,429  inverted
 7      ``pclk``  579    inverted
 =====  ========  =====  ===========
 
-A full load takes 2,437 ``clk`` cycles (24.4 us at 100 MHz), and chain 7
+A full load takes 2,429 ``clk`` cycles (24.3 us at 100 MHz), and chain 7
 shifts in 579 ``pclk`` cycles over the same time. The flow writes the order
 of each chain, from ``scan_in`` to ``scan_out``, beside the database. Each
-chain shifted a pattern through the routed netlist of run c14 in
+chain shifted a pattern through the routed netlist of run r2 in
 simulation.
 
 The kit's clock gates (``ICGx*``) carry a ``when`` condition on their

@@ -1313,12 +1313,27 @@ A 10 um pitch on both layers meets the budget with margin. It takes about
 The grid keeps its structure and pitches on the smaller outline. The ten
 SRAMs keep their power, their place in the macro row and the straps over
 them, and the logic's current falls with its area, so the plan kept the
-pitches. The closure run c14 read 1.02% on VDD (0.885% in release 1.0),
-with the worst point at a clock tap buffer just below the pair FIFO SRAM
-rather than at the SRAM itself, and 0.75% on VSS at the pair FIFO. Both are
-inside the block's 2.0% and the 3% limit. The rise was not traced to the
-parts of the grid, so the shares of section 16.2 are not remeasured for
-release 1.1. These figures are estimates.
+pitches. The release run r2 reads 0.874% on VDD and 0.752% on VSS, both
+worst at the supply pins of the pair FIFO SRAM, where release 1.0 read
+0.885% on VDD. That drop is set by the SRAMs' current in the macro row and
+is the same on both outlines.
+
+The closure run c14 of the candidate had read 1.016% on VDD at a clock tap
+buffer (``clock_clk_tap_46``, BUFx12f, 34 uW) that placement had put beside
+the SRAM branch buffer (``clock_clk_sram_branch_0``, BUFx24, 36 uW) at the
+west end of a row segment below the pair FIFO. The rows there start at
+48.5 um, at the edge of the circle column's halo. The nearest M5 strap
+inside the segment stood 0.76 um east of the tap buffer, and the one 1.40 um
+west of it lies over the halo, where no rail runs. The two buffers' current
+therefore reached the grid along 0.018 um wide M1 and M2 rails, and the drop
+fell from 7.1 mV at the tap buffer to 3.3 mV 1 to 2 um away and 2.0 mV 5 to
+10 um away (``make drop-trace`` on c14's sign-off drop map). The pair FIFO's
+own pin read 6.13 mV in c14, as in r2. The rise was this local rail
+segment under two clock buffers, not the outline, the strap pitch or its
+offset. In r2 the tap buffer stands 22 um further west, and the branch
+buffer alone reads 4.96 mV at the same rail end. No rule keeps two clock
+buffers off one rail end, so a later placement can repeat the c14 case,
+within the block's 2.0% share. These figures are estimates.
 
 17. Placement
 =============
@@ -1384,8 +1399,10 @@ placement (worst slack -19.0 ps, TNS -100 ps), and they received 92 copies,
 57 of them for the core's registered reset; placement ended at -1.9 ps (TNS
 -5.9 ps). In the 1.1 candidate (runs c11 and c14, one placement), 11
 registers met it (worst slack -18.7 ps, TNS -167 ps) and received 84 copies,
-55 of them for the registered reset; placement ended at -1.7 ps (TNS
--3.0 ps). These figures rest on the typical-only SRAM views and are
+55 of them for the registered reset. In release 1.1 (run r2), 9 registers
+met it (worst slack -32.6 ps, TNS -1,104 ps) and received 28 copies. The
+registered reset was not among them, and placement ended at -2.1 ps (TNS
+-6.0 ps). These figures rest on the typical-only SRAM views and are
 estimates.
 
 17.2 Scan enable tree

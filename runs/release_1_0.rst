@@ -127,7 +127,66 @@ draws on ``r1``'s database (``signoff run signoff/v0f.toml --only drc
 at four threads) all passed (tool lines in
 ``runs/release_1_0_drc_draws.txt``).
 
-5. Open
+5. Targets and results
+======================
+
+Figures come from run ``f5`` (record ``runs/closure_pass.rst``): the database
+that make built from commit ``b896d63`` through the ECO stage (run ``f4``), with
+the SLVT swap stage of commit ``02cd2bc`` on it. The sign-off figures are from
+``signoff run signoff/v0f.toml -j 7 --out build/signoff/f5 --record`` on that
+database, and the own checks ran on it in ``make signoff``. Where a figure
+rests on ``f4``'s sign-off parasitics, the wires are the same as in ``f5``,
+whose stage only swaps cells in place. Release run ``r1`` rebuilt the same
+database from an empty ``build/`` and gave the same sign-off figures
+(``runs/signoff.csv`` unchanged) and the same own-check figures. Timing rests
+on the typical-only SRAM views with a 10% derate, so every timing figure is
+an estimate.
+
+The targets of release 1.0 against its figures are listed below.
+
+===========================================================  ===========================================  ============================================================================================================================================================================================================================================================================================  ============================
+target                                                       limit                                        measured                                                                                                                                                                                                                                                                                      state
+===========================================================  ===========================================  ============================================================================================================================================================================================================================================================================================  ============================
+core clock at SS func                                        0 at sign-off                                +5.1 ps (``f5``, sign-off slack check), worst in the lane's adder result sums; TT +152.6 ps, FF +206.8 ps                                                                                                                                                                                     met
+hold at SS and FF, both modes                                0                                            +3.3 ps worst at FF (``trk_data[119]`` into the track loader), +23.1 ps at SS (``f5``)                                                                                                                                                                                                        met
+clock insertion and skew (clk, every register and SRAM pin)  <= 350 ps, <= 80 ps at every corner          SS 286.0 / 52.4 ps, TT 234.1 / 45.9 ps, FF 207.6 / 43.2 ps (``make clock-tree`` on ``r1`` with its own sign-off parasitics; the same on ``f5`` with ``f4``'s, the same wires); ``f3`` was 414.8 / 101.4 ps at SS                                                                              met
+clock slew at register pins (sign-off)                       60 ps at TT                                  31.5 ps (``f5``)                                                                                                                                                                                                                                                                              met
+port skew (sign-off clocks)                                  45.5 ps on clk                               21.9 ps at SS (``f5``)                                                                                                                                                                                                                                                                        met
+step slot use (workload)                                     >= 95%                                       99.16% (bench ``workload``)                                                                                                                                                                                                                                                                   met
+step latency, fixed                                          <= 40 cycles                                 36 cycles for each of 10,204 steps (``make step-latency``)                                                                                                                                                                                                                                    met
+cells                                                        about 50,000 (estimate); planned 140,000     140,766 synthesized, 144,662 placed (``f5``)                                                                                                                                                                                                                                                  over the estimate, see below
+synthesized cells against the planned size                   <= 1.5 x 140,000                             140,766 (``f5``, sign-off size check)                                                                                                                                                                                                                                                         met
+outline                                                      die 57,150 to 57,300 um2, 1.4:1              282.636 x 202.500 um, 57,233.8 um2 (``f5``)                                                                                                                                                                                                                                                   met
+utilization                                                  53% within one point                         53.21% (``make utilization``, ``f5``)                                                                                                                                                                                                                                                         met
+SLVT share                                                   <= 25%                                       1.61% of 144,662 logic cells (``make slvt-share``, ``f5``)                                                                                                                                                                                                                                    met
+scan                                                         8 chains, 7 on clk, 1 on pclk                2,600 or 2,601 flops a clk chain, 579 on pclk; every chain shifts at scan_out of the routed netlist of ``f5`` (``make scan-shift``)                                                                                                                                                           met
+four-state after reset                                       no control output unknown                    none in 1,000 cycles (``make four-state``, ``f5``)                                                                                                                                                                                                                                            met
+bench on the RTL                                             every run passes                             9 of 9 runs                                                                                                                                                                                                                                                                                   met
+coverage                                                     90% lines and branches                       100% and 100%, three reasoned exclusions                                                                                                                                                                                                                                                      met
+mutants                                                      85% and 70%                                  30 of 30 and 19 of 20 (``f5``)                                                                                                                                                                                                                                                                met
+static IR drop                                               <= 3%                                        0.885% VDD, 0.78% VSS at the pair FIFO SRAM (``f5``; ``f3`` 3.30% and 3.55%)                                                                                                                                                                                                                  met
+DRC (sign-off, sampled windows)                              no class beyond a stock block's              0 (``f5`` and ``r1``, 122 of 609 windows a draw; five more draws on ``r1`` with ``--seed`` also 0)                                                                                                                                                                                            met
+detailed routing                                             no marker                                    0 (``f5``)                                                                                                                                                                                                                                                                                    met
+slew, capacitance, fanout                                    sign-off electrical                          13 of 13 items pass (``f5``; ``f4`` had 14 pins at 327.5 ps)                                                                                                                                                                                                                                  met
+final netlist against the RTL                                sign-off rtl check                           passes; 291 of 57,339 compare points rest on random runs (restructured multipliers) (``f5``)                                                                                                                                                                                                  met
+lane 0 stages                                                every stage positive at SS                   worst stage +5.1 ps (adder result sums), 134 stages (``doc/lane_stage_table.rst``, ``r1``; the same on ``f5``)                                                                                                                                                                                met
+hand-off views                                               read back, SS setup within 2 ps of sign-off  every read-back item passes; setup and hold of ``func`` and ``shift`` at SS, TT and FF all within 0.00 ps of sign-off's (SS func setup 0.005119 ns against 0.005119 ns); the ``-bad`` twin catches a missing port, a dropped SPEF net, a short obstruction and a wrong-corner model (``r1``)  met
+sign-off verdict                                             SIGNOFF PASS                                 ``SIGNOFF PASS v0f: 28 passed`` (``f5``, ``--record``); ``SIGNOFF PASS v0f: 27 passed``, lock not applicable (``r1``, ``make signoff``, ``--record``)                                                                                                                                         met
+release bars                                                 ``--release`` passes                         ``SIGNOFF PASS v0f: 29 passed`` (``r1``, ``--release``, from an empty ``build/``)                                                                                                                                                                                                             met
+===========================================================  ===========================================  ============================================================================================================================================================================================================================================================================================  ============================
+
+The cell count is far above the estimate of about 50,000 because the
+specification's arithmetic is exact: the selection unit alone is about
+49,000 cells, the lane with its scheduler about 45,000. ``LANES`` is 1, the
+count nearest 50,000 (184,739 cells at two lanes). The planned size in the
+locked limits was corrected from the first synthesis to 140,000 cells
+(138,230 at one lane), beside the estimate of about 50,000; synthesis now
+gives 140,766 cells, within 1.5 times the planned size. The outline is
+fixed at RTL freeze as a die-area goal of 57,150 to 57,300 um2 (die
+282.636 x 202.500 um, 57,233.8 um2). Section 13 of the specification gives
+the figures and an open reduction.
+
+6. Open
 =======
 
 - Every timing figure rests on the typical-only SRAM views (estimates).

@@ -141,7 +141,7 @@ budget gives the block.
 
 The tree stage's chain reorder still leaves a chain without an end when its
 last flop drove the port net directly; the ECO repairs it, but the tree
-stage is not fixed, since that would have redone the run from the tree on.
+stage is not fixed, since that would have redone the run from the tree on. Release 1.1 fixed it in the tree stage and took the ECO's repair out (``release_1_1.rst``, run r2).
 No rebuild from an empty build folder of the final commit was made: c14 took
 c11's databases through detailed routing, whose stage inputs are the same.
-The routed picture is ``v0f_route.png``.
+The routed picture is ``candidate_c14_route.png``.
