@@ -102,8 +102,8 @@ one every 0.128 um (two M6 tracks), from ``trk_data[0]`` at 92.752 um up to
 ``trk_data[127]`` at 109.008 um, with ``trk_valid``, ``trk_last`` and
 ``trk_ready`` above them, next to the macro row (specification, section
 15.4). The result, APB and scan buses follow the pin placer's order, and
-the abstract view (section 10) gives each pin's place. The result pins moved from M4 in release 1.0
-to M6. ``apb_addr[1:0]`` and ``apb_wdata[31:24]`` are not read, because the
+the abstract view (section 10) gives each pin's place. The result pins
+moved from M4 in release 1.0 to M6. ``apb_addr[1:0]`` and ``apb_wdata[31:24]`` are not read, because the
 registers are 32-bit words on word addresses and none is wider than 24 bits.
 
 3. Supply
@@ -115,38 +115,6 @@ registers are 32-bit words on word addresses and none is wider than 24 bits.
 The supply pins are upright M9 straps over the full core height, listed
 below. The table was written by the same script from the same database
 (run r2).
-
-=======  =============  =============
-edge   layer  port                  dir  pins  position (um)       bit order      pin (um)
-=====  =====  ====================  ===  ====  ==================  =============  =============
-west   M6     ``trk_data[127:0]``   in   128   92.752 to 109.008   low bit first  0.069 x 0.032
-west   M6     ``trk_valid``         in   1     109.136             single         0.069 x 0.032
-west   M6     ``trk_last``          in   1     109.264             single         0.069 x 0.032
-west   M6     ``trk_ready``         out  1     109.392             single         0.069 x 0.032
-east   M6     ``res_data[63:0]``    out  64    94.032 to 102.480   mixed          0.069 x 0.032
-east   M6     ``res_valid``         out  1     94.160              single         0.069 x 0.032
-east   M6     ``res_ready``         in   1     96.080              single         0.069 x 0.032
-east   M6     ``res_last``          out  1     96.208              single         0.069 x 0.032
-south  M5     ``apb_addr[11:0]``    in   12    67.164 to 125.628   mixed          0.024 x 0.084
-south  M5     ``apb_wdata[31:10]``  in   22    67.356 to 130.620   mixed          0.024 x 0.084
-south  M5     ``apb_enable``        in   1     125.724             single         0.024 x 0.084
-south  M5     ``apb_rdata[31:0]``   out  32    125.820 to 128.796  mixed          0.024 x 0.084
-south  M5     ``apb_ready``         out  1     128.892             single         0.024 x 0.084
-south  M5     ``apb_sel``           in   1     128.988             single         0.024 x 0.084
-south  M5     ``apb_slverr``        out  1     129.084             single         0.024 x 0.084
-south  M5     ``apb_wdata[6:0]``    in   7     129.180 to 131.100  low bit first  0.024 x 0.084
-south  M5     ``clk``               in   1     131.196             single         0.024 x 0.084
-south  M5     ``scan_out[7:0]``     out  8     143.196 to 143.964  mixed          0.024 x 0.084
-south  M5     ``scan_en``           in   1     143.484             single         0.024 x 0.084
-south  M5     ``rst_n``             in   1     144.060             single         0.024 x 0.084
-south  M5     ``presetn``           in   1     144.156             single         0.024 x 0.084
-south  M5     ``scan_in[7:0]``      in   8     144.252 to 144.924  low bit first  0.024 x 0.084
-south  M7     ``apb_wdata[9:7]``    in   3     130.768 to 131.152  mixed          0.032 x 0.069
-south  M7     ``apb_write``         in   1     130.896             single         0.032 x 0.069
-south  M7     ``pclk``              in   1     137.168             single         0.032 x 0.069
-=====  =====  ====================  ===  ====  ==================  =============  =============
-
-.. supply pins of /var/cache/v0f/r2/build/v0f/8_final.odb
 
 =======  =====  ======  ==========  ==========  ==================  ==================
 net      layer  straps  width (um)  pitch (um)  centers             extent

@@ -20,65 +20,78 @@ and ``f3`` in ``second_pass.rst``, runs ``f4`` and ``f5`` in
 ``closure_pass.rst``, and the release run ``r1``, whose netlists and DEF
 files equal ``f5``'s, in ``release_1_0.rst``. Trial ``t12`` of the release
 1.1 RTL is recorded in ``selection_trial.rst``, and the release 1.1
-candidate runs ``c11`` and ``c14`` in ``release_1_1_candidate.rst``.
+candidate runs ``c11`` and ``c14`` in ``release_1_1_candidate.rst``, and
+the tree stage's fix ``tf`` and the release run ``r2`` in
+``release_1_1.rst``.
 
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 run    RTL and flow               stage      WNS (ps)  TNS (ps)     hold    overflow  DRC    area (util.)
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
-p1     ``acd9012``                placement  -228.6    -38,123      -       -         -      47%
-p2     ``8668d84``, ABC at 60%    placement  -13.0     -90.5        -       -         -      51%
-p3     ``f6d1a6e`` with the       placement  -0.5      -0.5         -       -         -      52%
+p1     ``acd9012``                placement  -228.6    -38,123      \-      \-        \-     47%
+p2     ``8668d84``, ABC at 60%    placement  -13.0     -90.5        \-      \-        \-     51%
+p3     ``f6d1a6e`` with the       placement  -0.5      -0.5         \-      \-        \-     52%
        pair generator and
        counter fixes uncommitted
-p4     ``c844917`` (clean clone,  placement  -2.3      -6.3         -       -         -      51%
+p4     ``c844917`` (clean clone,  placement  -2.3      -6.3         \-      \-        \-     51%
        empty HOME, .ci/run)
-p5     ``58da015`` (clean clone,  placement  -0.5      -1.0         -       -         -      51%
+p5     ``58da015`` (clean clone,  placement  -0.5      -1.0         \-      \-        \-     51%
        empty HOME, .ci/run)
-p6     ``4630bc8`` (clean clone,  placement  -1.9      -2.6         -       -         -      51%
+p6     ``4630bc8`` (clean clone,  placement  -1.9      -2.6         \-      \-        \-     51%
        empty HOME, .ci/run)
-p7     ``54c1ec0`` (clean clone,  placement  -1.5      -1.9         -       -         -      51%
+p7     ``54c1ec0`` (clean clone,  placement  -1.5      -1.9         \-      \-        \-     51%
        empty HOME, .ci/run)
-f1     ``89a7ce5``, make gds      tree       -27.8     -188.8       +10.0   -         -      53%
-                                  global     -54.6     -9,795       -8.3    0         -      53%
+f1     ``89a7ce5``, make gds      tree       -27.8     -188.8       +10.0   \-        \-     53%
+                                  global     -54.6     -9,795       -8.3    0         \-     53%
                                   route
-                                  detailed   -         -            -       -         79     53.5%
+                                  detailed   \-        \-           \-      \-        79     53.5%
                                   route
-f2     ``e372ad9``, make gds      tree       -30.6     -463.7       +10.0   -         -      53%
-                                  global     -52.7     -10,298      +2.9    0         -      53%
+f2     ``e372ad9``, make gds      tree       -30.6     -463.7       +10.0   \-        \-     53%
+                                  global     -52.7     -10,298      +2.9    0         \-     53%
                                   route
-                                  detailed   -30.7     -2,373       -16.7   -         7      53%
+                                  detailed   -30.7     -2,373       -16.7   \-        7      53%
                                   route
                                   ECO        -25.0     -515.7       +0.8    0         2      53%
 f3     ``a8faaac``, ECO on the    ECO        -31.4     -588.0       +1.3    0         4      53.1%
-       routed database of f2      sign-off   -30.6     -571.6       pass    -         4      53.1%
-f4     ``b896d63``, make signoff  placement  -1.9      -5.9         -       -         -      52%
-                                  tree       +0.5      0.0          +10.0   -         -      53%
-                                  global     -47.3     -3,463       +2.5    0         -      53%
+       routed database of f2      sign-off   -30.6     -571.6       pass    \-        4      53.1%
+f4     ``b896d63``, make signoff  placement  -1.9      -5.9         \-      \-        \-     52%
+                                  tree       +0.5      0.0          +10.0   \-        \-     53%
+                                  global     -47.3     -3,463       +2.5    0         \-     53%
                                   route
-                                  detailed   -21.1     -360.1       -17.5   -         0      53%
+                                  detailed   -21.1     -360.1       -17.5   \-        0      53%
                                   route
                                   ECO        -7.3      -22.9        +4.1    0         0      53.2%
-                                  sign-off   -7.3      -22.9        pass    -         0      53.2%
+                                  sign-off   -7.3      -22.9        pass    \-        0      53.2%
 f5     ``02cd2bc``, SLVT swap on  swap       +5.1      0.0          +4.1    0         0      53.2%
-       the ECO database of f4     sign-off   +5.1      0.0          pass    -         0      53.2%
-r1     ``757fd86``, make signoff  sign-off   +5.1      0.0          pass    -         0      53.2%
-       from a fresh clone and an
-       empty build/ (release 1.0)
-t12a   ``d956fe8`` (1.1 RTL),     placement  -7.1      -13.7        -       -         -      51.7%
+       the ECO database of f4     sign-off   +5.1      0.0          pass    \-        0      53.2%
+r1     ``757fd86``, make signoff  sign-off   +5.1      0.0          pass    \-        0      53.2%
+       release 1.0, fresh clone
+       and empty build/
+t12a   ``d956fe8`` (1.1 RTL),     placement  -7.1      -13.7        \-      \-        \-     51.7%
        new outline, density 0.62
-t12b   the same, density 0.50     placement  -1.7      -3.0         -       -         -      51.8%
-c11    ``f8875c9``, make signoff  placement  -1.7      -3.0         -       -         -      52%
-       from a fresh clone (1.1    tree       0.0       0.0          +10.0   -         -      53%
-       candidate)                 global     -51.6     -10,419      -2.5    0         -      53%
+t12b   the same, density 0.50     placement  -1.7      -3.0         \-      \-        \-     51.8%
+c11    ``f8875c9``, make signoff  placement  -1.7      -3.0         \-      \-        \-     52%
+       from a fresh clone (1.1    tree       0.0       0.0          +10.0   \-        \-     53%
+       candidate)                 global     -51.6     -10,419      -2.5    0         \-     53%
                                   route
-                                  detailed   -13.7     -420.6       -4.6    -         4      53%
+                                  detailed   -13.7     -420.6       -4.6    \-        4      53%
                                   route
                                   ECO        -10.7     -143.0       +4.4    0         5      53%
                                   swap       +8.1      0.0          +4.4    0         5      53%
-                                  sign-off   +8.1      0.0          -0.8    -         0      53.4%
+                                  sign-off   +8.1      0.0          -0.8    \-        0      53.4%
 c14    ``7bd131c``, make signoff  ECO        -9.3      -143.1       +4.3    0         0      53.4%
        on c11's routed database   swap       +6.0      0.0          +5.4    0         0      53.4%
-       (1.1 candidate)            sign-off   +6.0      0.0          +5.4    -         0      53.4%
+       (1.1 candidate)            sign-off   +6.0      0.0          +5.4    \-        0      53.4%
+tf     ``20e5b21`` tree stage on  tree       0.0       0.0          +10.0   \-        \-     53%
+       c11's placement database
+r2     ``5caef8e``, make signoff  placement  -2.1      -6.0         \-      \-        \-     52%
+       release 1.1, fresh clone   tree       -1.0      -4.7         +10.0   \-        \-     53%
+       and empty build/           global     -46.8     -8,337       +3.8    0         \-     53%
+                                  route
+                                  detailed   -20.2     -826.0       -3.3    \-        5      53%
+                                  route
+                                  ECO        -10.6     -75.5        +5.2    0         0      53%
+                                  swap       +6.7      0.0          +5.2    0         0      53.4%
+                                  sign-off   +6.7      0.0          +3.3    \-        0      53.4%
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 Rows ``f2`` detailed route and ECO and ``f3`` ECO are timed on the ECO
