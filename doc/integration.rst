@@ -362,34 +362,26 @@ Their power is that of the view plus the fixed figures of section 3.3, so
 the power and the static drop are estimates too. No figure here has been
 checked against a slow or a fast SRAM view.
 
-9. What is not signed off
-=========================
+9. Sign-off and what it leaves out
+==================================
 
-Release 1.1 is a candidate and is not signed off. In run c14 the sign-off
-command gave ``SIGNOFF OPEN v0f (not signed off): 27 passed; open: goals``,
-and every own check of the project passed on the same database. The only
-open item is the die-area goal. The locked limits still hold release 1.0's
-die area of 57,150 to 57,300 um2, and c14 gives ``die_area_um2/min: 53920
-(at least 57150)``, which is the outline of release 1.1 (53,920.3 um2)
-inside the specification's window of 53,850 to 54,000 um2 (specification,
-section 15.1). The item stays on the list of pending sign-off items until
-the locked limits take the new outline. The release run of the sign-off
-command (``--release``) has not been made on c14. Setup at SS in ``func``
-holds with +6.0 ps and hold with +5.4 ps at FF, and every port budget is met
-(run c14, estimates on the typical-only SRAM views). What the sign-off does
-not cover, and what the chip team must therefore keep in mind, is listed
-below.
+Release 1.1 is signed off in run r2, which built every stage from an empty
+build folder. The sign-off command gave ``SIGNOFF PASS v0f: 28 passed``
+inside ``make signoff``, every own check of the project passed on the same
+database, and the release bars gave ``SIGNOFF PASS v0f: 29 passed``. Setup
+at SS in ``func`` holds with +6.7 ps and hold with +3.3 ps at FF, and every
+port budget is met (estimates on the typical-only SRAM views). What the
+sign-off does not cover, and what the chip team must therefore keep in
+mind, is listed below.
 
 ===========================  =================================================
-item                         state (run c14)
+item                         state (run r2)
 ===========================  =================================================
-die-area goal                open: 53,920.3 um2 against the locked 57,150 to
-                             57,300 um2 of release 1.0
 SRAM timing views            typical only, so every timing figure is an
                              estimate (section 8)
-DRC                          judged on 112 of the die's 560 windows, the
-                             sign-off command's sample; no further draw was
-                             run, and the other windows are unjudged
+DRC                          judged on 112 of the die's 560 windows a draw;
+                             the sign-off's draw and five more passed, and
+                             windows that no draw took are unjudged
 SPEF of each corner          the kit has one extraction rule set, so the
                              three corners share one nominal extraction
                              (section 10)
@@ -437,7 +429,7 @@ fault in each view (a netlist without ``trk_last``, a SPEF without one net,
 an abstract whose M5 obstruction ends 0.5 um short of the top edge, and the
 SS model under the FF name) and must see each one caught.
 
-On run c14's database all twelve slacks matched sign-off's within 0.00 ps,
-among them setup at SS in ``func`` (+5.985 ps against +5.985 ps) and hold at
-FF (+5.373 ps against +5.373 ps), and ``make handoff-readback-bad`` caught
+On run r2's database all twelve slacks matched sign-off's within 0.00 ps,
+among them setup at SS in ``func`` (+6.683 ps against +6.683 ps) and hold at
+FF (+3.263 ps against +3.266 ps), and ``make handoff-readback-bad`` caught
 each of the four faults.
