@@ -1206,8 +1206,9 @@ exactly. The track pins therefore stand in bus order on M6, one every
 ``trk_ready`` (109.392 um). The floorplan allows the group the west edge from
 the core's bottom (1.08 um) to the halo under the circle columns
 (109.41 um). The pin placer runs before any cell is placed and puts the group
-at the top of that span, next to the macro row, where the track loader's
-input registers are then placed. Section 2.2 of the integration notes lists
+at the top of that span, next to the macro row. The track loader's 128
+input registers are placed between y = 96 and 152 um in run r2, along the
+macro row and toward the track SRAMs that they feed. Section 2.2 of the integration notes lists
 every pin from the final database, and the fitter's pin order follows it.
 
 The result, APB and scan pins are placed by the pin placer inside their

@@ -70,7 +70,10 @@ selection unit and the lane with its scheduler are each over 39,000 cells.
   build/signoff/v0f.release`. The lock folder must stand beside the clone
   for the lock check.
 - Release 1.0: the same from commit `757fd86` (record
-  `runs/release_1_0.rst`, with its targets table).
+  `runs/release_1_0.rst`, with its targets table). The lock folder now
+  holds release 1.1's outline, so its `lock` check fails against
+  `757fd86`'s limits; release 1.0's `make signoff` ran with no lock folder
+  beside the clone.
 - The test command is `bash .ci/run` (about 17 minutes).
 
 ## What is open or weak
