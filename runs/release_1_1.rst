@@ -51,9 +51,9 @@ more DRC draws ran from 21:25 UTC, beside the sign-off.
 ==============================
 
 Release 1.1 has the RTL and outline of the candidate (RTL frozen at
-``6293196``, outline and placement density at ``5b03079``). The commits from
-the candidate's closure run c14 (``7bd131c``) to ``5caef8e`` change the
-following.
+``6293196``, outline and placement density at ``5b03079``). Besides documents,
+the commits from the candidate's closure run c14 (``7bd131c``) to
+``5caef8e`` change the following.
 
 * The locked limits were copied in again. Their die-area goal is now 53,850
   to 54,000 um2, the specification's window around the 1.1 die, so the
