@@ -69,7 +69,7 @@ endef
 SYNTH_INPUTS     := $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl $(FLOW_TCL)
 FLOORPLAN_INPUTS := $(STAGE_DIR)/1_synth.v flow/floorplan.tcl $(FUNC_SDC) $(FLOW_TCL)
 PDN_INPUTS       := $(STAGE_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_TCL)
-PLACE_INPUTS     := $(STAGE_DIR)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/register_clone.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/clock_trace.tcl $(FUNC_SDC) $(FLOW_TCL)
+PLACE_INPUTS     := $(STAGE_DIR)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/register_clone.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/clock_trace.tcl $(FUNC_SDC) $(FLOW_TCL)
 
 LATE_TCL         := $(FLOW_TCL) flow/multi_corner.tcl flow/route_settings.tcl flow/clock_trace.tcl
 CTS_INPUTS       := $(STAGE_DIR)/4_place.odb $(STAGE_DIR)/4_scan_chains.txt flow/cts.tcl flow/clock_root.tcl flow/clock_gate_clone.tcl flow/clock_tree.tcl flow/scan_enable.tcl flow/scan_reorder.tcl $(FUNC_SDC) $(LATE_TCL)
@@ -130,7 +130,7 @@ $(STAGE_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha256 | $(FLOORPLAN_CHECKS)
 	$(call run_stage,3_pdn,STAGE_IN=$(STAGE_DIR)/2_floorplan.odb STAGE_OUT=$@ $(OPENROAD) flow/pdn.tcl)
 
 $(STAGE_DIR)/4_place.odb: $(STAMP_DIR)/place.sha256 | $(PDN_CHECKS)
-	$(call run_stage,4_place,STAGE_IN=$(STAGE_DIR)/3_pdn.odb STAGE_OUT=$@ SCAN_CHAINS=$(STAGE_DIR)/4_scan_chains.txt $(OPENROAD) flow/place.tcl)
+	$(call run_stage,4_place,STAGE_IN=$(STAGE_DIR)/3_pdn.odb STAGE_OUT=$@ SCAN_CHAINS=$(STAGE_DIR)/4_scan_chains.txt SPARE_MAP=$(STAGE_DIR)/4_spare_map.txt $(OPENROAD) flow/place.tcl)
 
 $(STAGE_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha256 | $(PLACE_CHECKS)
 	$(call run_stage,5_cts,STAGE_IN=$(STAGE_DIR)/4_place.odb STAGE_OUT=$@ SCAN_CHAINS_IN=$(STAGE_DIR)/4_scan_chains.txt SCAN_CHAINS=$(STAGE_DIR)/5_scan_chains.txt $(OPENROAD) flow/cts.tcl)
@@ -177,6 +177,11 @@ $(FLOW_DIR)/v0f_place.png: $(STAGE_DIR)/4_place.odb flow/image.tcl
 	$(call run_stage,4_image,STAGE_IN=$< STAGE_OUT=$(FLOW_DIR)/v0f_place_full.png $(OPENROAD) flow/image.tcl)
 	convert $(FLOW_DIR)/v0f_place_full.png -resize 900x $@
 
+# The spare islands over the placement, each with its 25 um reach
+$(FLOW_DIR)/v0f_spares.png: $(STAGE_DIR)/4_place.odb scripts/spare_image.tcl scripts/spare_overlay.py
+	$(call run_stage,4_spare_image,STAGE_IN=$< STAGE_OUT=$(FLOW_DIR)/v0f_spares_full.png $(OPENROAD) scripts/spare_image.tcl)
+	convert $(FLOW_DIR)/v0f_spares_full.png -draw "$$($(PYTHON) scripts/spare_overlay.py $(STAGE_DIR)/4_spare_map.txt)" -resize 900x $@
+
 # ----------------------------------------------------------------------------
 # Flow checks
 # ----------------------------------------------------------------------------
@@ -220,7 +225,7 @@ synth:     $(STAGE_DIR)/1_synth.v
 floorplan: $(STAGE_DIR)/2_floorplan.odb $(FLOORPLAN_CHECKS)
 pdn:       $(STAGE_DIR)/3_pdn.odb $(PDN_CHECKS)
 place:     $(STAGE_DIR)/4_place.odb $(PLACE_CHECKS) $(FLOW_DIR)/v0f_place.png
-image:     $(FLOW_DIR)/v0f_place.png
+image:     $(FLOW_DIR)/v0f_place.png $(FLOW_DIR)/v0f_spares.png
 cts:       $(STAGE_DIR)/5_cts.odb
 grt:       $(STAGE_DIR)/6_grt.odb
 route:     $(STAGE_DIR)/7_route.odb
@@ -231,6 +236,7 @@ final-report: $(REPORT_DIR)/8_final_wns.txt
 # The flow through placement with every check, as CI runs it.
 flow-check: $(FLOORPLAN_CHECKS) $(PDN_CHECKS) $(PLACE_CHECKS) early
 	$(MAKE) --no-print-directory scan-chains
+	$(MAKE) --no-print-directory spares spares-bad SPARES_DB=$(STAGE_DIR)/4_place.odb
 
 early: $(STAGE_DIR)/4_place.odb
 	signoff run signoff/v0f.toml --early $< --out build/signoff/v0f.early -j $(FLOW_THREADS)
@@ -269,7 +275,7 @@ ci: model-check function flow-check
 # The whole flow to GDS, the sign-off command in both modes, and the
 # project's own checks. Every check runs even when one before it fails, and
 # the target fails if any did.
-OWN_CHECKS := scan-shift scan-chains-final four-state clock-tree slvt-share utilization step-latency
+OWN_CHECKS := scan-shift scan-chains-final four-state clock-tree slvt-share utilization step-latency spares
 
 # The chains as the tree stage reordered them, on the routed database
 .PHONY: scan-chains-final

@@ -18,6 +18,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks {clk pclk}]
 }
 
+# Every clock pin, of tree cells and registers alike, switches within 80 ps
+# at each corner. A slower edge spreads the arrivals under OCV and uses up
+# the skew and insertion budgets of the tree.
+set_max_transition 80 -clock_path [get_clocks {clk pclk}]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

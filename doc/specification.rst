@@ -1211,10 +1211,28 @@ input registers are placed between y = 96 and 152 um in run r2, along the
 macro row and toward the track SRAMs that they feed. Section 2.2 of the integration notes lists
 every pin from the final database, and the fitter's pin order follows it.
 
-The result, APB and scan pins are placed by the pin placer inside their
-spans, and their buses are not in bit order. The event builder across the
-east channel and the chip's APB routing take the positions from the
-integration notes or the LEF view.
+The result, APB and scan buses stand in bit order in the same way, bit 0
+first from the bottom of the east edge or the west end of a span on the
+south edge, with the handshake after the data. Each group is placed by the
+pin placer inside its span, one pin every 0.128 um on the east edge and
+every 0.128 um (APB) or 0.096 um (scan) on the south edge, as listed in the
+following table.
+
+============  ======  ===========================================  =====================
+group         edge    order                                        span (um)
+============  ======  ===========================================  =====================
+track         west    ``trk_data[0:127]``, valid, last, ready      y 92.752 to 109.392
+result        east    ``res_data[0:63]``, valid, last, ready       y 86.352 to 94.800
+APB           south   ``apb_addr[0:11]``, ``apb_wdata[0:31]``,     x 118.480 to 128.720
+                      ``apb_rdata[0:31]``, sel, enable, write,
+                      ready, slverr
+scan          south   ``scan_in[0:7]``, ``scan_out[0:7]``,         x 143.196 to 144.732
+                      ``scan_en``
+============  ======  ===========================================  =====================
+
+``clk`` (x = 131.196 um) and ``pclk`` (137.168 um) stand between the APB
+and scan groups, and ``rst_n`` and ``presetn`` follow ``scan_en``. The
+floorplan check judges the order of every group.
 
 16. Power grid
 ==============
@@ -1457,6 +1475,19 @@ to the block uses the first. The tree
 is designed for 330 ps and 70 ps at SS, so that extraction and routing
 detours stay inside the limits.
 
+Every pin of the ``clk`` and ``pclk`` networks, the inputs of the tree's own
+cells and the sinks alike, must switch within 80 ps at every corner, so the
+limit binds at SS. A slow edge spends its time in the flat part of the
+next cell's delay table, where the 5% OCV derate and any wire or load
+difference move the arrival most, so it widens the skew toward the 80 ps
+limit and lengthens the insertion toward 350 ps. Both SDCs set the limit on
+the clock paths (``set_max_transition -clock_path``), so that sign-off's
+electrical check judges it, and the clock tree check reports the worst
+clock transition at each corner. In release 1.1 the far quarter buffer's
+input read 92.8 ps at SS (run r2), with every other clock pin under 80 ps,
+so the centre now drives two half buffers, each of which drives two
+quarter buffers.
+
 At the 1.1 outline the tree keeps its levels and cells. Its sinks fell by
 6% (17,792 flops and clock gates at synthesis, against 18,944 in release
 1.0) and the core's width and height by 3%, so each tap keeps about the same
@@ -1488,7 +1519,8 @@ of run f4 (gate copies and balance buffers of both clocks).
 level                      cell                 count    fanout  placed at
 =========================  ===================  =======  ======  ====================================
 root                       BUFx24 SLVT          1        1       2 um inside the core, at the port
-centre                     BUFx24 SLVT          1        4       middle of all leaf drivers
+centre                     BUFx24 SLVT          1        2       middle of all leaf drivers
+half                       BUFx24 SLVT          2        2       middle of its quarters
 quarter                    BUFx24 SLVT          4        4       middle of its branches
 branch                     BUFx16f SLVT         16       8       middle of its taps
 tap                        BUFx12f SLVT         128      15-16   middle of its leaf drivers
@@ -1560,7 +1592,7 @@ total                                                  64
 18.5 Trunk routing rule
 -----------------------
 
-The root net and the nets of the centre and quarter buffers carry a
+The root net and the nets of the centre, half and quarter buffers carry a
 non-default rule with doubled spacing on M5 to M7 and a width of 0.160 um on
 M6 and M7, the first wide width of the kit's width table. Widths that are
 even multiples of the minimum break the kit's M6 and M7 width rules, and
@@ -1630,3 +1662,107 @@ groups of at least 16 bits with a common enable, with the test enable on
 cells. Hold repair may use the
 kit's HB delay cells, which are otherwise barred with every other ``xp``
 cell. The clock cells of ``clk`` are SLVT (section 18.1).
+
+20. Spare cells
+===============
+
+Once the chip takes the block, its base layers (diffusion, poly, implants,
+the cells and their places, fill included) are fixed, and every later change
+must be made in metal alone. The block therefore carries spare cells in
+islands spread over the rows. A metal-only ECO connects spares in place of
+new cells and leaves the base layers as they are.
+
+20.1 Mix
+--------
+
+Each island holds one tie-high and one tie-low cell, the logic spares of
+its kind and its spare flops, as listed in the following table.
+
+================  ==================  ================  =============
+cell              use                 standard island   dense island
+================  ==================  ================  =============
+TIEHIx1           input tie           1                 1
+TIELOx1           input tie           1                 1
+NAND2x1           NAND, AND           1                 2
+NOR2x1            NOR, OR             1                 2
+INVx1, INVx2      inversion           1 each            2 each
+AOI21x1           AND-OR-invert       1                 2
+OAI21x1           OR-AND-invert       1                 2
+XOR2x1            parity, compare     1                 2
+AO22x1            2:1 mux             1                 2
+BUFx2, BUFx4      repeaters           1 each            2 each
+SDFHx1            register            2                 4
+total                                 16                30
+================  ==================  ================  =============
+
+Every spare is LVT, the flavour of the logic, because an ECO cannot change
+a cell's threshold voltage afterwards, and none is an ``xp`` cell, which
+repair avoids (section 19). AO22 serves as a 2:1 mux with an inverter on its
+select. The inputs of the NAND and AND-OR spares are tied high and all
+others low, so that each island offers both constants on a tie cell nearby.
+An ECO that uses a spare takes its inputs off the tie net before it
+connects them.
+
+20.2 Spare flops
+----------------
+
+The spare flops are SDFHx1 scan flops, the cell of the design's registers.
+Their ``D`` input is tied low. SDFH has no reset pin, so a spare flop holds
+0 from its first clock edge. The spare flops of every island are sinks of
+the ``clk`` tree, which balances them with the other registers (section 18).
+The tree stage reconnects the clock pin of every sink, and the database
+refuses to change a dont_touch instance, so the spare flops are not
+dont_touch. They are kept by the scan chains instead. One island beside the
+APB side of the register file holds four spare flops on ``pclk``.
+
+The spare flops stand in the scan chains. They are stitched by location
+like every other scan flop, their ``SE`` is on the scan enable tree, and
+their ``QN`` drives only the next scan input or a ``scan_out`` port. A spare
+flop that an ECO puts to use is therefore testable with no change to the
+chains, and the chain flush tests every spare flop before it is used.
+
+20.3 Count and spread
+---------------------
+
+The core is cut into a grid of equal tiles of at most 30 um on a side, 10
+by 7 tiles of 27.2 by 27.8 um, and an island stands at the middle of each
+tile, moved into the nearest row where the middle falls on a macro. Every
+point of the rows then lies within 25 um of an island. Row points that the
+grid leaves farther away get a standard island of their own. The lane and
+the selection unit hold most of the logic, and their registers keep their
+unit's name (``u_lane_scheduler``, ``u_selection_unit``), so a tile in which
+they are at least half of the registers at global placement gets the dense
+mix.
+
+The placement of the frozen RTL gives 64 islands: 36 dense, 27 standard and
+the ``pclk`` island. They hold 1,320 spares with 177.4 um2 of cell area, about
+1% of the 133,208 placed cells of release 1.1. On the unchanged outline they
+raise the utilization by about 0.34%, inside the band of 52 to 54%
+(section 15.2).
+
+20.4 Handling
+-------------
+
+The islands are created after global placement, before the scan chains are
+stitched. Each island's cells are set in rows of about 6 um around its point
+and legalized with the rest of the placement, then fixed, so that no later
+stage moves them. The logic spares, the tie cells and the tie nets are
+dont_touch, so that sizing, buffering and removal leave them alone. They lie
+on no timing path, so timing repair never sees them.
+
+The placement stage writes the spare map beside its database. It lists
+every island with its point and kind, and every spare with its instance,
+cell, island, place, orientation, role and clock. The map of the release
+is kept with the integration notes as the input of an ECO. The own check
+``spares`` holds the final database to the map (section 20.5).
+
+20.5 Spare check
+----------------
+
+On the final database, the check ``spares`` requires that every planned
+spare is present, fixed, at its place in the map, and that each island
+holds exactly the mix of its kind. The inputs of every logic spare must be
+on a tie cell of its island, and its output must be unloaded. Each spare
+flop must be on the clock that the map names, with ``D`` on its island's
+tie-low cell, and its output must reach nothing but scan inputs and scan
+ports. Every row point must lie within 25 um of an island.

@@ -161,17 +161,42 @@ proc port_names {patterns} {
 set middle     [expr {$die_ux / 2.0}]
 set row_bottom [expr {[tcl::mathfunc::min {*}[lmap column $columns {lindex $column 1}]] - $macro_halo}]
 
-# The fitter abuts the west edge, so the track pins keep bus order, from
-# bit 0 at the bottom up, with the handshake above the data.
-set track_pins [lmap bit [lsort -integer [lmap name [port_names {trk_data*}] {regexp -inline {\d+} $name}]] {format "trk_data\[%d\]" $bit}]
-lappend track_pins trk_valid trk_last trk_ready
+# Every bus stands in bit order, bit 0 first from the bottom or the west,
+# with its handshake after the data.
+proc bus_pins {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set bits {}
+        set singles {}
+        foreach name [port_names [list $pattern]] {
+            if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+                lappend bits $bit
+            } else {
+                lappend singles $name
+            }
+        }
+        foreach bit [lsort -integer $bits] {
+            lappend names "[regsub {\*$} $pattern {}]\[$bit\]"
+        }
+        lappend names {*}$singles
+    }
+    return $names
+}
+
+set track_pins [bus_pins {trk_data* trk_valid trk_last trk_ready}]
+set result_pins [bus_pins {res_data* res_valid res_last res_ready}]
+set apb_pins [bus_pins {apb_addr* apb_wdata* apb_rdata* apb_sel apb_enable apb_write apb_ready apb_slverr}]
+set scan_pins [bus_pins {scan_in* scan_out* scan_en}]
+
 set_io_pin_constraint -group -order -pin_names $track_pins -region left:[format %.2f $core_ly]-[format %.2f $row_bottom]
-set_io_pin_constraint -pin_names [port_names {res_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {apb_*}] \
+set_io_pin_constraint -group -order -pin_names $result_pins -region right:*
+set_io_pin_constraint -group -order -pin_names $apb_pins \
     -region bottom:[format %.2f [expr {$middle - 70}]]-[format %.2f [expr {$middle - 6}]]
 set_io_pin_constraint -pin_names {clk pclk} \
     -region bottom:[format %.2f [expr {$middle - 6}]]-[format %.2f [expr {$middle + 6}]]
-set_io_pin_constraint -pin_names [port_names {rst_n presetn scan_*}] \
+set_io_pin_constraint -group -order -pin_names $scan_pins \
+    -region bottom:[format %.2f [expr {$middle + 6}]]-[format %.2f [expr {$middle + 40}]]
+set_io_pin_constraint -pin_names {rst_n presetn} \
     -region bottom:[format %.2f [expr {$middle + 6}]]-[format %.2f [expr {$middle + 40}]]
 
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 2 -min_distance_in_tracks

@@ -63,6 +63,15 @@ report_tns -max         > $reports/4_global_place_tns.txt
 source [file dirname [info script]]/register_clone.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare flops are scan flops, so the islands come before the chains are
+# stitched. Legalization puts every spare on a site, after which it is fixed.
+source [file dirname [info script]]/spares.tcl
+spares_insert
+
+# ----------------------------------------------------------------------------
 # Scan chains and scan enable
 # ----------------------------------------------------------------------------
 
@@ -100,6 +109,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 detailed_placement
 optimize_mirroring
+spares_fix $::env(SPARE_MAP)
 estimate_parasitics -placement
 
 # Legalization moves cells, so setup is repaired once more on the legal

@@ -29,12 +29,16 @@ set clone_masters         {clk ICGx4_ASAP7_75t_SL pclk ICGx4_ASAP7_75t_L}
 set balance_masters       {clk BUFx4f_ASAP7_75t_SL pclk BUFx4f_ASAP7_75t_L}
 
 # Tree levels from the taps up: name, buffer count, master. Every level
-# splits the sinks below it into groups of equal count.
+# splits the sinks below it into groups of equal count. With the centre
+# driving all four quarter buffers, the far quarter's input switched in
+# 92.8 ps at SS, over the 80 ps clock transition limit, so two half
+# buffers split that net.
 set clock_tree_levels {
     clk {
         {tap     128 BUFx12f_ASAP7_75t_SL}
         {branch   16 BUFx16f_ASAP7_75t_SL}
         {quarter   4 BUFx24_ASAP7_75t_SL}
+        {half      2 BUFx24_ASAP7_75t_SL}
         {centre    1 BUFx24_ASAP7_75t_SL}
     }
     pclk {
@@ -56,7 +60,7 @@ set sram_clock_masters    {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_7
 # and M7 to 0.160 um, the first wide width of the kit's width table. An even
 # multiple of the minimum width breaks M6.W.3 and M7.W.3, and wide M5 jogs
 # are not rectangles, so M5 keeps its minimum width. Spacing is doubled.
-set clock_trunk_levels    {centre quarter}
+set clock_trunk_levels    {centre half quarter}
 set clock_ndr_width       {M5 0.024 M6 0.160 M7 0.160}
 set clock_ndr_spacing     {M5 0.048 M6 0.064 M7 0.064}
 

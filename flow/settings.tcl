@@ -99,3 +99,29 @@ set tap_distance      25
 set place_density     0.50
 set setup_margin_ps   0
 set repair_tns_pct    100
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Islands stand at the middle of tiles of at most this size, so every row
+# point lies within the reach limit of one. A tile where lane and selection
+# registers are at least half of the registers gets the dense mix.
+set spare_pitch          30.0
+set spare_reach_limit    25.0
+set spare_dense_units    {u_lane_scheduler.* u_selection_unit.*}
+set spare_dense_share    0.5
+set spare_flop_master    SDFHx1_ASAP7_75t_L
+
+set spare_logic_mix {
+    NAND2x1_ASAP7_75t_L 1  NOR2x1_ASAP7_75t_L  1  INVx1_ASAP7_75t_L 1  INVx2_ASAP7_75t_L 1
+    AOI21x1_ASAP7_75t_L 1  OAI21x1_ASAP7_75t_L 1  XOR2x1_ASAP7_75t_L 1  AO22x1_ASAP7_75t_L 1
+    BUFx2_ASAP7_75t_L   1  BUFx4_ASAP7_75t_L   1
+}
+set spare_mix [dict create \
+    standard [concat $spare_logic_mix [list $spare_flop_master 2]] \
+    dense    [concat [dict map {cell count} $spare_logic_mix {expr {2 * $count}}] [list $spare_flop_master 4]] \
+    pclk     [list $spare_flop_master 4]]
+
+# NAND and AND-OR inputs take the tie-high cell, the rest the tie-low one.
+set spare_tie_high_prefixes {NAND AOI AO}

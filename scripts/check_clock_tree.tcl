@@ -207,7 +207,7 @@ foreach cell [get_cells -quiet clock_*] {
     set name [get_full_name $cell]
     if {[regexp {^clock_root_(clk|pclk)$} $name -> clock]} {
         set level root
-    } elseif {[regexp {^clock_(clk|pclk)_(centre|quarter|branch|tap|sram_branch)_\d+$} $name -> clock level]} {
+    } elseif {[regexp {^clock_(clk|pclk)_(centre|half|quarter|branch|tap|sram_branch)_\d+$} $name -> clock level]} {
     } elseif {[regexp {^clock_(sram_feed|sram|balance)_\d+$} $name -> level]} {
         set clock {}
     } else {
@@ -233,7 +233,7 @@ foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
 }
 set slew_lines {}
 foreach clock $reported_clocks {
-    foreach level {root centre quarter branch tap sram_branch sram_feed sram balance gate} {
+    foreach level {root centre half quarter branch tap sram_branch sram_feed sram balance gate} {
         if {![dict exists $levels "$clock $level"]} {
             lappend slew_lines [format "%-4s %-2s  %-12s none" $clock $corner $level]
             continue
@@ -260,6 +260,46 @@ foreach clock $reported_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Worst clock transition
+# ----------------------------------------------------------------------------
+
+# Over every clock pin of the tree's cells and of the sinks, macros
+# included. The SDC's clock-path limit is judged by sign-off's electrical
+# check, so the figure is reported here beside insertion and skew.
+set transition_lines {}
+foreach clock $reported_clocks {
+    set worst {}
+    set count 0
+    set pins [get_pins -hierarchical */* -filter "is_register_clock"]
+    foreach entry [dict values $levels] {
+        foreach item $entry {
+            lappend pins [lindex $item 1]
+        }
+    }
+    foreach pin $pins {
+        set clocks [lmap item [get_property $pin clocks] {get_name $item}]
+        if {$clock ni $clocks} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            lappend failures "slew at [get_full_name $pin] could not be read ($slew)"
+            continue
+        }
+        incr count
+        if {$worst eq {} || $slew > [lindex $worst 0]} {
+            set worst [list $slew [get_full_name $pin]]
+        }
+    }
+    if {!$count} {
+        lappend failures "no clock pin of $clock found for the transition"
+        continue
+    }
+    lappend transition_lines [format "%-4s %-2s  worst clock transition %5.1f ps at %s over %d clock pins" \
+        $clock $corner [lindex $worst 0] [lindex $worst 1] $count]
+}
+
+# ----------------------------------------------------------------------------
 # Reference reports
 # ----------------------------------------------------------------------------
 
@@ -276,6 +316,9 @@ foreach line $slew_lines {
 }
 puts ""
 foreach line $lines {
+    puts $line
+}
+foreach line $transition_lines {
     puts $line
 }
 foreach failure $failures {

@@ -327,28 +327,57 @@ foreach bterm [$block getBTerms] {
         lappend clock_offsets [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - [um [$die xMax]] / 2)}]
     }
 }
-# Track pins in bus order up the west edge, handshake above the data
-set track_order {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![string match trk_* $name]} {
-        continue
-    }
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    lappend track_order [list $name [expr {[$box yMin] + [$box yMax]}]]
+# Every bus in bit order from the bottom or the west, handshake after the
+# data: label, port prefix, buses, single pins, axis
+set bus_groups {
+    track  trk_  {trk_data}                     {trk_valid trk_last trk_ready}                         y
+    result res_  {res_data}                     {res_valid res_last res_ready}                         y
+    apb    apb_  {apb_addr apb_wdata apb_rdata} {apb_sel apb_enable apb_write apb_ready apb_slverr}   x
+    scan   scan_ {scan_in scan_out}             {scan_en}                                              x
 }
-set track_expected [lmap bit [lsort -integer [lmap entry $track_order {
-    if {![regexp {^trk_data\[(\d+)\]$} [lindex $entry 0] -> bit]} continue
-    set bit
-}]] {format "trk_data\[%d\]" $bit}]
-lappend track_expected trk_valid trk_last trk_ready
-set track_actual [lmap entry [lsort -integer -index 1 $track_order] {lindex $entry 0}]
-set track_first_miss [lsearch -exact -not [lmap actual $track_actual expected $track_expected {expr {$actual eq $expected}}] 1]
+set bus_results {}
+foreach {label prefix buses singles axis} $bus_groups {
+    set placed {}
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match $prefix* $name]} {
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set position [expr {$axis eq "y" ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+        lappend placed [list $name $position]
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+            dict lappend bits $bus $bit
+        }
+    }
+    set expected {}
+    foreach bus $buses {
+        if {[dict exists $bits $bus]} {
+            foreach bit [lsort -integer [dict get $bits $bus]] {
+                lappend expected "$bus\[$bit\]"
+            }
+        }
+    }
+    lappend expected {*}$singles
+    set actual [lmap entry [lsort -integer -index 1 $placed] {lindex $entry 0}]
+    set miss -1
+    for {set index 0} {$index < max([llength $actual], [llength $expected])} {incr index} {
+        if {[lindex $actual $index] ne [lindex $expected $index]} {
+            set miss $index
+            break
+        }
+    }
+    lappend bus_results $label $axis $actual $expected $miss
+}
 
 judge [expr {[llength $misplaced] == 0}] pins:sides "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
-judge [expr {[llength $track_order] == 131 && $track_first_miss < 0}] pins:track_order \
-    [expr {$track_first_miss < 0 ? "[llength $track_order] track pins in bus order from the bottom" :
-           "pin [expr {$track_first_miss + 1}] from the bottom is [lindex $track_actual $track_first_miss], expected [lindex $track_expected $track_first_miss]"}]
+foreach {label axis actual expected miss} $bus_results {
+    set from [expr {$axis eq "y" ? "the bottom" : "the west"}]
+    judge [expr {[llength $actual] > 0 && $miss < 0}] pins:${label}_order \
+        [expr {$miss < 0 ? "[llength $actual] $label pins in bus order from $from" :
+               "pin [expr {$miss + 1}] from $from is '[lindex $actual $miss]', expected '[lindex $expected $miss]'"}]
+}
 judge [expr {[llength $off_layers] == 0}] pins:layers "signals on $signal_layers, supplies on $supply_top, [llength $off_layers] off [lrange $off_layers 0 4]"
 judge [expr {[llength $clock_offsets] == 2 && [tcl::mathfunc::max {*}$clock_offsets] <= $clock_window}] pins:clocks \
     "clk and pclk within [format %.1f [tcl::mathfunc::max 0 {*}$clock_offsets]] um of the south middle"

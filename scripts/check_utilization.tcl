@@ -27,8 +27,8 @@ set highest_utilization [expr {$target_utilization + $allowed_deviation}]
 # Fillers and decaps fill what is left, so they are not counted. Taps are,
 # since the kit needs them wherever cells stand.
 set dbu [$block getDbUnitsPerMicron]
-set areas  [dict create logic 0.0 tap 0.0 macro 0.0 filler 0.0 decap 0.0]
-set counts [dict create logic 0 tap 0 macro 0 filler 0 decap 0]
+set areas  [dict create logic 0.0 spare 0.0 tap 0.0 macro 0.0 filler 0.0 decap 0.0]
+set counts [dict create logic 0 spare 0 tap 0 macro 0 filler 0 decap 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
     }
     dict set areas $class [expr {[dict get $areas $class] + $area}]
     dict incr counts $class
+    if {$class eq "logic" && [string match spare_* [$inst getName]]} {
+        dict set areas spare [expr {[dict get $areas spare] + $area}]
+        dict incr counts spare
+    }
 }
 
 set core [$block getCoreArea]
@@ -52,7 +56,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set used [expr {[dict get $areas logic] + [dict get $areas tap] + [dict get $areas macro]}]
 
 puts [format "%-10s %8s %12s" class cells "area (um2)"]
-foreach class {logic tap macro filler decap} {
+# Spares are logic cells named spare_*, counted in logic and shown apart.
+foreach class {logic spare tap macro filler decap} {
     puts [format "%-10s %8d %12.1f" $class [dict get $counts $class] [dict get $areas $class]]
 }
 puts [format "%-10s %8s %12.1f  (%.3f x %.3f um)" core "" $core_area [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
@@ -73,8 +78,9 @@ if {$core_area <= 0 || [dict get $counts logic] == 0} {
     }
 }
 
-set summary [format "utilization %.2f%% (logic, taps and macros over the core, without fillers and decaps), target %.0f%%, band %.1f%% to %.1f%%" \
-    [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $lowest_utilization}] [expr {100 * $highest_utilization}]]
+set without_spares [expr {$core_area > 0 ? ($used - [dict get $areas spare]) / $core_area : 0.0}]
+set summary [format "utilization %.2f%% (logic, taps and macros over the core, without fillers and decaps; %.2f%% without the %d spares), target %.0f%%, band %.1f%% to %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $without_spares}] [dict get $counts spare] [expr {100 * $target_utilization}] [expr {100 * $lowest_utilization}] [expr {100 * $highest_utilization}]]
 foreach failure $failures {
     puts "FAIL utilization: $failure"
 }

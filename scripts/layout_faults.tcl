@@ -97,6 +97,63 @@ switch $fault {
         puts "fault $fault: SI of [$first getName] and [$second getName] exchanged"
     }
 
+    spare_faults {
+        # One logic spare removed, and the output of a second one put on an
+        # input of a third. The spares and their tie nets are dont_touch,
+        # which odb enforces, so the flag is lifted for each edit and set
+        # again after it.
+        set logic {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^spare_i[0-9]+_} [$inst getName]] && [$inst isDoNotTouch]
+                && ![regexp {^TIE} [[$inst getMaster] getName]]} {
+                lappend logic [$inst getName]
+            }
+        }
+        set logic [lsort $logic]
+        if {[llength $logic] < 3} {
+            error "fewer than three logic spares in $::env(STAGE_IN)"
+        }
+        set removed [$block findInst [lindex $logic 0]]
+        set driver  [$block findInst [lindex $logic 1]]
+        set load    [$block findInst [lindex $logic 2]]
+
+        set guarded {}
+        foreach inst [list $removed $driver $load] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                    lappend guarded $net
+                }
+            }
+            $inst setDoNotTouch 0
+        }
+
+        set removed_name [$removed getName]
+        odb::dbInst_destroy $removed
+
+        set output [$driver getFirstOutput]
+        set input  ""
+        foreach iterm [$load getITerms] {
+            if {$input eq "" && [$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set net [odb::dbNet_create $block spare_fault_net]
+        if {[$output getNet] ne "NULL"} {
+            $output disconnect
+        }
+        $output connect $net
+        $input disconnect
+        $input connect $net
+
+        foreach object [concat [list $driver $load] $guarded] {
+            $object setDoNotTouch 1
+        }
+        puts "fault $fault: removed $removed_name"
+        puts "fault $fault: [$driver getName]/[[$output getMTerm] getName] drives [$load getName]/[[$input getMTerm] getName]"
+    }
+
     default {
         error "unknown fault $fault"
     }

@@ -1,5 +1,5 @@
 # ============================================================================
-# own_checks.mk : clock tree, Vt, utilization and scan chain checks
+# own_checks.mk : clock tree, Vt, utilization, scan and spare checks
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -14,6 +14,8 @@ SLVT_SHARE_DB   ?= build/v0f/8_final.odb
 UTILIZATION_DB  ?= build/v0f/8_final.odb
 SCAN_CHAINS_DB  ?= build/v0f/4_place.odb
 SCAN_CHECK_LIST ?= build/v0f/4_scan_chains.txt
+SPARES_DB       ?= build/v0f/8_final.odb
+SPARE_MAP       ?= build/v0f/4_spare_map.txt
 
 # Extracted parasitics of each corner. Left empty, the clock tree is timed
 # on parasitics estimated from placement, and its log says so.
@@ -58,7 +60,7 @@ $(foreach corner,$(CLOCK_CORNERS),\
 code=0; \
 STAGE_DB=$(1) CORNER=$(corner) SPEF="$(SPEF_$(corner))" FUNC_SDC=$(FUNC_SDC) \
     $(LAYOUT_OPENROAD) scripts/check_clock_tree.tcl > $(2)/$(corner).log 2>&1 || code=$$?; \
-grep -E "^parasitics|^(clk|pclk) |^slew: clk .* (centre|quarter|branch|tap) " $(2)/$(corner).log | sed 's/^/  /' || true; \
+grep -E "^parasitics|^(clk|pclk) |^slew: clk .* (centre|half|quarter|branch|tap) " $(2)/$(corner).log | sed 's/^/  /' || true; \
 grep -E "^(FAIL|Error)|\[ERROR" $(2)/$(corner).log | head -20 | sed 's/^/  /' || true; \
 if [ $$code -ne 0 ] || ! grep -q "^check_clock_tree: PASS" $(2)/$(corner).log; then failed="$$failed $(corner)"; fi; \
 ) \
@@ -174,4 +176,40 @@ scan-chains-bad:
 	    echo "scan-chains-bad: the exchanged links are caught"; \
 	else \
 	    echo "scan-chains-bad: the exchanged links were not caught"; exit 1; \
+	fi
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARES_DIR     := $(LAYOUT_CHECK_DIR)/spares
+SPARES_BAD_DIR := $(LAYOUT_CHECK_DIR)/spares_bad
+
+.PHONY: spares spares-bad
+
+spares:
+	@$(call layout_input,spares,$(SPARES_DB)); \
+	$(call layout_input,spares,$(SPARE_MAP)); \
+	mkdir -p $(SPARES_DIR); \
+	$(call layout_run,check_spares.tcl,$(SPARES_DIR)/check.log,STAGE_DB=$(SPARES_DB) SPARE_MAP=$(SPARE_MAP)); \
+	echo "$$result spares: $$(tail -n 1 $(SPARES_DIR)/check.log | sed 's/^check_spares: [A-Z]*,* *//')"; \
+	[ $$result = PASS ]
+
+# Bad input: one logic spare removed, and the output of another put on an
+# input of a third. The check must fail on both.
+spares-bad:
+	@$(call layout_input,spares-bad,$(SPARES_DB)); \
+	$(call layout_input,spares-bad,$(SPARE_MAP)); \
+	mkdir -p $(SPARES_BAD_DIR); \
+	$(call layout_fault,spare_faults,$(SPARES_DB),$(SPARES_BAD_DIR)/faulted.odb,$(SPARES_BAD_DIR)/plant.log); \
+	removed=$$(sed -n 's/^fault spare_faults: removed \([^ ]*\)$$/\1/p' $(SPARES_BAD_DIR)/plant.log); \
+	driver=$$(sed -n 's/^fault spare_faults: \([^ ]*\) drives .*/\1/p' $(SPARES_BAD_DIR)/plant.log); \
+	$(call layout_run,check_spares.tcl,$(SPARES_BAD_DIR)/check.log,STAGE_DB=$(SPARES_BAD_DIR)/faulted.odb SPARE_MAP=$(SPARE_MAP)); \
+	echo "$$result spares: $$(tail -n 1 $(SPARES_BAD_DIR)/check.log | sed 's/^check_spares: [A-Z]*,* *//')"; \
+	if [ $$result = FAIL ] && [ -n "$$removed" ] && [ -n "$$driver" ] \
+	    && grep -qF "FAIL spares: spare $$removed (" $(SPARES_BAD_DIR)/check.log \
+	    && grep -qF "FAIL spares: logic spare output $$driver drives" $(SPARES_BAD_DIR)/check.log; then \
+	    echo "spares-bad: the removed spare $$removed and the loaded output $$driver are caught"; \
+	else \
+	    echo "spares-bad: the removed spare '$$removed' or the loaded output '$$driver' was not caught"; exit 1; \
 	fi
