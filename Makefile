@@ -334,4 +334,5 @@ include tb/scan.mk
 include tb/own_checks.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
+include flow/metal_eco.mk
 include flow/area.mk

@@ -433,3 +433,37 @@ On run r2's database all twelve slacks matched sign-off's within 0.00 ps,
 among them setup at SS in ``func`` (+6.683 ps against +6.683 ps) and hold at
 FF (+3.263 ps against +3.266 ps), and ``make handoff-readback-bad`` caught
 each of the four faults.
+
+11. Spare cells
+===============
+
+The base layers hold 1,320 spare cells in 64 islands for metal-only ECOs
+(specification, section 20). Each island has one TIEHIx1 and one TIELOx1
+cell, on which the inputs of its logic spares are tied, and spare flops.
+The logic spares are LVT NAND2x1, NOR2x1, INVx1, INVx2, AOI21x1, OAI21x1,
+XOR2x1, AO22x1, BUFx2 and BUFx4, one of each in a standard island and two in
+a dense one, whose outputs are open. The spare flops are SDFHx1 with ``D``
+tied low, two in a standard island and four in a dense one, on the ``clk``
+tree. One island beside the register file holds four spare flops on
+``pclk``. The spare flops stand in the scan chains like any other register.
+The islands are listed below by kind.
+
+==========  =======  =================  =============
+kind        islands  cells an island    spare flops
+==========  =======  =================  =============
+standard    27       16                 2
+dense       36       30                 4
+``pclk``    1        6                  4
+==========  =======  =================  =============
+
+Every row point lies within 24.2 um of an island, and the spares take
+177.4 um2. ``doc/spare_map.txt`` is the spare map of the release, written by
+the placement stage (``flow/spares.tcl``). Its ``island`` lines give each
+island's point and kind, and its ``spare`` lines each spare's instance,
+cell, island, place, orientation, role (``logic``, ``flop``, ``tie_high`` or
+``tie_low``) and clock. The places do not change after placement, and the
+own check ``spares`` holds the final database to the map.
+
+An ECO that uses a spare lifts its dont_touch, takes its inputs off the tie
+net (which is dont_touch too) and connects them and its output by metal
+alone, as the ECO stage does (section 12).
