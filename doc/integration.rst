@@ -17,17 +17,17 @@ fitter, which abuts the west edge, and records go to the event builder
 across a channel on the east edge. APB, both clocks, both resets and the
 scan ports are on the south edge.
 
-These notes describe release 1.1, signed off in run r2 (commit
-``5caef8e``, section 9). It has the function and the ports of release 1.0.
-Its selection unit shares its multipliers over the 8 cycles between the
-candidates of one lane (specification, section 8.2), its outline is smaller
-(section 2.1), its cells are placed at a density of 0.50, and its track
-pins stand in bus order (section 2.2). Run r2 built every stage from an
-empty build folder, and each figure below names the run that gave it.
-Release 1.0 (runs f5 and r1) keeps its figures in its run record, and they
-appear here only where the text compares. The timing, clock, power
-and drop figures rest on the typical-only SRAM views (section 8), so they
-are estimates.
+These notes describe release 1.2, signed off in run r3 (commit
+``4989240``, section 9). It has the function, the ports and the outline of
+release 1.1. Its base layers hold spare cells for metal-only ECOs (section
+11), its result, APB and scan buses stand in bit order like its track pins
+(section 2.2), and its clock network switches within 80 ps at every corner
+(section 4). Run r3 built every stage from an empty build folder, and each
+figure below names the run that gave it. Releases 1.1 (run r2) and 1.0
+(runs f5 and r1) keep their figures in their run records, and they appear
+here only where the text compares. The timing, clock, power and drop
+figures rest on the typical-only SRAM views (section 8), so they are
+estimates.
 
 2. Outline and pins
 ===================
@@ -44,13 +44,13 @@ item                       value
 =========================  ============================================
 die                        274.320 x 196.560 um, 53,920.3 um2
 core                       272.160 x 194.400 um from (1.080, 1.080)
-utilization                53.4% (run r2)
+utilization                53.8% with the spare cells, 53.5% without (run r3)
 SRAMs                      ten, in one row along the north edge
 signal layers              M1 to M7, pins on M5 to M7
 supply                     M8 mesh inside the block, M9 straps as pins
 =========================  ============================================
 
-Run r2 measured this die and core. The die of release 1.0 was
+Run r3 measured this die and core, which are release 1.1's. The die of release 1.0 was
 282.636 x 202.500 um (57,233.8 um2), so a chip floorplan made for it must
 be redone, and every pin has moved (section 2.2). The block uses all nine
 metal layers over its whole outline, so the chip routes nothing across it.
@@ -114,7 +114,7 @@ registers are 32-bit words on word addresses and none is wider than 24 bits.
 
 The supply pins are upright M9 straps over the full core height, listed
 below. The table was written by the same script from the same database
-(run r2).
+(run r3).
 
 =======  =====  ======  ==========  ==========  ==================  ==================
 net      layer  straps  width (um)  pitch (um)  centers             extent
@@ -141,19 +141,19 @@ change sides within each pair.
 
 The block's share of the static drop is the drop inside the block with ideal
 sources along all 28 M9 straps, at the power of the testbench workload at TT
-(0.7 V). The sign-off figures of run r2 are listed below. They rest on
+(0.7 V). The sign-off figures of run r3 are listed below. They rest on
 the fixed SRAM powers and the typical-only SRAM views, so they are
 estimates (section 8).
 
 ======  ======  =======  =====  ========================================
 rail    drop    mV       limit  worst point
 ======  ======  =======  =====  ========================================
-VDD     0.87%   6.12     3%     ``u_pair_fifo`` (54.70, 174.62)
-VSS     0.75%   5.27     3%     ``u_pair_fifo`` (54.70, 174.24)
+VDD     0.88%   6.13     3%     ``u_pair_fifo`` (54.70, 174.62)
+VSS     0.75%   5.28     3%     ``u_pair_fifo`` (54.70, 174.24)
 ======  ======  =======  =====  ========================================
 
-The power behind these figures is 82.8 mW (run r2, against 83.6 mW in
-release 1.0), about 118 mA on each rail, with 3.0 mW for each 256x128
+The power behind these figures is 83.6 mW (run r3, against 82.8 mW in
+release 1.1), about 118 mA on each rail, with 3.0 mW for each 256x128
 SRAM, 2.0 mW for each 256x64 and 1.2 mW for the 256x32 added to the
 workload's power. Because the sources are ideal along the whole length of
 each strap, the drop of the chip's bumps, its grid and the M9 straps between
@@ -185,7 +185,7 @@ The mean arrival over the registers is the reference of the port budgets
 (section 5), and the port spread is the farthest that a register on a port
 path lies from that mean. The figures below, all in ps, come from the
 project's clock tree check (insertion and both skews) and from sign-off
-(mean and port spread), both on the sign-off parasitics of run r2. The
+(mean and port spread), both on the sign-off parasitics of run r3. The
 SRAM clock pins are sinks of the tree, so every figure is an estimate
 (section 8).
 
@@ -193,33 +193,42 @@ SRAM clock pins are sinks of the tree, so every figure is an estimate
 clock  corner  mean   insertion  skew   skew with     port spread
                                         derates
 =====  ======  =====  =========  =====  ============  ===========
-clk    SS      246.6  284.1      39.9   76.6          16.6
-clk    TT      200.1  231.8      34.5   63.1          13.4
-clk    FF      176.1  205.6      32.5   57.1          12.4
-pclk   SS      144.6  168.0      24.9   49.5          13.8
-pclk   TT      107.3  125.2      19.9   37.5          10.9
-pclk   FF      86.7   101.8      17.9   31.3          9.5
+clk    SS      261.4  307.6      55.3   92.0          27.4
+clk    TT      210.9  250.0      49.0   77.1          24.0
+clk    FF      184.7  221.1      46.7   70.6          22.2
+pclk   SS      151.6  179.5      30.2   55.9          15.1
+pclk   TT      113.1  135.5      24.4   42.8          11.2
+pclk   FF      91.7   111.3      22.7   36.5          10.3
 =====  ======  =====  =========  =====  ============  ===========
 
 The ``clk`` tree must keep its insertion within 350 ps and its skew within
-80 ps at each corner, and in run r2 it does at every corner. Sign-off
+80 ps at each corner, and in run r3 it does at every corner. Sign-off
 allows a port spread of 45.5 ps on ``clk`` and 500 ps on ``pclk``. Each
 clock port drives a root buffer just inside the core, and the block is
 timed with a ``BUFx2_ASAP7_75t_L`` driving the port, so its figures start
 at the port.
 
-The check also reports the input slew of the tree's own cells, which no
-rule binds (the slew limit binds the register and SRAM clock pins). The
-worst ``clk`` figures of run r2, in ps, by level:
+Every pin of the ``clk`` and ``pclk`` networks, tree cells and sinks alike,
+must switch within 80 ps at every corner (specification, section 18). The
+clock tree check judges the worst one, and sign-off's slew check leaves the
+SDCs' clock-path limit out, so a chip that times the block must judge it
+the same way. The worst input slews of run r3, in ps, by level of the
+``clk`` tree, and the worst clock transition of each clock:
 
-===========  ====  ====  ====
-level        SS    TT    FF
-===========  ====  ====  ====
-centre       39.6  37.8  38.2
-quarter      92.8  89.2  89.2
-branch       67.7  64.4  65.0
-tap          64.3  57.2  55.9
-===========  ====  ====  ====
+=======================  ====  ====  ====
+level                    SS    TT    FF
+=======================  ====  ====  ====
+centre                   47.2  45.6  46.0
+half                     49.2  45.7  45.2
+quarter                  30.2  26.9  26.6
+branch                   55.9  52.4  52.2
+tap                      63.4  57.5  56.1
+worst ``clk`` pin        76.0  66.7  64.7
+worst ``pclk`` pin       65.8  52.2  47.1
+=======================  ====  ====  ====
+
+The worst ``clk`` pin is the clock input of the gate copy
+``u_track_pos1.u_request_gate.u_icg_5`` at every corner.
 
 4.2 Balance with the fitter and the event builder
 -------------------------------------------------
@@ -241,7 +250,7 @@ timing and takes nothing from the chip.
 
 The chip can plan its trees on the limits of 350 ps insertion and 80 ps
 skew, but the balance is set on the measured mean insertion of the block at
-each corner. The figures of section 4.1 are those of release 1.1 (run r2).
+each corner. The figures of section 4.1 are those of release 1.2 (run r3).
 ``pclk`` is balanced in the same way against the APB master, where the 5 ns
 budgets leave far more room.
 
@@ -307,7 +316,7 @@ leaves the core running with its working settings, and a ``rst_n`` alone
 leaves the APB side running, with its staged settings in use only after the
 next apply. A transfer in progress when a reset is asserted is discarded,
 as the interface specification (section 4) describes. After both resets no
-control output is unknown (run r2, four-state check). ``res_data`` stays
+control output is unknown (run r3, four-state check). ``res_data`` stays
 unknown until the first record and must be read only with ``res_valid``.
 
 7. Scan
@@ -318,26 +327,26 @@ Every register is on one of eight chains, and chain ``n`` runs from
 which also opens the clock gates, at 100 MHz on both clocks. Capture runs
 in the ``func`` mode with ``scan_en`` low. No chain crosses between the
 clocks. The scan flops have only an inverted output, so a chain with an odd
-count of flops gives its input back inverted. The chains are listed below
-(run r2).
+count of flops gives its input back inverted. The chains hold the 202 spare
+flops too (section 11). They are listed below (run r3).
 
 =====  ========  =====  ===========
 chain  clock     flops  scan_out
 =====  ========  =====  ===========
-0      ``clk``   2,428  true
-1      ``clk``   2,429  inverted
-2      ``clk``   2,429  inverted
-3      ``clk``   2,429  inverted
-4      ``clk``   2,429  inverted
-5      ``clk``   2,429  inverted
-6      ``clk``   2,429  inverted
-7      ``pclk``  579    inverted
+0      ``clk``   2,465  inverted
+1      ``clk``   2,465  inverted
+2      ``clk``   2,465  inverted
+3      ``clk``   2,465  inverted
+4      ``clk``   2,465  inverted
+5      ``clk``   2,465  inverted
+6      ``clk``   2,466  true
+7      ``pclk``  583    inverted
 =====  ========  =====  ===========
 
-A full load takes 2,429 ``clk`` cycles (24.3 us at 100 MHz), and chain 7
-shifts in 579 ``pclk`` cycles over the same time. The flow writes the order
+A full load takes 2,466 ``clk`` cycles (24.7 us at 100 MHz), and chain 7
+shifts in 583 ``pclk`` cycles over the same time. The flow writes the order
 of each chain, from ``scan_in`` to ``scan_out``, beside the database. Each
-chain shifted a pattern through the routed netlist of run r2 in
+chain shifted a pattern through the routed netlist of run r3 in
 simulation.
 
 The kit's clock gates (``ICGx*``) carry a ``when`` condition on their

@@ -1481,9 +1481,11 @@ limit binds at SS. A slow edge spends its time in the flat part of the
 next cell's delay table, where the 5% OCV derate and any wire or load
 difference move the arrival most, so it widens the skew toward the 80 ps
 limit and lengthens the insertion toward 350 ps. Both SDCs set the limit on
-the clock paths (``set_max_transition -clock_path``), so that sign-off's
-electrical check judges it, and the clock tree check reports the worst
-clock transition at each corner. In release 1.1 the far quarter buffer's
+the clock paths (``set_max_transition -clock_path``). OpenSTA's slew report,
+which sign-off's electrical check reads, leaves that limit out (with 60 ps in
+the SDC it lists no clock pin, while the worst reads 76.0 ps at SS in run
+r3), so the clock tree check judges the worst clock transition at each
+corner against 80 ps. In release 1.1 the far quarter buffer's
 input read 92.8 ps at SS (run r2), with every other clock pin under 80 ps,
 so the centre now drives two half buffers, each of which drives two
 quarter buffers.
@@ -1513,7 +1515,9 @@ the level above, up to a single centre buffer. The root buffer beside the
 port drives the centre buffer over the trunk.
 
 The levels of ``clk`` are listed in the following table, with the counts
-of run f4 (gate copies and balance buffers of both clocks).
+of run f4 (gate copies and balance buffers of both clocks). The half level
+came with release 1.2, and run r3 has 1,866 gate copies and 287 balance
+buffers on ``clk``.
 
 =========================  ===================  =======  ======  ====================================
 level                      cell                 count    fanout  placed at
@@ -1568,6 +1572,11 @@ gate copy                       16 registers, 18 fF       43.8    31.0    23.5
 register pin wire               20 um                     2.5     2.5     2.5
 total                                                     303.4   243.7   210.3
 ==============================  ========================  ======  ======  ======
+
+The budget is that of release 1.1. The half level of release 1.2 adds one
+BUFx24 stage and splits the centre's 66 fF load in two, which lengthens the
+mean register arrival by about 10 ps on placement parasitics at SS (297.8
+against 287.9 ps at the tree stage, run r3 against r2).
 
 Slew degradation along the wires adds about 13 ps at SS. The trunk nets
 are wider on M6 and M7 than the estimate assumes (section 18.5), so the
@@ -1766,3 +1775,34 @@ on a tie cell of its island, and its output must be unloaded. Each spare
 flop must be on the clock that the map names, with ``D`` on its island's
 tie-low cell, and its output must reach nothing but scan inputs and scan
 ports. Every row point must lie within 25 um of an island.
+
+20.6 Metal-only ECO
+-------------------
+
+A metal-only ECO starts from the final database of a released base, built
+from committed files, and takes a patch from ``eco/``. A patch holds one
+edit a line, applied in order: ``release`` lifts the dont_touch of a spare
+named in the spare map, ``cut`` takes a pin off a net, and ``connect`` puts
+a free pin on a net, a new one if the name is new. Every line is read before
+the database, and a line that cannot be parsed or a name that matches
+nothing stops the stage. A spare's tie net is opened only for the edits.
+The stage changes connections alone. It creates, removes, moves and resizes
+no cell and leaves the fill as it is.
+
+The touched nets are routed again incrementally. Global routing reroutes
+only the nets whose pins changed, and the stage compares the guides of every
+other net with the base's. The detailed router, started in a new session,
+would otherwise assign tracks to every net of the block, so every other
+signal net is held for its run: the router sees only the held wires within
+15 global routing cells of the touched nets, as obstructions, and the
+wires of all held nets are restored afterwards. The stage fails if any
+untouched wire changed, any cell or fill moved, any router marker or
+antenna violation remains, or a touched wire leaves its guides by more than
+three global routing cells. It then writes the database, DEF, netlist and
+GDS, and the hand-off views of the result.
+
+The sign-off configuration of such a run keeps the level's name and limits
+and adds a ``[frozen]`` table against the base: the base layers (the same
+cells in the same places, fill included), the ports, the pins and their
+order, and the outline. Its goals allow no added, removed, resized or moved
+cell.

@@ -16,8 +16,9 @@ load_stage $db_file $corner {L R SL}
 # Limits
 # ----------------------------------------------------------------------------
 
-set insertion_limit 350.0
-set skew_limit      80.0
+set insertion_limit  350.0
+set skew_limit       80.0
+set transition_limit 80.0
 set judged_clock    clk
 set reported_clocks {clk pclk}
 
@@ -264,8 +265,9 @@ foreach clock $reported_clocks {
 # ----------------------------------------------------------------------------
 
 # Over every clock pin of the tree's cells and of the sinks, macros
-# included. The SDC's clock-path limit is judged by sign-off's electrical
-# check, so the figure is reported here beside insertion and skew.
+# included. OpenSTA's slew check leaves the SDC's clock-path limit out (no
+# clock pin over it even at 60 ps, with pins at 76 ps), so sign-off cannot
+# judge it and the limit is judged here.
 set transition_lines {}
 foreach clock $reported_clocks {
     set worst {}
@@ -297,6 +299,10 @@ foreach clock $reported_clocks {
     }
     lappend transition_lines [format "%-4s %-2s  worst clock transition %5.1f ps at %s over %d clock pins" \
         $clock $corner [lindex $worst 0] [lindex $worst 1] $count]
+    if {[lindex $worst 0] > $transition_limit} {
+        lappend failures [format "%s clock transition %.1f ps at %s over the %.0f ps limit, at %s" \
+            $clock [lindex $worst 0] $corner $transition_limit [lindex $worst 1]]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -328,4 +334,4 @@ if {[llength $failures]} {
     puts "check_clock_tree: FAIL at $corner, [llength $failures] faults, parasitics $parasitics, on $db_file"
     exit 1
 }
-puts "check_clock_tree: PASS at $corner, clk within $insertion_limit ps insertion and $skew_limit ps skew, parasitics $parasitics, on $db_file"
+puts "check_clock_tree: PASS at $corner, clk within $insertion_limit ps insertion and $skew_limit ps skew, clock pins within $transition_limit ps, parasitics $parasitics, on $db_file"

@@ -39,6 +39,16 @@ switch $fault {
         puts "fault $fault: [$victim getName]/CLK behind 24 BUFx2"
     }
 
+    slow_tap {
+        # The first clk tap buffer shrunk to a BUFx2, which drives its gate
+        # copies with slow edges
+        set tap [$block findInst clock_clk_tap_0]
+        if {$tap eq "NULL" || ![$tap swapMaster [$db findMaster BUFx2_ASAP7_75t_L]]} {
+            error "fault $fault: clock_clk_tap_0 could not be swapped"
+        }
+        puts "fault $fault: clock_clk_tap_0 is a BUFx2"
+    }
+
     slvt_swap {
         # Every second LVT logic cell moved to its SLVT twin. The database
         # holds only the views it uses, so the SLVT LEF is read after it.

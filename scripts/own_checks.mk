@@ -24,7 +24,7 @@ SPEF_SS       ?=
 SPEF_TT       ?=
 SPEF_FF       ?=
 
-.PHONY: clock-tree clock-tree-bad slvt-share slvt-share-bad utilization utilization-bad scan-chains scan-chains-bad
+.PHONY: clock-tree clock-tree-bad clock-transition-bad slvt-share slvt-share-bad utilization utilization-bad scan-chains scan-chains-bad
 
 # The databases are not prerequisites, so that a missing or stale one never
 # starts the flow from here. A missing one fails the check.
@@ -73,11 +73,12 @@ endef
 
 CLOCK_TREE_DIR     := $(LAYOUT_CHECK_DIR)/clock_tree
 CLOCK_TREE_BAD_DIR := $(LAYOUT_CHECK_DIR)/clock_tree_bad
+CLOCK_TRANSITION_BAD_DIR := $(LAYOUT_CHECK_DIR)/clock_transition_bad
 
 clock-tree:
 	@$(call layout_input,clock-tree,$(CLOCK_TREE_DB)); \
 	$(call clock_tree_run,$(CLOCK_TREE_DB),$(CLOCK_TREE_DIR)); \
-	echo "$$result clock-tree: clk insertion and skew at $(CLOCK_CORNERS)$${failed:+, failed at$$failed}, on $(CLOCK_TREE_DB) ($(CLOCK_TREE_DIR))"; \
+	echo "$$result clock-tree: clk insertion, skew and transition at $(CLOCK_CORNERS)$${failed:+, failed at$$failed}, on $(CLOCK_TREE_DB) ($(CLOCK_TREE_DIR))"; \
 	[ $$result = PASS ]
 
 # Bad input: one clk register behind 24 extra buffers. The check must fail
@@ -93,6 +94,20 @@ clock-tree-bad:
 	    echo "clock-tree-bad: the detour is caught at $$victim"; \
 	else \
 	    echo "clock-tree-bad: the detour at $$victim was not caught"; exit 1; \
+	fi
+
+# Bad input: the first clk tap buffer shrunk to a BUFx2. The check must fail
+# on the clock transition.
+clock-transition-bad:
+	@$(call layout_input,clock-transition-bad,$(CLOCK_TREE_DB)); \
+	mkdir -p $(CLOCK_TRANSITION_BAD_DIR); \
+	$(call layout_fault,slow_tap,$(CLOCK_TREE_DB),$(CLOCK_TRANSITION_BAD_DIR)/slow_tap.odb,$(CLOCK_TRANSITION_BAD_DIR)/plant.log); \
+	$(call clock_tree_run,$(CLOCK_TRANSITION_BAD_DIR)/slow_tap.odb,$(CLOCK_TRANSITION_BAD_DIR)); \
+	echo "$$result clock-tree: clk insertion, skew and transition at $(CLOCK_CORNERS)$${failed:+, failed at$$failed}, on the copy $(CLOCK_TRANSITION_BAD_DIR)/slow_tap.odb"; \
+	if [ $$result = FAIL ] && grep -q "^FAIL clock_tree SS: clk clock transition .* over the 80 ps limit" $(CLOCK_TRANSITION_BAD_DIR)/SS.log; then \
+	    echo "clock-transition-bad: the slow tap is caught"; \
+	else \
+	    echo "clock-transition-bad: the slow tap was not caught"; exit 1; \
 	fi
 
 # ============================================================================

@@ -10,79 +10,100 @@ stream. It is one flat ASAP7 hard macro (level `v0f`) for 1.1 GHz at SS with
 ten SRAM macros, built from SystemVerilog with the team's own Yosys and
 OpenROAD flow.
 
-**Release 1.1 is signed off** (run `r2`, record `runs/release_1_1.rst`). A
-fresh clone of commit `5caef8e`, with an empty `build/`, ran `make signoff
-SIGNOFF_FLAGS=--record`. Its sign-off command gave `SIGNOFF PASS v0f: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
-and every own check passed. `signoff run signoff/v0f.toml --release` on
-that result gave `SIGNOFF PASS v0f: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, and five more DRC draws (`--seed 1` to
-`5`) passed. The figures below are `r2`'s. The commits after `5caef8e`
-bring the documents and records up to date, add two document scripts and
-write `r2`'s figures to `runs/signoff.csv`; none changes a stage input.
+**Release 1.2 is signed off** (run `r3`, record `runs/release_1_2.rst`).
+A fresh clone of commit `4989240`, with an empty `build/`, ran `make
+signoff SIGNOFF_FLAGS=--record`. Its sign-off command gave `SIGNOFF PASS
+v0f: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`, and every own check passed, `spares` and `clock-tree` among them.
+@@RELEASE_README@@ The figures below are `r3`'s. The commits after
+`4989240` add the metal-only ECO stage, its trial on `r3`, the clock
+transition judgement of the clock tree check, and the documents and
+records; none changes a stage input.
 
-Release 1.1 has release 1.0's function, ports and targets. Its selection
-unit shares its multipliers over the 8 cycles in which one lane can deliver
-a candidate (specification, section 8.2), which took 12,184 cells out of
-synthesis, and its die is 274.320 x 196.560 um (53,920.3 um2, against
-57,233.8 um2). Its track pins stand in bus order on the west edge, where the
-fitter abuts.
+Release 1.2 has release 1.1's RTL, ports, outline and targets, and is the
+base for metal-only ECOs. Its base layers hold 1,320 LVT spare cells in 64
+islands, every row point within 24.2 um of one, with their map in
+`doc/spare_map.txt` (specification, section 20). Its result, APB and scan
+buses stand in bit order like the track pins, and its clock network is
+held to an 80 ps transition at every corner. The metal-only ECO stage (`make
+metal-eco`) connected a spare buffer on `r3`'s database in a trial, which
+rerouted 3 nets, moved no cell and passed sign-off's `frozen` check.
 
-![routed layout of release 1.1](runs/release_1_1_route.png)
+![routed layout of release 1.2](runs/release_1_2_route.png)
 
-## Targets and results of release 1.1
+![spare islands over the placement of release 1.2](runs/release_1_2_spares.png)
+
+## Targets and results of release 1.2
 
 Timing, clock, power and drop figures rest on the typical-only SRAM views
-with a 10% derate, so they are estimates. Release 1.0's figures are those
-of its run `r1`.
+with a 10% derate, so they are estimates. Release 1.1's figures are those
+of its run `r2`.
 
-| target | limit | release 1.1 (`r2`) | release 1.0 (`r1`) | state |
+| target | limit | release 1.2 (`r3`) | release 1.1 (`r2`) | state |
 |---|---|---|---|---|
-| core clock at SS, `func` | slack >= 0 at sign-off | +6.683 ps; TT +131.7, FF +181.5 ps | +5.119 ps | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | +3.266 ps at FF (`scan_in[3]` to a scan input); +26.8 at SS, +15.3 at TT | +3.277 ps | met |
-| `clk` insertion, each corner | <= 350 ps | SS 284.1, TT 231.8, FF 205.6 ps | 286.0, 234.1, 207.6 | met |
-| `clk` skew (late spread, one derate) | <= 80 ps | SS 39.9, TT 34.5, FF 32.5 ps | 52.4, 45.9, 43.2 | met |
-| `clk` skew with early and late derates | reported | SS 76.6, TT 63.1, FF 57.1 ps | 87.1, 72.8, 66.2 | reported |
+| core clock at SS, `func` | slack >= 0 at sign-off | +5.188 ps; TT +132.1, FF +181.4 ps | +6.683 ps | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | +3.618 ps at FF; +25.9 at SS, +14.3 at TT | +3.266 ps | met |
+| `clk` insertion, each corner | <= 350 ps | SS 307.6, TT 250.0, FF 221.1 ps | 284.1, 231.8, 205.6 | met |
+| `clk` skew (late spread, one derate) | <= 80 ps | SS 55.3, TT 49.0, FF 46.7 ps | 39.9, 34.5, 32.5 | met |
+| `clk` skew with early and late derates | reported | SS 92.0, TT 77.1, FF 70.6 ps | 76.6, 63.1, 57.1 | reported |
+| clock transition, every `clk` and `pclk` pin | <= 80 ps at each corner | `clk` SS 76.0, TT 66.7, FF 64.7 ps; `pclk` 65.8, 52.2, 47.1 | 92.8 ps at SS (quarter buffer input) | met (own check; see below) |
+| spare cells | about 1% of placed cells, within 25 um | 1,320 in 64 islands (990 logic, 202 flops, 128 ties), 177.4 um2, reach 24.2 um | none | met |
+| outer buses in bit order | floorplan check | track, result, APB and scan pass | track only | met |
 | step slot use (workload) | >= 95% | 99.16% | 99.16% | met |
 | step latency, fixed | <= 40 cycles | 36 cycles for each of 10,204 steps | 36 | met |
-| synthesized cells | about 50,000 (estimate); <= 1.5 x 140,000 | 128,582 | 140,766 | over the estimate |
-| placed cells, standard-cell area | | 133,208; 18,600.1 um2 | 144,662; 20,215.1 um2 | |
-| die | 53,850 to 54,000 um2 (locked goal) | 274.320 x 196.560 um, 53,920.3 um2 | 57,233.8 um2 | met |
-| utilization | 53% within one point | 53.44% | 53.21% | met |
-| power (workload, TT) | | 82.80 mW | 83.57 mW | |
-| wire length | | 786,707 um | 760,656 um | |
-| SLVT share | <= 25% | 2.09% | 1.61% | met |
-| static IR drop | <= 3% | 0.874% VDD, 0.752% VSS, at the pair FIFO SRAM | 0.885%, 0.78% | met |
-| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0; five more draws also 0 | 0 and 0 | met |
-| scan chains, scan shift, four-state | own checks | all pass | all pass | met |
-| bench, coverage, mutants | 9 runs; 90%; 85% and 70% | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | | met |
+| synthesized cells | about 50,000 (estimate); <= 1.5 x 140,000 | 128,582 | 128,582 | over the estimate |
+| placed cells, standard-cell area | | 134,654; 18,814.9 um2 | 133,208; 18,600.1 um2 | |
+| die | 53,850 to 54,000 um2 (locked goal) | 274.320 x 196.560 um, 53,920.3 um2 | same | met |
+| utilization | 53% within one point | 53.84% (53.51% without spares) | 53.44% | met |
+| power (workload, TT) | | 83.58 mW | 82.80 mW | |
+| wire length | | 784,448 um | 786,707 um | |
+| SLVT share | <= 25% | 2.08% | 2.09% | met |
+| static IR drop | <= 3% | 0.876% VDD, 0.754% VSS, at the pair FIFO SRAM | 0.874%, 0.752% | met |
+| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0; @@DRAWS_README@@ | 0 and 0 | met |
+| scan chains, scan shift, four-state | own checks | all pass (17,839 scan flops, spare flops included) | all pass | met |
+| bench, coverage, mutants | 9 runs; 90%; 85% and 70% | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | same | met |
 | sign-off verdicts | SIGNOFF PASS | `make signoff` and `--release` both `SIGNOFF PASS` | both `SIGNOFF PASS` | met |
 
 The cell count is far above the estimate of about 50,000 because the
 specification's arithmetic is exact (specification, section 13): the
 selection unit and the lane with its scheduler are each over 39,000 cells.
 
+The clock transition limit stands in both SDCs, but sign-off's electrical
+check reports no clock pin against it (OpenSTA's slew report leaves the
+clock-path limit out), so it is a `tool:` row in `signoff/pending` and the
+own clock tree check judges it at each corner.
+
 ## Rebuild and check
 
-- Release 1.1: clone, `git checkout 5caef8e`, link `build/` to an empty
-  folder, `make signoff SIGNOFF_FLAGS=--record` (about 2.5 hours on 15
+- Release 1.2: clone, `git checkout 4989240`, link `build/` to an empty
+  folder, `make signoff SIGNOFF_FLAGS=--record` (about 3 hours on 15
   cores), then `signoff run signoff/v0f.toml --release -j 8 --out
   build/signoff/v0f.release`. The lock folder must stand beside the clone
-  for the lock check.
+  for the lock check. The ECO trial then runs from a later commit with
+  `make metal-eco` and `make metal-eco-signoff` on that result.
+- Release 1.1: the same from commit `5caef8e` (record
+  `runs/release_1_1.rst`).
 - Release 1.0: the same from commit `757fd86` (record
   `runs/release_1_0.rst`, with its targets table). The lock folder now
   holds release 1.1's outline, so its `lock` check fails against
   `757fd86`'s limits; release 1.0's `make signoff` ran with no lock folder
   beside the clone.
-- The test command is `bash .ci/run` (about 17 minutes).
+- The test command is `bash .ci/run` (about 20 minutes).
 
 ## What is open or weak
 
+- Sign-off's electrical check reports no clock pin against the SDCs'
+  80 ps clock-path transition limit: OpenSTA's slew report leaves that limit
+  out, and listed no clock pin over it even at 60 ps on `r3`, where the
+  worst reads 76.0 ps at SS. It stands as a `tool:` row in
+  `signoff/pending`, and the own clock tree check, in the commits after
+  `4989240`, judges the worst clock transition at each corner against
+  80 ps; `r3` passes it.
 - Every timing figure rests on the typical-only SRAM views with a 10%
   derate, so the slack, clock and port figures are estimates; the SRAM
   power and the static drop are estimates too.
 - The sign-off DRC judges 112 of the die's 560 windows a draw; six draws
-  passed on `r2`, and windows that none took are unjudged.
+  ran on `r3`, and windows that none took are unjudged.
 - The sign-off mutant draw leaves two survivors in the shared selection
   unit (28 of 30). The unit bench runs `saturated1` and `carries1` catch
   both, each seen to fail on its mutant, but the sign-off command counts
@@ -93,16 +114,20 @@ selection unit and the lane with its scheduler are each over 39,000 cells.
   than sign-off (specification, section 18.6). The margin covers it; the
   pick itself is not aligned.
 - No rule keeps two clock buffers off one rail end beside a macro halo. In
-  the candidate's run `c14` that raised the static drop to 1.016%
-  (specification, section 16.3); `r2` reads 0.874%.
-- The result, APB and scan buses are in the pin placer's order along their
-  edges, not in bit order (integration notes, section 2.2).
+  the 1.1 candidate's run `c14` that raised the static drop to 1.016%
+  (specification, section 16.3); `r3` reads 0.876%.
+- The spare flops are not dont_touch, since the tree stage reconnects
+  their clock pins; only the own check `spares` would see one resized by
+  repair (none was in `r3`).
+- The metal-only ECO stage's result checks (markers, antenna, moved cells,
+  changed wires, wires outside their guides) have not been seen to fail on
+  a bad input; only its patch reader has (`make metal-eco-bad`).
+- The `clk` skew with both derates reads 92.0 ps at SS on `r3` (76.6 on
+  `r2`); no limit judges it, and the 80 ps limit on the late spread (55.3 ps)
+  is met.
 - The area aims of the 1.1 work were missed: the selection unit lost 30% of
   its cells, not half, and the block 12,184 synthesized cells, not 20,000
   (`doc/area_breakdown.rst`, `runs/selection_trial.rst`).
-- No rule binds the input slew of the clock tree's own buffers. On `r2` the
-  `clk` quarter buffer inputs read 92.8, 89.2 and 89.2 ps at SS, TT and FF;
-  register and SRAM clock pins stay under 60 ps at TT (sign-off 33.3 ps).
 - The kit's clock gate model leaves the registers behind the gates untimed
   in `shift` when OpenSTA reads the kit's libraries as they are; sign-off
   and the hand-off read-back read copies without the `when` condition, and
@@ -112,10 +137,20 @@ Closed: the specification, interface specification and design review; the
 reference model and its cases; the RTL at `LANES = 1`, with release 1.0's
 selection unit kept for `LANES = 2` (`make sim-lanes2`, `make
 synth-lanes2`); the testbenches, unit benches and own checks, each with a
-failing twin; the flow from RTL to GDS under make; the hand-off views and
-their read-back; releases 1.0 and 1.1. The design is flat, so there is no
-hierarchy and no flat-timing script, and neither SDC limits the slew on
-clock paths.
+failing twin; the flow from RTL to GDS under make, spare islands included;
+the metal-only ECO stage and its trial; the hand-off views and their
+read-back; releases 1.0, 1.1 and 1.2. The design is flat, so there is no
+hierarchy and no flat-timing script.
+
+## Release 1.1
+
+Release 1.1 (run `r2`, commit `5caef8e`, RTL `6293196`) stays released:
+`make signoff` gave `SIGNOFF PASS v0f: 28 passed` and `--release` `SIGNOFF
+PASS v0f: 29 passed`, from an empty `build/`, and five more DRC draws
+passed. It has release 1.2's RTL and outline without spare cells, with its
+result, APB and scan buses in the pin placer's order and no clock
+transition limit. Its record, targets and pictures are
+`runs/release_1_1.rst` and `runs/release_1_1_route.png`.
 
 ## Release 1.0
 
@@ -137,10 +172,11 @@ candidate and its closure runs `c11` and `c14` are recorded in
 | `model/` | bit-exact reference model, its self-check and the case generator |
 | `tests/cases/` | generated test cases (by `model/cases.py`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | the flow's stages: synthesis, floorplan, power grid, placement with cloning, scan and the scan enable tree, clock tree, global and detailed routing, ECO, SLVT swap, GDS, hand-off views |
-| `scripts/` | the project's own checks (constraints, supplies, floorplan, scan chains, clock tree, SLVT share, utilization, step latency, scan shift), the hand-off read-back, the lane stage table, the pin table and the drop trace |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface specification, design review, integration notes, lane stage table, cloned-register list |
+| `flow/` | the flow's stages: synthesis, floorplan, power grid, placement with cloning, spare islands, scan and the scan enable tree, clock tree, global and detailed routing, ECO, SLVT swap, GDS, hand-off views, metal-only ECO |
+| `scripts/` | the project's own checks (constraints, supplies, floorplan, scan chains, clock tree, SLVT share, utilization, step latency, scan shift, spares), the hand-off read-back, the lane stage table, the pin table, the drop trace, the spare picture and the ECO fixture of development |
+| `signoff/` | sign-off configurations (the block, and the metal-only ECO with its `[frozen]` table, sharing `v0f_common.toml`), locked limits and open items |
+| `eco/` | patches of the metal-only ECO stage |
+| `doc/` | specification, interface specification, design review, integration notes, lane stage table, cloned-register list, spare map |
 | `runs/` | run table, run records, the sign-off record and the layout pictures |
 
 ## Use
@@ -163,7 +199,9 @@ ImageMagick and GNU make.
 | `make drop-trace` | the static drop around its worst point, by cell, rail segment and strap, from the sign-off drop map (a diagnosis aid) |
 | `make -f tb/sim.mk sim` | every run of the top-level testbench |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make scan-shift`, `four-state`, `step-latency`, `clock-tree`, `slvt-share`, `utilization`, `scan-chains` | each own check alone; each has a `-bad` twin that feeds it a faulty input and must see it fail |
+| `make scan-shift`, `four-state`, `step-latency`, `clock-tree`, `slvt-share`, `utilization`, `scan-chains`, `spares` | each own check alone; each has a `-bad` twin that feeds it a faulty input and must see it fail |
+| `make image` | the placement picture and the spare islands over the placement (`build/flow/v0f_spares.png`) |
+| `make metal-eco ECO_PATCH=eco/NAME.patch`, `metal-eco-signoff`, `metal-eco-bad` | the metal-only ECO of a patch on the final database (spare pins connected, nets cut, the touched nets routed again), its GDS and hand-off views in `build/eco/NAME/`, its sign-off with `signoff/v0f_eco.toml` (`[frozen]` against the base), and the stage's failing twin on a patch that names a missing pin |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make area-breakdown` | cells and area by unit and kind for release 1.0 (`757fd86`) and the working tree, written to `doc/area_breakdown.rst` |
 | `make -f tb/unit/selection_unit.mk selection`, `selection-bad` | the selection unit's bench at `LANES = 1` and `2`, and its failing twin |
