@@ -63,47 +63,49 @@ the pin's center along its edge (y on the west and east edges, x on the
 south edge), and a bus takes one row for each run of contiguous bits. The
 bit order tells whether the bits rise with the position, fall with it or
 follow no order. The table was written by ``scripts/pin_table.tcl`` (``make
-pin-table``) from the final database of run r2 (commit ``5caef8e``). The
+pin-table``) from the final database of run r3 (commit ``4989240``). The
 pins are placed with the floorplan, and no later stage moves them.
 
-=====  =====  ====================  ===  ====  ==================  =============  =============
-edge   layer  port                  dir  pins  position (um)       bit order      pin (um)
-=====  =====  ====================  ===  ====  ==================  =============  =============
-west   M6     ``trk_data[127:0]``   in   128   92.752 to 109.008   low bit first  0.069 x 0.032
-west   M6     ``trk_valid``         in   1     109.136             single         0.069 x 0.032
-west   M6     ``trk_last``          in   1     109.264             single         0.069 x 0.032
-west   M6     ``trk_ready``         out  1     109.392             single         0.069 x 0.032
-east   M6     ``res_data[63:0]``    out  64    94.032 to 102.480   mixed          0.069 x 0.032
-east   M6     ``res_valid``         out  1     94.160              single         0.069 x 0.032
-east   M6     ``res_ready``         in   1     96.080              single         0.069 x 0.032
-east   M6     ``res_last``          out  1     96.208              single         0.069 x 0.032
-south  M5     ``apb_addr[11:0]``    in   12    67.164 to 125.628   mixed          0.024 x 0.084
-south  M5     ``apb_wdata[31:10]``  in   22    67.356 to 130.620   mixed          0.024 x 0.084
-south  M5     ``apb_enable``        in   1     125.724             single         0.024 x 0.084
-south  M5     ``apb_rdata[31:0]``   out  32    125.820 to 128.796  mixed          0.024 x 0.084
-south  M5     ``apb_ready``         out  1     128.892             single         0.024 x 0.084
-south  M5     ``apb_sel``           in   1     128.988             single         0.024 x 0.084
-south  M5     ``apb_slverr``        out  1     129.084             single         0.024 x 0.084
-south  M5     ``apb_wdata[6:0]``    in   7     129.180 to 131.100  low bit first  0.024 x 0.084
-south  M5     ``clk``               in   1     131.196             single         0.024 x 0.084
-south  M5     ``scan_out[7:0]``     out  8     143.196 to 143.964  mixed          0.024 x 0.084
-south  M5     ``scan_en``           in   1     143.484             single         0.024 x 0.084
-south  M5     ``rst_n``             in   1     144.060             single         0.024 x 0.084
-south  M5     ``presetn``           in   1     144.156             single         0.024 x 0.084
-south  M5     ``scan_in[7:0]``      in   8     144.252 to 144.924  low bit first  0.024 x 0.084
-south  M7     ``apb_wdata[9:7]``    in   3     130.768 to 131.152  mixed          0.032 x 0.069
-south  M7     ``apb_write``         in   1     130.896             single         0.032 x 0.069
-south  M7     ``pclk``              in   1     137.168             single         0.032 x 0.069
-=====  =====  ====================  ===  ====  ==================  =============  =============
+=====  =====  ===================  ===  ====  ==================  =============  =============
+edge   layer  port                 dir  pins  position (um)       bit order      pin (um)
+=====  =====  ===================  ===  ====  ==================  =============  =============
+west   M6     ``trk_data[127:0]``  in   128   92.752 to 109.008   low bit first  0.069 x 0.032
+west   M6     ``trk_valid``        in   1     109.136             single         0.069 x 0.032
+west   M6     ``trk_last``         in   1     109.264             single         0.069 x 0.032
+west   M6     ``trk_ready``        out  1     109.392             single         0.069 x 0.032
+east   M6     ``res_data[63:0]``   out  64    86.352 to 94.416    low bit first  0.069 x 0.032
+east   M6     ``res_valid``        out  1     94.544              single         0.069 x 0.032
+east   M6     ``res_last``         out  1     94.672              single         0.069 x 0.032
+east   M6     ``res_ready``        in   1     94.800              single         0.069 x 0.032
+south  M5     ``clk``              in   1     131.196             single         0.024 x 0.084
+south  M5     ``scan_in[7:0]``     in   8     143.196 to 143.868  low bit first  0.024 x 0.084
+south  M5     ``scan_out[7:0]``    out  8     143.964 to 144.636  low bit first  0.024 x 0.084
+south  M5     ``scan_en``          in   1     144.732             single         0.024 x 0.084
+south  M5     ``rst_n``            in   1     144.828             single         0.024 x 0.084
+south  M5     ``presetn``          in   1     144.924             single         0.024 x 0.084
+south  M7     ``apb_addr[11:0]``   in   12    118.480 to 119.888  low bit first  0.032 x 0.069
+south  M7     ``apb_wdata[31:0]``  in   32    120.016 to 123.984  low bit first  0.032 x 0.069
+south  M7     ``apb_rdata[31:0]``  out  32    124.112 to 128.080  low bit first  0.032 x 0.069
+south  M7     ``apb_sel``          in   1     128.208             single         0.032 x 0.069
+south  M7     ``apb_enable``       in   1     128.336             single         0.032 x 0.069
+south  M7     ``apb_write``        in   1     128.464             single         0.032 x 0.069
+south  M7     ``apb_ready``        out  1     128.592             single         0.032 x 0.069
+south  M7     ``apb_slverr``       out  1     128.720             single         0.032 x 0.069
+south  M7     ``pclk``             in   1     137.168             single         0.032 x 0.069
+=====  =====  ===================  ===  ====  ==================  =============  =============
 
-The fitter abuts the west edge, so its track stream pins must face these
-M6 pins at the same positions and in the same order. The track pins stand
-one every 0.128 um (two M6 tracks), from ``trk_data[0]`` at 92.752 um up to
-``trk_data[127]`` at 109.008 um, with ``trk_valid``, ``trk_last`` and
-``trk_ready`` above them, next to the macro row (specification, section
-15.4). The result, APB and scan buses follow the pin placer's order, and
-the abstract view (section 10) gives each pin's place. The result pins
-moved from M4 in release 1.0 to M6. ``apb_addr[1:0]`` and ``apb_wdata[31:24]`` are not read, because the
+Every bus stands in bit order, bit 0 lowest on the west and east edges and
+westmost on the south edge, with its handshake after the data
+(specification, section 15.4). The fitter abuts the west edge, so its track
+stream pins must face these M6 pins at the same positions and in the same
+order. The track pins stand one every 0.128 um (two M6 tracks), from
+``trk_data[0]`` at 92.752 um up to ``trk_data[127]`` at 109.008 um, with
+``trk_valid``, ``trk_last`` and ``trk_ready`` above them, next to the macro
+row. The result pins follow on the east edge from ``res_data[0]`` at
+86.352 um, and the APB pins on the south edge from ``apb_addr[0]`` at
+118.480 um, west of ``clk``. In release 1.1 the result, APB and scan buses
+followed the pin placer's order, and the APB pins spread from 67.2 to
+131.2 um. ``apb_addr[1:0]`` and ``apb_wdata[31:24]`` are not read, because the
 registers are 32-bit words on word addresses and none is wider than 24 bits.
 
 3. Supply
@@ -374,17 +376,16 @@ checked against a slow or a fast SRAM view.
 9. Sign-off and what it leaves out
 ==================================
 
-Release 1.1 is signed off in run r2, which built every stage from an empty
+Release 1.2 is signed off in run r3, which built every stage from an empty
 build folder. The sign-off command gave ``SIGNOFF PASS v0f: 28 passed``
 inside ``make signoff``, every own check of the project passed on the same
-database, and the release bars gave ``SIGNOFF PASS v0f: 29 passed``. Setup
-at SS in ``func`` holds with +6.7 ps and hold with +3.3 ps at FF, and every
-port budget is met (estimates on the typical-only SRAM views). What the
-sign-off does not cover, and what the chip team must therefore keep in
-mind, is listed below.
+database, and the release bars gave ``SIGNOFF PASS v0f: 29 passed``. Setup at SS in ``func`` holds
+with +5.2 ps and hold with +3.6 ps at FF, and every port budget is met
+(estimates on the typical-only SRAM views). What the sign-off does not
+cover, and what the chip team must therefore keep in mind, is listed below.
 
 ===========================  =================================================
-item                         state (run r2)
+item                         state (run r3)
 ===========================  =================================================
 SRAM timing views            typical only, so every timing figure is an
                              estimate (section 8)
@@ -394,6 +395,10 @@ DRC                          judged on 112 of the die's 560 windows a draw;
 SPEF of each corner          the kit has one extraction rule set, so the
                              three corners share one nominal extraction
                              (section 10)
+clock transition             the SDCs' 80 ps clock-path limit is left out by
+                             the slew report that sign-off reads; the
+                             project's clock tree check judges it (76.0 ps
+                             at SS, section 4.1)
 ===========================  =================================================
 
 10. Hand-off views
@@ -438,9 +443,9 @@ fault in each view (a netlist without ``trk_last``, a SPEF without one net,
 an abstract whose M5 obstruction ends 0.5 um short of the top edge, and the
 SS model under the FF name) and must see each one caught.
 
-On run r2's database all twelve slacks matched sign-off's within 0.00 ps,
-among them setup at SS in ``func`` (+6.683 ps against +6.683 ps) and hold at
-FF (+3.263 ps against +3.266 ps), and ``make handoff-readback-bad`` caught
+On run r3's database all twelve slacks matched sign-off's within 0.00 ps,
+among them setup at SS in ``func`` (+5.188 ps against +5.188 ps) and hold at
+FF (+3.618 ps against +3.618 ps), and ``make handoff-readback-bad`` caught
 each of the four faults.
 
 11. Spare cells
@@ -476,3 +481,35 @@ own check ``spares`` holds the final database to the map.
 An ECO that uses a spare lifts its dont_touch, takes its inputs off the tie
 net (which is dont_touch too) and connects them and its output by metal
 alone, as the ECO stage does (section 12).
+
+12. Metal-only ECO
+==================
+
+Once the chip takes the block, a functional change is made in metal alone
+with the spare cells (specification, section 20.6). The change is written
+as a patch in ``eco/``, one edit a line:
+
+=============================  ==================================================
+edit                           effect
+=============================  ==================================================
+``release INSTANCE``           lifts the dont_touch of a spare of the spare map
+``cut NET INSTANCE/PIN``       takes the pin off the net
+``connect INSTANCE/PIN NET``   puts a free pin on the net, a new net if the name
+                               is new
+=============================  ==================================================
+
+``make metal-eco ECO_PATCH=eco/NAME.patch`` applies the patch to the final
+database, routes the touched nets again with every other wire held, and
+writes the database, GDS and hand-off views into ``build/eco/NAME/``. ``make
+metal-eco-signoff`` runs sign-off with ``signoff/v0f_eco.toml``, which keeps
+the level's name and limits and holds the base layers, ports, pins, pin
+order and outline to the base database. The chip then takes the new metal
+layers and views, with the base layers as they were.
+
+The stage was tried once on release 1.2's database (run r3) with
+``eco/trial_spare_buffer.patch``, which puts ``spare_i44_BUFx2_0`` on one
+noncritical net and leaves the function as it is. It rerouted 3 nets,
+changed no other wire, moved no cell and left no router marker. The trial
+is not a release (run record of release 1.2, section 6).
+
+@@ECO_NOTES@@

@@ -1421,7 +1421,10 @@ registers met it (worst slack -18.7 ps, TNS -167 ps) and received 84 copies,
 55 of them for the registered reset. In release 1.1 (run r2), 9 registers
 met it (worst slack -32.6 ps, TNS -1,104 ps) and received 28 copies. The
 registered reset was not among them, and placement ended at -2.1 ps (TNS
--6.0 ps). These figures rest on the typical-only SRAM views and are
+-6.0 ps). In release 1.2 (run r3), with the spare islands in the
+placement, 11 registers met it (worst slack -38.4 ps, TNS -389 ps) and
+received 84 copies, 55 of them for the registered reset, and placement
+ended at -1.8 ps (TNS -1.8 ps). These figures rest on the typical-only SRAM views and are
 estimates.
 
 17.2 Scan enable tree

@@ -105,14 +105,27 @@ Own checks of step 1::
 
 Step 2, the release bars (tool lines in ``runs/release_1_2_release.txt``)::
 
-@@RELEASE@@
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS v0f: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It ran from 04:11 to 05:08 UTC (3,416 s, beside the own checks, the DRC
+draws and the ECO trial), and its record check held the run's figures to
+``runs/signoff.csv`` as step 1 had written it.
 
 The DRC check judges a sample of 112 of the die's 560 windows. Five more
 draws on r3's database (``signoff run signoff/v0f.toml --only drc --seed N
 -j 3``, N = 1 to 5, each with its own ``--out``, two at a time) gave the
 following (tool lines in ``runs/release_1_2_drc_draws.txt``)::
 
-@@DRAWS@@
+    PASS  drc          3 of 3 items passed, 1646 s     (--seed 1)
+    PASS  drc          3 of 3 items passed, 1678 s     (--seed 2)
+    PASS  drc          3 of 3 items passed, 1591 s     (--seed 3)
+    PASS  drc          3 of 3 items passed, 1599 s     (--seed 4)
+    PASS  drc          3 of 3 items passed, 2040 s     (--seed 5)
+
+All five found 0 markers outside the rules that stock blocks break too.
 
 4. Figures
 ==========
@@ -256,7 +269,31 @@ The hand-off views of r3, their read-back and its bad twin, the lane stage
 table, the cloned-register list and the pin table were made from the
 working tree with the overrides of ``flow/handoff.mk`` on r3's database.
 
-@@AFTER@@
+The read-back matched all twelve slacks of sign-off within 0.00 ps, and
+its bad twin caught each of its four faults::
+
+    timing_func_SS: PASS setup_slack: SS func setup slack 0.005188 ns, sign-off 0.005188 ns, 0.00 ps apart (at most 2)
+    timing_func_FF: PASS hold_slack: FF func hold slack 0.003618 ns, sign-off 0.003618 ns, 0.00 ps apart (at most 2)
+    PASS handoff-readback: views in .../handoff (.../handoff_readback)
+    handoff-readback-bad: the missing port, the short obstruction, the missing net and the wrong model are caught
+
+The lane stage table (``doc/lane_stage_table.rst``) holds 134 stages, the
+worst at +5.2 ps of setup at SS and +3.6 ps of hold at FF. The
+cloned-register list (``doc/register_clones.txt``) holds 11 registers with
+84 copies, 55 of them for the registered reset, which r2 did not clone.
+The integration notes' pin table and spare map are r3's.
+
+The clock tree check with the transition judgement (commit ``6f5c3d7``)
+passed on r3's database with the sign-off parasitics, and its failing twin
+(``make clock-transition-bad``, the first ``clk`` tap shrunk to a BUFx2)
+was caught::
+
+    PASS clock-tree: clk insertion, skew and transition at SS TT FF, on .../r3/build/v0f/8_final.odb
+    FAIL clock_tree SS: clk clock transition 276.9 ps at SS over the 80 ps limit, at u_pair_generator.u_term_gate.u_icg_25/CLK
+    clock-transition-bad: the slow tap is caught
+
+CI (``.ci/run``) on clean clones with an empty HOME passed on ``8bb4a57``
+(1,241 s) and on ``6f5c3d7`` (1,677 s, beside the release runs).
 
 8. Open
 =======

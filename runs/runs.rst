@@ -22,7 +22,7 @@ files equal ``f5``'s, in ``release_1_0.rst``. Trial ``t12`` of the release
 1.1 RTL is recorded in ``selection_trial.rst``, and the release 1.1
 candidate runs ``c11`` and ``c14`` in ``release_1_1_candidate.rst``, and
 the tree stage's fix ``tf`` and the release run ``r2`` in
-``release_1_1.rst``.
+``release_1_1.rst``, and the release run ``r3`` in ``release_1_2.rst``.
 
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 run    RTL and flow               stage      WNS (ps)  TNS (ps)     hold    overflow  DRC    area (util.)
@@ -92,6 +92,15 @@ r2     ``5caef8e``, make signoff  placement  -2.1      -6.0         \-      \-  
                                   ECO        -10.6     -75.5        +5.2    0         0      53%
                                   swap       +6.7      0.0          +5.2    0         0      53.4%
                                   sign-off   +6.7      0.0          +3.3    \-        0      53.4%
+r3     ``4989240``, make signoff  placement  -1.8      -1.8         \-      \-        \-     52%
+       release 1.2, fresh clone   tree       +0.3      0.0          +10.0   \-        \-     54%
+       and empty build/           global     -43.7     -8,523       -1.2    0         \-     54%
+                                  route
+                                  detailed   -28.3     -396.3       -7.4    \-        1      54%
+                                  route
+                                  ECO        -9.5      -144.0       +3.6    0         0      54%
+                                  swap       +5.2      0.0          +3.6    0         0      53.8%
+                                  sign-off   +5.2      0.0          +3.6    \-        0      53.8%
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 Rows ``f2`` detailed route and ECO and ``f3`` ECO are timed on the ECO

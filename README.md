@@ -15,7 +15,9 @@ A fresh clone of commit `4989240`, with an empty `build/`, ran `make
 signoff SIGNOFF_FLAGS=--record`. Its sign-off command gave `SIGNOFF PASS
 v0f: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
 record`, and every own check passed, `spares` and `clock-tree` among them.
-@@RELEASE_README@@ The figures below are `r3`'s. The commits after
+`signoff run signoff/v0f.toml --release` on that result gave `SIGNOFF
+PASS v0f: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, and five more DRC draws (`--seed 1` to `5`) passed. The figures below are `r3`'s. The commits after
 `4989240` add the metal-only ECO stage, its trial on `r3`, the clock
 transition judgement of the clock tree check, and the documents and
 records; none changes a stage input.
@@ -59,7 +61,7 @@ of its run `r2`.
 | wire length | | 784,448 um | 786,707 um | |
 | SLVT share | <= 25% | 2.08% | 2.09% | met |
 | static IR drop | <= 3% | 0.876% VDD, 0.754% VSS, at the pair FIFO SRAM | 0.874%, 0.752% | met |
-| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0; @@DRAWS_README@@ | 0 and 0 | met |
+| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0; five more draws also 0 | 0 and 0 | met |
 | scan chains, scan shift, four-state | own checks | all pass (17,839 scan flops, spare flops included) | all pass | met |
 | bench, coverage, mutants | 9 runs; 90%; 85% and 70% | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | same | met |
 | sign-off verdicts | SIGNOFF PASS | `make signoff` and `--release` both `SIGNOFF PASS` | both `SIGNOFF PASS` | met |
