@@ -17,8 +17,8 @@ v0f: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
 record`, and every own check passed, `spares` and `clock-tree` among them.
 `signoff run signoff/v0f.toml --release` on that result gave `SIGNOFF
 PASS v0f: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`, and five more DRC draws (`--seed 1` to `5`) passed. The figures below are `r3`'s. The commits after
-`4989240` add the metal-only ECO stage, its trial on `r3`, the clock
+faults`, and five more DRC draws (`--seed 1` to `5`) passed. The figures
+below are `r3`'s. The commits after `4989240` add the metal-only ECO stage, its trial on `r3`, the clock
 transition judgement of the clock tree check, and the documents and
 records; none changes a stage input.
 
@@ -193,7 +193,7 @@ ImageMagick and GNU make.
 | `bash .ci/run` | the test command: model self-check, bench, coverage and mutants on the RTL, flow through placement with its checks, the scan chain check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement with cloning and scan, each stage rerun only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, global and detailed routing, the ECO stage and the SLVT swap on the routed database, fill and the GDS, with the routed picture |
-| `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (now release 1.1's figures, run `r2`; release 1.0's are in its commit) |
+| `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (now release 1.2's figures, run `r3`; earlier releases' are in their commits) |
 | `signoff run signoff/v0f.toml --release -j 8 --out build/signoff/v0f.release` | the release bars on the result of `make signoff` |
 | `make handoff`, `handoff-readback`, `handoff-readback-bad` | the hand-off views in `build/handoff/` and their read-back |
 | `make stage-table RUN=... COMMIT=...` | lane 0's stages with SS setup and FF hold slack on the sign-off parasitics |
@@ -201,7 +201,7 @@ ImageMagick and GNU make.
 | `make drop-trace` | the static drop around its worst point, by cell, rail segment and strap, from the sign-off drop map (a diagnosis aid) |
 | `make -f tb/sim.mk sim` | every run of the top-level testbench |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make scan-shift`, `four-state`, `step-latency`, `clock-tree`, `slvt-share`, `utilization`, `scan-chains`, `spares` | each own check alone; each has a `-bad` twin that feeds it a faulty input and must see it fail |
+| `make scan-shift`, `four-state`, `step-latency`, `clock-tree`, `slvt-share`, `utilization`, `scan-chains`, `spares` | each own check alone; each has a `-bad` twin that feeds it a faulty input and must see it fail, and `clock-transition-bad` feeds the clock tree check a tap shrunk to a BUFx2 |
 | `make image` | the placement picture and the spare islands over the placement (`build/flow/v0f_spares.png`) |
 | `make metal-eco ECO_PATCH=eco/NAME.patch`, `metal-eco-signoff`, `metal-eco-bad` | the metal-only ECO of a patch on the final database (spare pins connected, nets cut, the touched nets routed again), its GDS and hand-off views in `build/eco/NAME/`, its sign-off with `signoff/v0f_eco.toml` (`[frozen]` against the base), and the stage's failing twin on a patch that names a missing pin |
 | `make cases` | regenerates `tests/cases/` from the model |
