@@ -1746,11 +1746,11 @@ unit's name (``u_lane_scheduler``, ``u_selection_unit``), so a tile in which
 they are at least half of the registers at global placement gets the dense
 mix.
 
-The placement of the frozen RTL gives 64 islands: 36 dense, 27 standard and
-the ``pclk`` island. They hold 1,320 spares with 177.4 um2 of cell area, about
-1% of the 133,208 placed cells of release 1.1. On the unchanged outline they
-raise the utilization by about 0.34%, inside the band of 52 to 54%
-(section 15.2).
+The placement of the frozen RTL gives 64 islands (run r3): 36 dense, 27
+standard and the ``pclk`` island. They hold 1,320 spares with 177.4 um2 of
+cell area, about 1% of the 133,208 placed cells of release 1.1. On the
+unchanged outline they raise the utilization by 0.33 points, to 53.84% in
+run r3 (53.51% without them), inside the band of 52 to 54% (section 15.1).
 
 20.4 Handling
 -------------
