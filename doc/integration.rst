@@ -512,4 +512,7 @@ noncritical net and leaves the function as it is. It rerouted 3 nets,
 changed no other wire, moved no cell and left no router marker. The trial
 is not a release (run record of release 1.2, section 6).
 
-@@ECO_NOTES@@
+Its sign-off with ``signoff/v0f_eco.toml`` gave ``SIGNOFF PASS v0f: 30
+passed``, with the ``frozen`` check's figures at 0 cells added, removed,
+resized and moved, and 3 nets rerouted. The worst slack stayed that of the
+base (+5.188 ps of setup at SS, +3.618 ps of hold at FF).

@@ -260,7 +260,30 @@ With its GDS and hand-off views the trial took 1,263 s. Its sign-off, with
 ``signoff/v0f_eco.toml`` (``make metal-eco-signoff``, ``-j 4``), gave (tool
 lines in ``runs/release_1_2_eco_trial.txt``)::
 
-@@ECO@@
+    PASS  frozen       5 of 5 items passed, 553 s
+    PASS  equiv        6 of 6 items passed, 1566 s
+    PASS  slack        36 of 36 items passed, 1955 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS v0f: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``frozen`` items (base layers, ports, pins, pin order and outline)
+found 0 changes, and its figures against the base are the following.
+
+==================  ======
+figure              trial
+==================  ======
+cells_added         0
+cells_removed       0
+cells_resized       0
+cells_moved         0
+nets_rerouted       3
+==================  ======
+
+The trial's worst slack equals the base's (setup +5.188 ps at SS, hold
++3.618 ps at FF), and its wire is 17 um longer (784,465 um against
+784,448 um). Its sign-off ran at four threads from 04:16 to 05:32 UTC,
+beside the release bars and the DRC draws.
 
 7. After the sign-off
 =====================
