@@ -29,7 +29,9 @@ islands, every row point within 24.2 um of one, with their map in
 buses stand in bit order like the track pins, and its clock network is
 held to an 80 ps transition at every corner. The metal-only ECO stage (`make
 metal-eco`) connected a spare buffer on `r3`'s database in a trial, which
-rerouted 3 nets, moved no cell and passed sign-off's `frozen` check.
+rerouted 3 nets and moved no cell; its sign-off with
+`signoff/v0f_eco.toml` gave `SIGNOFF PASS v0f: 30 passed`, with `frozen` at 0
+cells added, removed, resized or moved (record, section 6).
 
 ![routed layout of release 1.2](runs/release_1_2_route.png)
 
