@@ -39,6 +39,12 @@ module lane_scheduler
   localparam int          LANE_OFFSET    = INTERVAL / 2;
   localparam logic [7:0]  LANE_READS     = lane_reads();
 
+  // Staged entries, which also bound the pairs in the constants unit. At two
+  // lanes a staged pair waits up to 5 cycles for its slot, so a third entry
+  // keeps the constants unit starting every 5 cycles.
+  localparam int          STAGED         = LANES + 1;
+  localparam int          STAGED_BITS    = $clog2(STAGED);
+
   // residues, in lane 0's count, in which a lane reads the track banks
   function automatic logic [7:0] lane_reads();
     lane_reads = '0;
@@ -65,17 +71,19 @@ module lane_scheduler
     return fields;
   endfunction
 
-  typedef enum logic [1:0] {FETCH_IDLE, FETCH_READ, FETCH_WAIT, FETCH_FULL} fetch_e;
-
   logic [7:0]              residue_q;
 
-  fetch_e                  fetch_state_q;
+  logic                    fetch_valid_q;
   logic                    pop;
   logic                    fetch_read;
+  logic                    fetch_capture;
   logic [2:0]              fetch_wait_q;
   logic                    event_set_q;
   logic [7:0]              fetch_positive_index_q;
   logic [7:0]              fetch_negative_index_q;
+  logic                    held_valid_q;
+  logic [7:0]              held_positive_index_q;
+  logic [7:0]              held_negative_index_q;
   logic [15:0]             fetch_q_pos_q;
   logic [15:0]             fetch_q_neg_q;
   logic [15:0]             fetch_t_pos_q;
@@ -84,6 +92,8 @@ module lane_scheduler
   event_summary_t          token_q;
 
   logic                    constants_start;
+  logic                    constants_started_q;
+  logic                    constants_room;
   logic                    constants_ready;
   logic                    constants_done;
   logic [1:0]              constants_flight_q;
@@ -97,8 +107,9 @@ module lane_scheduler
   logic [23:0]             pair_c;
   logic [23:0]             pair_x;
 
-  pair_constants_t [1:0]   staged_q;
-  logic                    staged_head_q;
+  pair_constants_t [STAGED-1:0] staged_q;
+  logic [STAGED_BITS-1:0]  staged_head_q;
+  logic [STAGED_BITS-1:0]  staged_tail_q;
   logic [1:0]              staged_count_q;
   logic                    staged_pop;
 
@@ -150,42 +161,36 @@ module lane_scheduler
   // Fetch: pop the pair FIFO and read both track words
   // ==========================================================================
 
-  // the next word is taken while the fetched pair moves to the constants
-  assign pair_pop_ready = (fetch_state_q == FETCH_IDLE || constants_start) && !token_pending_q;
+  // A popped pair holds the read address until its words are captured, and
+  // the next pair is popped in that cycle. The captured fields wait in the
+  // held stage for the constants unit.
+  assign pair_pop_ready = (!fetch_valid_q || fetch_capture) && !token_pending_q;
   assign pop            = pair_pop_valid & pair_pop_ready;
-  assign fetch_read     = fetch_state_q == FETCH_READ && !(|(residue_q & LANE_READS));
+  assign fetch_capture  = fetch_wait_q[2];
+
+  // The words are read as soon as the held pair is sure to start within
+  // the three cycles of the read, so a lane's read residue delays no start.
+  assign fetch_read = fetch_valid_q && fetch_wait_q == '0 && !(|(residue_q & LANE_READS))
+                   && (!held_valid_q || (constants_room && !constants_started_q));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fetch_state_q   <= FETCH_IDLE;
+      fetch_valid_q   <= 1'b0;
       fetch_wait_q    <= '0;
+      held_valid_q    <= 1'b0;
       token_pending_q <= 1'b0;
     end else begin
       fetch_wait_q <= {fetch_wait_q[1:0], fetch_read};
-      case (fetch_state_q)
-        FETCH_IDLE: begin
-          if (pop && !pair_pop_data[31]) begin
-            fetch_state_q <= FETCH_READ;
-          end
-        end
-        FETCH_READ: begin
-          if (fetch_read) begin
-            fetch_state_q <= FETCH_WAIT;
-          end
-        end
-        FETCH_WAIT: begin
-          if (fetch_wait_q[2]) begin
-            fetch_state_q <= FETCH_FULL;
-          end
-        end
-        default: begin
-          if (pop && !pair_pop_data[31]) begin
-            fetch_state_q <= FETCH_READ;
-          end else if (constants_start) begin
-            fetch_state_q <= FETCH_IDLE;
-          end
-        end
-      endcase
+      if (pop) begin
+        fetch_valid_q <= !pair_pop_data[31];
+      end else if (fetch_capture) begin
+        fetch_valid_q <= 1'b0;
+      end
+      if (fetch_capture) begin
+        held_valid_q <= 1'b1;
+      end else if (constants_start) begin
+        held_valid_q <= 1'b0;
+      end
       if (pop && pair_pop_data[31]) begin
         token_pending_q <= 1'b1;
       end
@@ -204,11 +209,13 @@ module lane_scheduler
       fetch_positive_index_q <= pair_pop_data[15:8];
       fetch_negative_index_q <= pair_pop_data[7:0];
     end
-    if (fetch_wait_q[2]) begin
-      fetch_q_pos_q <= word_pos[123:108];
-      fetch_q_neg_q <= word_neg[123:108];
-      fetch_t_pos_q <= word_pos[107:92];
-      fetch_t_neg_q <= word_neg[107:92];
+    if (fetch_capture) begin
+      held_positive_index_q <= fetch_positive_index_q;
+      held_negative_index_q <= fetch_negative_index_q;
+      fetch_q_pos_q         <= word_pos[123:108];
+      fetch_q_neg_q         <= word_neg[123:108];
+      fetch_t_pos_q         <= word_pos[107:92];
+      fetch_t_neg_q         <= word_neg[107:92];
     end
   end
 
@@ -249,8 +256,8 @@ module lane_scheduler
 
   // A computation starts only when its result will find a free staged
   // entry. Two can be in flight, five cycles apart.
-  assign constants_start = fetch_state_q == FETCH_FULL && constants_ready
-                        && 3'(staged_count_q) + 3'(constants_flight_q) < 3'd2;
+  assign constants_room  = 3'(staged_count_q) + 3'(constants_flight_q) < 3'(STAGED);
+  assign constants_start = held_valid_q && constants_ready && constants_room;
 
   pair_constants u_constants (
     .clk             (clk),
@@ -273,10 +280,12 @@ module lane_scheduler
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      constants_flight_q <= '0;
-      flight_tail_q      <= 1'b0;
-      flight_head_q      <= 1'b0;
+      constants_started_q <= 1'b0;
+      constants_flight_q  <= '0;
+      flight_tail_q       <= 1'b0;
+      flight_head_q       <= 1'b0;
     end else begin
+      constants_started_q <= constants_start;
       constants_flight_q <= constants_flight_q + 2'(constants_start) - 2'(constants_done);
       flight_tail_q      <= flight_tail_q ^ constants_start;
       flight_head_q      <= flight_head_q ^ constants_done;
@@ -285,28 +294,38 @@ module lane_scheduler
 
   always_ff @(posedge clk) begin
     if (constants_start) begin
-      flight_positive_index_q[flight_tail_q] <= fetch_positive_index_q;
-      flight_negative_index_q[flight_tail_q] <= fetch_negative_index_q;
+      flight_positive_index_q[flight_tail_q] <= held_positive_index_q;
+      flight_negative_index_q[flight_tail_q] <= held_negative_index_q;
     end
   end
 
   assign staged_pop = |lane_admit_q;
 
+  function automatic logic [STAGED_BITS-1:0] staged_next(logic [STAGED_BITS-1:0] index);
+    return (int'(index) == STAGED - 1) ? '0 : index + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      staged_head_q  <= 1'b0;
+      staged_head_q  <= '0;
+      staged_tail_q  <= '0;
       staged_count_q <= '0;
     end else begin
-      staged_head_q  <= staged_head_q ^ staged_pop;
+      if (staged_pop) begin
+        staged_head_q <= staged_next(staged_head_q);
+      end
+      if (constants_done) begin
+        staged_tail_q <= staged_next(staged_tail_q);
+      end
       staged_count_q <= staged_count_q + 2'(constants_done) - 2'(staged_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (constants_done) begin
-      staged_q[staged_head_q ^ staged_count_q[0]] <= {flight_positive_index_q[flight_head_q],
-                                                      flight_negative_index_q[flight_head_q],
-                                                      kappa1, kappa2, pair_a, pair_c, pair_x};
+      staged_q[staged_tail_q] <= {flight_positive_index_q[flight_head_q],
+                                  flight_negative_index_q[flight_head_q],
+                                  kappa1, kappa2, pair_a, pair_c, pair_x};
     end
   end
 
@@ -380,8 +399,9 @@ module lane_scheduler
   // The token waits until every pair of its event has left the lanes, and
   // the end pulse waits three quiet cycles, so that it comes four cycles
   // after the last candidate or the end of an event without pairs.
-  assign engine_idle  = fetch_state_q == FETCH_IDLE && constants_flight_q == 2'd0
-                     && staged_count_q == 2'd0 && !(|lane_admit_q) && !(|lane_busy);
+  assign engine_idle  = !fetch_valid_q && fetch_wait_q == '0 && !held_valid_q
+                     && constants_flight_q == 2'd0 && staged_count_q == 2'd0
+                     && !(|lane_admit_q) && !(|lane_busy);
   assign pulses_quiet = !candidate_valid_q && !event_end_valid_q && pulse_history_q == 2'b00;
   assign event_end    = token_pending_q && engine_idle && credit_available && pulses_quiet;
 
@@ -443,15 +463,28 @@ module lane_scheduler
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (reset)
+  // Scan loads the gated registers with whatever their inputs hold, so the
+  // properties rest from a rise of test_enable until the next reset.
+`ifndef SYNTHESIS
+  logic scan_seen;
+
+  always_ff @(posedge clk) begin
+    scan_seen <= ~reset & (scan_seen | test_enable);
+  end
+
+  assert property (@(posedge clk) disable iff (reset || scan_seen || test_enable)
     !(lane_read_request != '0 && fetch_read));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || scan_seen || test_enable)
     !event_end_valid || (!$past(candidate_valid || event_end_valid, 1)
                       && !$past(candidate_valid || event_end_valid, 2)
                       && !$past(candidate_valid || event_end_valid, 3)));
 
-  assert property (@(posedge clk) disable iff (reset)
-    !constants_done || staged_count_q < 2'd2);
+  assert property (@(posedge clk) disable iff (reset || scan_seen || test_enable)
+    !constants_done || staged_count_q < 2'(STAGED));
+
+  assert property (@(posedge clk) disable iff (reset || scan_seen || test_enable)
+    !fetch_capture || !held_valid_q || constants_start);
+`endif
 
 endmodule

@@ -406,11 +406,21 @@ module newton_lane
     assert (FAULTS == 0);
   end
 
+  // Scan loads the gated registers with whatever their inputs hold, so the
+  // properties rest from a rise of test_enable until the next reset.
+`ifndef SYNTHESIS
+  logic scan_seen;
+
+  always_ff @(posedge clk) begin
+    scan_seen <= ~reset & (scan_seen | test_enable);
+  end
+
   // every step writes back exactly WRITEBACK cycles after its issue
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || scan_seen || test_enable)
     writeback == $past(step_issued && !reset, WRITEBACK));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || scan_seen || test_enable)
     !admit || $past(admit_window));
+`endif
 
 endmodule

@@ -46,11 +46,21 @@ module result_writer (
     .pop_ready   (output_load)
   );
 
+  // Scan loads the gated registers with whatever their inputs hold, so the
+  // check rests from a rise of test_enable until the next reset.
+`ifndef SYNTHESIS
+  logic scan_seen;
+
+  always_ff @(posedge clk) begin
+    scan_seen <= ~reset & (scan_seen | test_enable);
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!(reset || scan_seen || test_enable)) begin
       assert (!record_valid || fifo_push_ready);
     end
   end
+`endif
 
   // Port ready goes straight to the load enable. A registered copy would
   // offer a taken record again, or skip one, whenever it changes.

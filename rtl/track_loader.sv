@@ -585,12 +585,22 @@ module track_loader
   // ==========================================================================
 
   // Event n + 2 reuses the set of event n, which is released only after the
-  // pair generator has taken the summary of event n + 1.
+  // pair generator has taken the summary of event n + 1. Scan loads the
+  // gated registers with whatever their inputs hold, so the checks rest from
+  // a rise of test_enable until the next reset.
+`ifndef SYNTHESIS
+  logic scan_seen;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    scan_seen <= ~reset & (scan_seen | test_enable);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!(reset || scan_seen || test_enable)) begin
       assert (!(exit_last && event_valid_q && !event_ready));
       assert (!(set_release && !set_in_use_q[set_release_index]));
     end
   end
+`endif
 
 endmodule
