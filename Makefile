@@ -266,7 +266,7 @@ function:
 	signoff run signoff/v0f.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/v0f.function
 
 # Every check that CI runs, in the order .ci/run calls them.
-ci: model-check function flow-check
+ci: model-check directed function flow-check
 
 # ============================================================================
 # Sign-off
@@ -330,6 +330,7 @@ drop-trace:
 	done
 
 include tb/sim.mk
+include tb/directed.mk
 include tb/scan.mk
 include tb/own_checks.mk
 include scripts/own_checks.mk
