@@ -116,10 +116,11 @@ The serious findings are listed first.
      - minor
      - M8 pitch near 20 um over the macro row, or wider M5 straps there.
      - static IR drop at sign-off (not yet run)
-   * - The event-boundary drain costs up to 24 issue slots per event.
+   * - The event-boundary drain costs up to 27 issue slots per event at one
+       lane and 62 at two.
      - minor
-     - The workload uses events of at least 1,000 step slots and states its
-       event size.
+     - The workload uses events of at least 1,000 step slots at one lane and
+       1,200 at two, and states its event size.
      - ``workload``: ``FIGURE step_slot_use_pct``
 
 3. Cases of the second reading

@@ -34,8 +34,8 @@ condition                                           ``trk_ready``
 ==================================================  ================================================
 ``rst_n`` synchronized low, and the cycles after     low, from the first edge after the synchronizer
 its release until the engine is ready                 reports the reset
-both bank sets hold events that have not given      low until the older event's trailer is written
-their trailers                                       into the result FIFO
+the next event's bank set still holds an event      low from the edge that takes ``trk_last`` until
+whose trailer is not written                         that trailer is written into the result FIFO
 an apply is pending and the last track of the       low until the new settings are in use
 event in progress has been taken
 ==================================================  ================================================
@@ -108,7 +108,8 @@ read data               ``apb_rdata`` holds the addressed register's value
 write                   takes effect at the end of the access phase, so an
                         access whose setup phase follows at once reads the
                         new value
-``apb_slverr``          valid in the access phase, low outside it
+``apb_slverr``          valid in the access phase, low outside it while
+                        ``apb_ready`` is high
 back-to-back accesses   a setup phase may follow an access phase at once
 ======================  ==================================================
 
@@ -131,22 +132,24 @@ error.
 ---------
 
 After a write of ``APPLY``, ``APPLY`` reads 1 until the core holds a copy of
-the staged settings and the handshake has returned to idle (about five
-``pclk`` cycles). The copy becomes the working set in the first ``clk`` cycle
-in which no event is inside the engine, and every event whose first track is
-taken after that cycle uses it. An event is inside the engine from its first
-track to the write of its trailer into the result FIFO. Which of two events
-uses the new settings is therefore fixed by the position of ``trk_last``, not
-by the time of the write: the event being loaded when ``APPLY`` is written
-finishes under the old settings, and the next one starts under the new.
-Several applies before the boundary leave the last copy in use.
+the staged settings and the handshake has returned to idle (five ``pclk``
+cycles at the rated clocks, seven at most). The core copies an apply at the
+third ``clk`` edge after the write's access phase ends (the fourth when a
+synchronizer stage resolves late). The copy becomes the working set in the
+first ``clk`` cycle in which no event is inside the engine, and every event
+whose first track is taken after that cycle uses it. An event is inside the
+engine from its first track to the write of its trailer into the result
+FIFO. An event whose ``trk_last`` is taken after the core's copy finishes
+under the old settings, and the next one starts under the new. Several
+applies before the boundary leave the last copy in use.
 
 3.4 Snapshot
 ------------
 
 After a write of ``SNAPSHOT``, every counter is copied in one ``clk`` cycle,
 and ``SNAPSHOT`` reads 1 until the copy is readable and the handshake has
-returned to idle. Counter reads always give the last completed snapshot, all
+returned to idle (five ``pclk`` cycles at the rated clocks, seven at most).
+Counter reads always give the last completed snapshot, all
 of whose values come from one ``clk`` cycle. Before the first snapshot they
 read zero. A counter counts each event of its kind (section 10.2 of the
 specification) a fixed number of ``clk`` cycles after it happens. The events
@@ -174,7 +177,9 @@ cycles. After it rises the core leaves reset within 3 ``clk`` cycles, and
 at 0, the counters restart at 0 (read after the next snapshot), the working
 settings return to their reset values and a pending update is dropped, so the
 settings staged on the APB side take effect only after the next apply. An apply or
-snapshot in progress on the APB side completes normally. The snapshot then
+snapshot in progress on the APB side completes normally. An apply whose
+handshake meets ``rst_n`` either takes effect after the reset or is dropped,
+and which of the two is free. The snapshot then
 returns either the whole copy taken before the reset or a whole copy of the
 values counted after it, never a mix of the two.
 
@@ -185,7 +190,10 @@ values counted after it, never a mix of the two.
 stages. ``apb_ready`` falls at the first ``pclk`` edge after the
 synchronizer reports the reset, one cycle before the reset reaches the
 register file, so no access completes on or after the edge that resets it. An
-access in progress then is not completed and must be issued again. ``presetn``
+access in progress then is not completed. The master may hold the access,
+which is then served as a new access once ``apb_ready`` is high, or drop it
+and issue it again. ``apb_slverr`` is free while ``apb_ready`` is low.
+``presetn``
 must stay low for at least 8 ``pclk`` cycles. After it rises, ``apb_ready``
 is high within 4 ``pclk`` cycles and an access whose setup phase comes in the
 first cycle with ``apb_ready`` high completes normally. The staged settings,

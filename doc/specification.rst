@@ -279,10 +279,11 @@ With ``pT`` in GeV and the field ``B`` in tesla, ``radius * 16 um`` equals
 
 An event is handed to the pair generator once its last track and last circle
 are written. A bank set stays in use from the first track of its event until
-the lane scheduler has finished the event's token (section 6.5). While both
-sets are in use the loader holds ``trk_ready`` low. It also holds
-``trk_ready`` low between events while a settings update is pending (section
-10.3), but never inside an event.
+the event's trailer is written into the result FIFO. When the next event's
+set still holds an older event, the loader closes ``trk_ready`` at the edge
+that takes ``trk_last`` and reopens it once that event's trailer is written.
+It also holds ``trk_ready`` low between events while a settings update is
+pending (section 10.3), but never inside an event.
 
 5. Pair generator
 =================
@@ -327,9 +328,12 @@ from the track banks of the word's set, and computes the pair constants::
 where the track fields are taken into the float format as in section 3.3.
 The staged pair waits for a free context and a free result credit (section
 6.5), and then starts with both arc lengths ``s1 = s2 = 0``. The scheduler
-computes the constants with a multiplier of its own, a pair every 5 cycles,
-and holds up to two staged pairs, so that the contexts of both lanes refill
-quickly at the start of an event.
+computes the constants with a multiplier of its own, a pair every 5 cycles.
+It reads the next pair's track words while the pair before waits for the
+multiplier, and it holds ``LANES + 1`` pairs from the start of their
+constants to their admission, so the staging keeps that pace at both lane
+counts and the contexts of both lanes refill quickly at the start of an
+event.
 
 6.2 Step
 --------
@@ -430,7 +434,8 @@ without a record or when its record has left the block. A token takes one
 credit for the trailer. The scheduler starts no pair of the next event until
 every pair of the current event has ended, and it then passes the token to
 the selection unit, which sends the trailer after the event's records. The
-bank set of the event is released to the loader at the same time. Pairs of
+bank set of the event is released to the loader when the trailer is written
+into the result FIFO. Pairs of
 one event finish in an order that depends on their step counts, so candidate
 records within an event come in an order that is free.
 
@@ -583,16 +588,40 @@ and an assertion fails when two operations meet on one array, adder or seed
 in one residue, when an operand is selected before it is ready or after its
 last copy, or when a result misses its test or the write-back. A second
 assertion fails when a write-back does not come exactly 36 cycles after its
-issue.
+issue, and a third when a pair is admitted outside its lane's slot. These
+two, like every assertion of the design that is checked while it runs, are
+off from a rise of ``scan_en`` until the next reset, since scan loads the
+gated registers with arbitrary values.
 
 7. Floating-point throughput
 ============================
 
 Each lane issues one step every 8 cycles, so a pair that needs ``n`` steps costs
-``8n / LANES`` cycles of lane time. The drain at each event boundary costs up to
-24 issue slots, which the sustained workload of the testbench amortizes over
-events of at least 1,000 step slots. The share of issue slots that carry a
-step over such a workload must be at least 95%.
+``8n / LANES`` cycles of lane time. Two lanes can take a pair every 4
+cycles, faster than the staging's pace (section 6.1), so at ``LANES = 2`` a
+pair that ends after one step costs 5 cycles.
+
+No pair of the next event starts before the last pair of an event has ended
+(section 6.5), so each event boundary costs issue slots in three parts. The
+other ``5 * LANES - 1`` contexts idle while the last pair ends, at most five
+rotations when it takes six steps after every other pair has ended. The next
+event's first step is issued 60 cycles after the last step of the event
+before (the end pulse 40 cycles after that step, and the first pair's
+fetch, constants and admission 20 more), and the contexts refill at the
+staging's pace, which loses about 3 slots at two lanes and none at one.
+The parts and the bound for each lane count are given below, with the least
+event size for which the bound leaves a 95% share.
+
+========  ==================  ===============  ========  ===============  =================
+LANES     idle contexts       gap              refill    boundary, up to  events for 95%
+========  ==================  ===============  ========  ===============  =================
+1         20 slots            7 slots          0         27 slots         513 step slots
+2         45 slots            14 slots         3 slots   62 slots         1,178 step slots
+========  ==================  ===============  ========  ===============  =================
+
+The share of issue slots that carry a step must be at least 95% over a
+sustained workload whose events hold at least 1,000 step slots at
+``LANES = 1`` and at least 1,200 at ``LANES = 2``.
 
 8. Selection unit
 =================
@@ -879,11 +908,13 @@ offset   name                    type  reset       content
 0x090    ``STEPS``               RO    0           steps issued, all lanes
 0x094    ``CANDIDATES``          RO    0           candidate records written
 0x098    ``REJECTED``            RO    0           pairs ended without a record
-0x09C    ``CYCLES``              RO    0           ``clk`` cycles since ``rst_n``
+0x09C    ``CYCLES``              RO    0           ``clk`` cycles since the core
+                                                     left reset
 =======  ======================  ====  ==========  ===============================
 
-Unused high bits of a register read as zero and are ignored on write. The
-settings are staged in the ``pclk`` domain and reach the core only through an
+Unused high bits of a register read as zero and are ignored on write. A
+step-float setting may hold any 24-bit pattern and is used as ``G`` of its
+bits. The settings are staged in the ``pclk`` domain and reach the core only through an
 apply. The counters are 32 bits, wrap, and are read from the last snapshot.
 
 10.3 Apply and snapshot
@@ -896,8 +927,9 @@ acknowledge as levels). The core copies them into a pending set within three
 handshake has returned to idle. The pending set becomes the working set in the
 first cycle in which no event is inside the engine. An event is inside from
 its first track to its trailer. Meanwhile the loader closes ``trk_ready`` once
-the event that it is loading has ended, so the event in progress finishes
-under the old settings and the next one starts under the new.
+the event that it is loading has ended, so the event being loaded when the
+core copies the request finishes under the old settings and the next one
+starts under the new (interface specification, section 3.3).
 
 Writing 1 to ``SNAPSHOT`` copies every counter in one ``clk`` cycle into
 snapshot registers, through a four-phase handshake of its own, and
@@ -912,7 +944,9 @@ while it reads 1.
 11.1 Clocks
 -----------
 
-The block has two clocks, asynchronous to each other.
+The block has two clocks, asynchronous to each other. Either clock may run
+at any period longer than its rated one, with any phase and ratio to the
+other, and may stop while no reset is asserted.
 
 =========  =========  ==========  ==========  ==================================
 clock      port       func        shift       domain
