@@ -117,7 +117,7 @@ The serious findings are listed first.
      - M8 pitch near 20 um over the macro row, or wider M5 straps there.
      - static IR drop at sign-off (not yet run)
    * - The event-boundary drain costs up to 27 issue slots per event at one
-       lane and 62 at two.
+       lane and 63 at two.
      - minor
      - The workload uses events of at least 1,000 step slots at one lane and
        1,200 at two, and states its event size.

@@ -605,8 +605,8 @@ No pair of the next event starts before the last pair of an event has ended
 (section 6.5), so each event boundary costs issue slots in three parts. The
 other ``5 * LANES - 1`` contexts idle while the last pair ends, at most five
 rotations when it takes six steps after every other pair has ended. The next
-event's first step is issued 60 cycles after the last step of the event
-before (the end pulse 40 cycles after that step, and the first pair's
+event's first step is issued 64 cycles after the last step of the event
+before (the end pulse 44 cycles after that step, and the first pair's
 fetch, constants and admission 20 more), and the contexts refill at the
 staging's pace, which loses about 3 slots at two lanes and none at one.
 The parts and the bound for each lane count are given below, with the least
@@ -616,7 +616,7 @@ event size for which the bound leaves a 95% share.
 LANES     idle contexts       gap              refill    boundary, up to  events for 95%
 ========  ==================  ===============  ========  ===============  =================
 1         20 slots            7 slots          0         27 slots         513 step slots
-2         45 slots            14 slots         3 slots   62 slots         1,178 step slots
+2         45 slots            15 slots         3 slots   63 slots         1,197 step slots
 ========  ==================  ===============  ========  ===============  =================
 
 The share of issue slots that carry a step must be at least 95% over a
