@@ -275,7 +275,7 @@ ci: model-check directed function flow-check
 # The whole flow to GDS, the sign-off command in both modes, and the
 # project's own checks. Every check runs even when one before it fails, and
 # the target fails if any did.
-OWN_CHECKS := scan-shift scan-chains-final four-state clock-tree slvt-share utilization step-latency spares
+OWN_CHECKS := scan-shift scan-chains-final four-state clock-tree slvt-share utilization step-latency spares directed
 
 # The chains as the tree stage reordered them, on the routed database
 .PHONY: scan-chains-final
