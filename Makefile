@@ -260,6 +260,7 @@ model-check:
 
 cases:
 	$(PYTHON) model/cases.py
+	$(PYTHON) model/directed_cases.py
 
 # The testbench on the RTL, its coverage, and the mutants drawn from it.
 function:

@@ -172,9 +172,9 @@ candidate and its closure runs `c11` and `c14` are recorded in
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `v0f` |
-| `tb/` | top-level testbench, four-state, step latency and scan shift benches, simulation models of the SRAMs and ICG, unit benches |
+| `tb/` | top-level testbench, directed testbench, four-state, step latency and scan shift benches, simulation models of the SRAMs and ICG, unit benches |
 | `model/` | bit-exact reference model, its self-check and the case generator |
-| `tests/cases/` | generated test cases (by `model/cases.py`) |
+| `tests/cases/` | generated test cases (by `model/cases.py` and `model/directed_cases.py`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | the flow's stages: synthesis, floorplan, power grid, placement with cloning, spare islands, scan and the scan enable tree, clock tree, global and detailed routing, ECO, SLVT swap, GDS, hand-off views, metal-only ECO |
 | `scripts/` | the project's own checks (constraints, supplies, floorplan, scan chains, clock tree, SLVT share, utilization, step latency, scan shift, spares), the hand-off read-back, the lane stage table, the pin table, the drop trace, the spare picture and the ECO fixture of development |
@@ -192,7 +192,7 @@ ImageMagick and GNU make.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-check, bench, coverage and mutants on the RTL, flow through placement with its checks, the scan chain check and the early sign-off |
+| `bash .ci/run` | the test command: model self-check, the directed testbench, bench, coverage and mutants on the RTL, flow through placement with its checks, the scan chain check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement with cloning and scan, each stage rerun only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, global and detailed routing, the ECO stage and the SLVT swap on the routed database, fill and the GDS, with the routed picture |
 | `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (now release 1.2's figures, run `r3`; earlier releases' are in their commits) |
@@ -202,6 +202,7 @@ ImageMagick and GNU make.
 | `make clone-list RUN=... COMMIT=...`, `make pin-table` | the cloned-register list and the pin tables of the integration notes |
 | `make drop-trace` | the static drop around its worst point, by cell, rail segment and strap, from the sign-off drop map (a diagnosis aid) |
 | `make -f tb/sim.mk sim` | every run of the top-level testbench |
+| `make directed` | the directed testbench at `LANES = 1` and `2`: `scan_entry` (a rise of `scan_en` with pairs in the lanes, assertions on) and `pair_rate` (cycles a one-step pair, at most 5 at two lanes and 8 at one) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make scan-shift`, `four-state`, `step-latency`, `clock-tree`, `slvt-share`, `utilization`, `scan-chains`, `spares` | each own check alone; each has a `-bad` twin that feeds it a faulty input and must see it fail, and `clock-transition-bad` feeds the clock tree check a tap shrunk to a BUFx2 |
 | `make image` | the placement picture and the spare islands over the placement (`build/flow/v0f_spares.png`) |
