@@ -22,7 +22,8 @@ files equal ``f5``'s, in ``release_1_0.rst``. Trial ``t12`` of the release
 1.1 RTL is recorded in ``selection_trial.rst``, and the release 1.1
 candidate runs ``c11`` and ``c14`` in ``release_1_1_candidate.rst``, and
 the tree stage's fix ``tf`` and the release run ``r2`` in
-``release_1_1.rst``, and the release run ``r3`` in ``release_1_2.rst``.
+``release_1_1.rst``, the release run ``r3`` in ``release_1_2.rst``, and
+the release run ``r4`` in ``release_1_3.rst``.
 
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 run    RTL and flow               stage      WNS (ps)  TNS (ps)     hold    overflow  DRC    area (util.)
@@ -101,6 +102,15 @@ r3     ``4989240``, make signoff  placement  -1.8      -1.8         \-      \-  
                                   ECO        -9.5      -144.0       +3.6    0         0      54%
                                   swap       +5.2      0.0          +3.6    0         0      53.8%
                                   sign-off   +5.2      0.0          +3.6    \-        0      53.8%
+r4     ``b025109``, make signoff  placement  -1.5      -4.6         \-      \-        \-     52%
+       release 1.3, fresh clone   tree       -9.1      -68.4        +10.0   \-        \-     53%
+       and empty build/           global     -53.4     -8,963       +2.3    0         \-     53%
+                                  route
+                                  detailed   -46.5     -1,293.7     -6.0    \-        1      53%
+                                  route
+                                  ECO        -15.4     -110.5       +4.5    0         0      53%
+                                  swap       +6.8      0.0          +4.5    0         0      53.3%
+                                  sign-off   +6.8      0.0          +4.5    \-        0      53.3%
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 Rows ``f2`` detailed route and ECO and ``f3`` ECO are timed on the ECO
@@ -121,6 +131,11 @@ one hold miss, so its sign-off failed); ``c14`` took ``c11``'s databases
 through detailed routing and its ECO ended with none. The ``c14`` ECO row
 is timed with the clk inputs' minimum delay 10 ps earlier, as that stage
 repairs them.
+
+Run ``r4``'s sign-off row gives the slack check's figures, which passed,
+but its sign-off failed the ``rtl`` check, and the own clock tree check
+failed at SS (81.2 ps clock transition at one tap input), so ``r4`` is not
+a release (``release_1_3.rst``).
 
 2. Placement timing
 ===================

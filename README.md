@@ -10,63 +10,70 @@ stream. It is one flat ASAP7 hard macro (level `v0f`) for 1.1 GHz at SS with
 ten SRAM macros, built from SystemVerilog with the team's own Yosys and
 OpenROAD flow.
 
-**Release 1.2 is signed off** (run `r3`, record `runs/release_1_2.rst`).
-A fresh clone of commit `4989240`, with an empty `build/`, ran `make
-signoff SIGNOFF_FLAGS=--record`. Its sign-off command gave `SIGNOFF PASS
-v0f: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`, and every own check passed, `spares` and `clock-tree` among them.
-`signoff run signoff/v0f.toml --release` on that result gave `SIGNOFF
-PASS v0f: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`, and five more DRC draws (`--seed 1` to `5`) passed. The figures
-below are `r3`'s. The commits after `4989240` add the metal-only ECO stage, its trial on `r3`, the clock
-transition judgement of the clock tree check, and the documents and
-records; none changes a stage input.
+**Release 1.3 is not signed off.** Its run `r4` (record
+`runs/release_1_3.rst`), a fresh clone of commit `b025109` with an empty
+`build/`, built every stage and ran `make signoff SIGNOFF_FLAGS=--record`.
+Its sign-off command gave `SIGNOFF FAIL v0f (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The `rtl` check, which matches the final netlist to the RTL register by register, could not partner six registers of the pair FIFO and the pair generator and so failed 1,260 registers behind the pair FIFO's pop; `equiv` and the bench on both netlists passed, and the cause is not yet found. The own clock tree check fails: one clock tap input,
+`clock_clk_tap_56/A`, reads 81.2 ps at SS against the 80 ps clock-path
+transition limit (75.0 ps at TT and 74.3 ps at FF), where the branch buffer
+`clock_clk_branch_7` (BUFx16f, SLVT) drives eight taps over a long net. The
+miss stands in `signoff/pending`. Every other own check passed. The
+figures below are `r4`'s. The commits after `b025109` add the directed
+testbench and its place in CI and among the own checks, the documents and
+the records; none changes a stage input. Release 1.2 (run `r3`) stays the
+signed-off release.
 
-Release 1.2 has release 1.1's RTL, ports, outline and targets, and is the
-base for metal-only ECOs. Its base layers hold 1,320 LVT spare cells in 64
-islands, every row point within 24.2 um of one, with their map in
-`doc/spare_map.txt` (specification, section 20). Its result, APB and scan
-buses stand in bit order like the track pins, and its clock network is
-held to an 80 ps transition at every corner. The metal-only ECO stage (`make
-metal-eco`) connected a spare buffer on `r3`'s database in a trial, which
-rerouted 3 nets and moved no cell; its sign-off with
-`signoff/v0f_eco.toml` gave `SIGNOFF PASS v0f: 30 passed`, with `frozen` at 0
-cells added, removed, resized or moved (record, section 6).
+Release 1.3 has release 1.2's ports, outline, targets, spare islands and
+clock tree, with two mends of the RTL. Every run-time assertion now rests
+from a rise of `scan_en` until the next reset, as the selection unit's
+already did, so a switch to scan in mid-operation fails none. The lane
+scheduler reads the next pair's track words while the pair before waits
+for its constants, and holds `LANES + 1` pairs from the start of their
+constants to their admission, so the pair staging keeps one pair every 5
+cycles at two lanes (one every 6.67 before). The directed testbench (`make
+directed`) checks both at the ports, and both of its tests failed on
+release 1.2's RTL.
 
-![routed layout of release 1.2](runs/release_1_2_route.png)
+![routed layout of release 1.3, run r4](runs/release_1_3_route.png)
 
-![spare islands over the placement of release 1.2](runs/release_1_2_spares.png)
-
-## Targets and results of release 1.2
+## Targets and results of release 1.3
 
 Timing, clock, power and drop figures rest on the typical-only SRAM views
-with a 10% derate, so they are estimates. Release 1.1's figures are those
-of its run `r2`.
+with a 10% derate, so they are estimates. Release 1.2's figures are those
+of its run `r3`, on another machine.
 
-| target | limit | release 1.2 (`r3`) | release 1.1 (`r2`) | state |
+| target | limit | release 1.3 (`r4`) | release 1.2 (`r3`) | state |
 |---|---|---|---|---|
-| core clock at SS, `func` | slack >= 0 at sign-off | +5.188 ps; TT +132.1, FF +181.4 ps | +6.683 ps | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | +3.618 ps at FF; +25.9 at SS, +14.3 at TT | +3.266 ps | met |
-| `clk` insertion, each corner | <= 350 ps | SS 307.6, TT 250.0, FF 221.1 ps | 284.1, 231.8, 205.6 | met |
-| `clk` skew (late spread, one derate) | <= 80 ps | SS 55.3, TT 49.0, FF 46.7 ps | 39.9, 34.5, 32.5 | met |
-| `clk` skew with early and late derates | reported | SS 92.0, TT 77.1, FF 70.6 ps | 76.6, 63.1, 57.1 | reported |
-| clock transition, every `clk` and `pclk` pin | <= 80 ps at each corner | `clk` SS 76.0, TT 66.7, FF 64.7 ps; `pclk` 65.8, 52.2, 47.1 | 92.8 ps at SS (quarter buffer input) | met (own check; see below) |
-| spare cells | about 1% of placed cells, within 25 um | 1,320 in 64 islands (990 logic, 202 flops, 128 ties), 177.4 um2, reach 24.2 um | none | met |
-| outer buses in bit order | floorplan check | track, result, APB and scan pass | track only | met |
-| step slot use (workload) | >= 95% | 99.16% | 99.16% | met |
+| core clock at SS, `func` | slack >= 0 at sign-off | +6.751 ps; TT +131.3, FF +191.4 ps | +5.188 ps | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | +4.536 ps at FF; +27.3 at SS, +13.6 at TT | +3.618 ps | met |
+| `clk` insertion, each corner | <= 350 ps | SS 303.7, TT 245.6, FF 216.8 ps | 307.6, 250.0, 221.1 | met |
+| `clk` skew (late spread, one derate) | <= 80 ps | SS 47.5, TT 41.2, FF 39.4 ps | 55.3, 49.0, 46.7 | met |
+| `clk` skew with early and late derates | reported | SS 84.5, TT 70.0, FF 63.8 ps | 92.0, 77.1, 70.6 | reported |
+| clock transition, every `clk` and `pclk` pin | <= 80 ps at each corner | `clk` SS 81.2, TT 75.0, FF 74.3 ps (at `clock_clk_tap_56/A`); `pclk` 50.6, 39.2, 34.7 | `clk` 76.0, 66.7, 64.7; `pclk` 65.8, 52.2, 47.1 | missed at SS by 1.2 ps (own check) |
+| spare cells | about 1% of placed cells, within 25 um | 1,344 in 64 islands (1,010 logic, 206 flops, 128 ties), 180.8 um2, reach 24.2 um | 1,320 in 64 islands, 177.4 um2, reach 24.2 um | met |
+| outer buses in bit order | floorplan check | track, result, APB and scan pass | same | met |
+| step slot use (workload) | >= 95% | 99.16% (98.01% at `LANES = 2`) | 99.16% (96.40% at `LANES = 2`) | met |
+| one-step pair, `LANES = 2` (directed `pair_rate`) | 8n/L = 4 cycles; staging pace 5 | 5.000 cycles | 6.667 cycles | 5 met, 4 missed (see below) |
+| scan entry, assertions on (directed `scan_entry`) | no assertion fails | passes at `LANES = 1` and `2` | fails at both | met |
 | step latency, fixed | <= 40 cycles | 36 cycles for each of 10,204 steps | 36 | met |
-| synthesized cells | about 50,000 (estimate); <= 1.5 x 140,000 | 128,582 | 128,582 | over the estimate |
-| placed cells, standard-cell area | | 134,654; 18,814.9 um2 | 133,208; 18,600.1 um2 | |
+| synthesized cells | about 50,000 (estimate); <= 1.5 x 140,000 | 126,145 | 128,582 | over the estimate |
+| placed cells, standard-cell area | | 132,220; 18,541.8 um2 | 134,654; 18,814.9 um2 | |
 | die | 53,850 to 54,000 um2 (locked goal) | 274.320 x 196.560 um, 53,920.3 um2 | same | met |
-| utilization | 53% within one point | 53.84% (53.51% without spares) | 53.44% | met |
-| power (workload, TT) | | 83.58 mW | 82.80 mW | |
-| wire length | | 784,448 um | 786,707 um | |
-| SLVT share | <= 25% | 2.08% | 2.09% | met |
-| static IR drop | <= 3% | 0.876% VDD, 0.754% VSS, at the pair FIFO SRAM | 0.874%, 0.752% | met |
-| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0; five more draws also 0 | 0 and 0 | met |
-| scan chains, scan shift, four-state | own checks | all pass (17,839 scan flops, spare flops included) | all pass | met |
-| bench, coverage, mutants | 9 runs; 90%; 85% and 70% | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | same | met |
-| sign-off verdicts | SIGNOFF PASS | `make signoff` and `--release` both `SIGNOFF PASS` | both `SIGNOFF PASS` | met |
+| utilization | 53% within one point | 53.33% (52.98% without spares) | 53.84% (53.51% without spares) | met |
+| power (workload, TT) | | 83.22 mW | 83.58 mW | |
+| wire length | | 769,291 um | 784,448 um | |
+| SLVT share | <= 25% | 2.01% | 2.08% | met |
+| static IR drop | <= 3% | 0.876% VDD, 0.754% VSS, at the pair FIFO SRAM | 0.876% VDD, 0.754% VSS | met |
+| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0; one more draw also 0 | 0 and 0; five more draws also 0 | met |
+| scan chains, scan shift, four-state | own checks | all pass (17,797 scan flops, spare flops included) | all pass (17,839 scan flops) | met |
+| bench, coverage, mutants | 9 runs; 90%; 85% and 70% | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | met |
+| sign-off verdict | SIGNOFF PASS | `SIGNOFF FAIL` (`rtl`); own check `clock-tree` fails | `make signoff` and `--release` both `SIGNOFF PASS` | missed |
+
+At `LANES = 2` a pair that ends after one step costs 5 cycles, not the
+requirements' 8n/L = 4: the staging's constants multiplier takes one pair
+every 5 cycles (specification, section 6.1), and the directed test
+`pair_rate` measures 5.000. Pairs of two or more steps cost 8n/2 cycles.
+The built layout is at `LANES = 1`, where one-step pairs cost 8 cycles.
 
 The cell count is far above the estimate of about 50,000 because the
 specification's arithmetic is exact (specification, section 13): the
@@ -75,16 +82,23 @@ selection unit and the lane with its scheduler are each over 39,000 cells.
 The clock transition limit stands in both SDCs, but sign-off's electrical
 check reports no clock pin against it (OpenSTA's slew report leaves the
 clock-path limit out), so it is a `tool:` row in `signoff/pending` and the
-own clock tree check judges it at each corner.
+own clock tree check judges it at each corner. On `r4` the electrical
+check passed while `clock_clk_tap_56/A` reads 81.2 ps at SS, so the tool
+still leaves the limit out.
 
 ## Rebuild and check
 
-- Release 1.2: clone, `git checkout 4989240`, link `build/` to an empty
-  folder, `make signoff SIGNOFF_FLAGS=--record` (about 3 hours on 15
-  cores), then `signoff run signoff/v0f.toml --release -j 8 --out
-  build/signoff/v0f.release`. The lock folder must stand beside the clone
-  for the lock check. The ECO trial then runs from a later commit with
-  `make metal-eco` and `make metal-eco-signoff` on that result.
+- Release 1.3: clone, `git checkout b025109`, link `build/` to an empty
+  folder, `make signoff SIGNOFF_FLAGS=--record` (about 5 hours on
+  this machine), then `make directed` (the directed testbench joined the
+  own checks after `b025109`). The lock folder must stand beside the clone
+  for the lock check.
+- Release 1.2: the same from commit `4989240` (record
+  `runs/release_1_2.rst`), then `signoff run signoff/v0f.toml --release -j
+  8 --out build/signoff/v0f.release`. Its ECO trial,
+  `eco/trial_spare_buffer.patch`, fits release 1.2's database only: it
+  runs with `make metal-eco` and `make metal-eco-signoff` at commit
+  `9f9541e` on that result, and release 1.3 does not use it.
 - Release 1.1: the same from commit `5caef8e` (record
   `runs/release_1_1.rst`).
 - Release 1.0: the same from commit `757fd86` (record
@@ -92,26 +106,39 @@ own clock tree check judges it at each corner.
   holds release 1.1's outline, so its `lock` check fails against
   `757fd86`'s limits; release 1.0's `make signoff` ran with no lock folder
   beside the clone.
-- The test command is `bash .ci/run` (about 20 minutes).
+- The test command is `bash .ci/run` (about 20 to 30 minutes).
 
 ## What is open or weak
 
+- Release 1.3 is not signed off. The sign-off `rtl` check fails on `r4`
+  (1,260 registers behind six that it cannot partner, cause not yet found)
+  and the own clock tree check fails at SS (81.2 ps at one tap input), both
+  in `signoff/pending`. So the release bars (`--release`) were not run and
+  no hand-off views were made from `r4`. The clock branch needs a larger
+  driver or a split, by a placement and routing ECO on the routed database,
+  and then a new sign-off; neither ran in this session.
+- At `LANES = 2` one-step pairs cost 5 cycles against the requirements'
+  8n/L = 4 (directed `pair_rate`: 5.000), because the staging's constants
+  multiplier takes a pair every 5 cycles. The layout is built at
+  `LANES = 1`, where they cost 8.
 - Sign-off's electrical check reports no clock pin against the SDCs'
-  80 ps clock-path transition limit: OpenSTA's slew report leaves that limit
-  out, and listed no clock pin over it even at 60 ps on `r3`, where the
-  worst reads 76.0 ps at SS. It stands as a `tool:` row in
-  `signoff/pending`, and the own clock tree check, in the commits after
-  `4989240`, judges the worst clock transition at each corner against
-  80 ps; `r3` passes it.
+  80 ps clock-path transition limit (OpenSTA's slew report leaves that
+  limit out). On `r4` it passed while one tap input reads 81.2 ps at SS.
+  It stands as a `tool:` row in `signoff/pending`, and the own clock tree check judges the worst clock transition at each
+  corner against 80 ps instead.
 - Every timing figure rests on the typical-only SRAM views with a 10%
   derate, so the slack, clock and port figures are estimates; the SRAM
   power and the static drop are estimates too.
-- The sign-off DRC judges 112 of the die's 560 windows a draw; six draws
-  ran on `r3`, and windows that none took are unjudged.
+- The sign-off DRC judges 112 of the die's 560 windows a draw. One draw
+  ran on `r4` in the sign-off run and a second (`--seed 1`) beside it, and
+  windows that neither took are unjudged.
 - The sign-off mutant draw leaves two survivors in the shared selection
   unit (28 of 30). The unit bench runs `saturated1` and `carries1` catch
   both, each seen to fail on its mutant, but the sign-off command counts
   only the top-level bench, which is locked.
+- The locked top-level testbench's comment gives the drain at a boundary
+  as at most 24 slots; the specification (section 7) now derives at most
+  27 at one lane and 63 at two. The bench is locked and was not changed.
 - The ECO repairs the `clk` input ports with 10 ps more hold margin than
   other paths, because the SDC's reference pin for the port budgets is
   picked per session and the ECO's two-corner session picks another pin
@@ -119,16 +146,16 @@ own clock tree check judges it at each corner.
   pick itself is not aligned.
 - No rule keeps two clock buffers off one rail end beside a macro halo. In
   the 1.1 candidate's run `c14` that raised the static drop to 1.016%
-  (specification, section 16.3); `r3` reads 0.876%.
+  (specification, section 16.3); `r4` reads 0.876%.
 - The spare flops are not dont_touch, since the tree stage reconnects
   their clock pins; only the own check `spares` would see one resized by
-  repair (none was in `r3`).
+  repair.
 - The metal-only ECO stage's result checks (markers, antenna, moved cells,
   changed wires, wires outside their guides) have not been seen to fail on
-  a bad input; only its patch reader has (`make metal-eco-bad`).
-- The `clk` skew with both derates reads 92.0 ps at SS on `r3` (76.6 on
-  `r2`); no limit judges it, and the 80 ps limit on the late spread (55.3 ps)
-  is met.
+  a bad input; only its patch reader has (`make metal-eco-bad`). It has
+  not run on release 1.3's database.
+- The `clk` skew with both derates reads 84.5 ps at SS on `r4`; no
+  limit judges it, and the 80 ps limit on the late spread is met.
 - The area aims of the 1.1 work were missed: the selection unit lost 30% of
   its cells, not half, and the block 12,184 synthesized cells, not 20,000
   (`doc/area_breakdown.rst`, `runs/selection_trial.rst`).
@@ -140,11 +167,21 @@ own clock tree check judges it at each corner.
 Closed: the specification, interface specification and design review; the
 reference model and its cases; the RTL at `LANES = 1`, with release 1.0's
 selection unit kept for `LANES = 2` (`make sim-lanes2`, `make
-synth-lanes2`); the testbenches, unit benches and own checks, each with a
-failing twin; the flow from RTL to GDS under make, spare islands included;
-the metal-only ECO stage and its trial; the hand-off views and their
-read-back; releases 1.0, 1.1 and 1.2. The design is flat, so there is no
-hierarchy and no flat-timing script.
+synth-lanes2`); the testbenches, the directed testbench, unit benches and
+own checks, each with a failing twin; the flow from RTL to GDS under make,
+spare islands included; the metal-only ECO stage and its trial on release
+1.2; the hand-off views and their read-back; releases 1.0 to 1.3. The
+design is flat, so there is no hierarchy and no flat-timing script.
+
+## Release 1.2
+
+Release 1.2 (run `r3`, commit `4989240`) stays released: `make signoff`
+gave `SIGNOFF PASS v0f: 28 passed` and `--release` `SIGNOFF PASS v0f: 29
+passed`, from an empty `build/`, and five more DRC draws passed. It has
+release 1.3's ports, outline and spare islands with the RTL before the two
+mends. Its record, targets and pictures are `runs/release_1_2.rst`,
+`runs/release_1_2_route.png` and `runs/release_1_2_spares.png`, with the
+ECO trial in section 6 of the record.
 
 ## Release 1.1
 
@@ -195,7 +232,7 @@ ImageMagick and GNU make.
 | `bash .ci/run` | the test command: model self-check, the directed testbench, bench, coverage and mutants on the RTL, flow through placement with its checks, the scan chain check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement with cloning and scan, each stage rerun only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, global and detailed routing, the ECO stage and the SLVT swap on the routed database, fill and the GDS, with the routed picture |
-| `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (now release 1.2's figures, run `r3`; earlier releases' are in their commits) |
+| `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (it holds release 1.2's figures, run `r3`, the last signed-off release; earlier releases' are in their commits, and `r4`'s are in its record) |
 | `signoff run signoff/v0f.toml --release -j 8 --out build/signoff/v0f.release` | the release bars on the result of `make signoff` |
 | `make handoff`, `handoff-readback`, `handoff-readback-bad` | the hand-off views in `build/handoff/` and their read-back |
 | `make stage-table RUN=... COMMIT=...` | lane 0's stages with SS setup and FF hold slack on the sign-off parasitics |
