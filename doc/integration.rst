@@ -17,17 +17,19 @@ fitter, which abuts the west edge, and records go to the event builder
 across a channel on the east edge. APB, both clocks, both resets and the
 scan ports are on the south edge.
 
-These notes describe release 1.2, signed off in run r3 (commit
-``4989240``, section 9). It has the function, the ports and the outline of
-release 1.1. Its base layers hold spare cells for metal-only ECOs (section
-11), its result, APB and scan buses stand in bit order like its track pins
-(section 2.2), and its clock network switches within 80 ps at every corner
-(section 4). Run r3 built every stage from an empty build folder, and each
-figure below names the run that gave it. Releases 1.1 (run r2) and 1.0
-(runs f5 and r1) keep their figures in their run records, and they appear
-here only where the text compares. The timing, clock, power and drop
-figures rest on the typical-only SRAM views (section 8), so they are
-estimates.
+These notes describe release 1.3, built in run r4 and not signed off (commit
+``b025109``, section 9). It has the function, the ports and the outline of
+release 1.1. Its RTL carries two mends over release 1.2: the run-time
+assertions rest from a rise of ``scan_en`` until the next reset, and the pair
+staging keeps one pair every 5 cycles at two lanes. Its base layers hold spare
+cells for metal-only ECOs (section 11), its result, APB and scan buses stand
+in bit order like its track pins (section 2.2), and its clock network must
+switch within 80 ps at every corner, which run r4 misses at SS (section 4).
+Run r4 built every stage from an empty build folder, and each figure below
+names the run that gave it. Releases 1.2 (run r3), 1.1 (run r2) and 1.0
+(runs f5 and r1) keep their figures in their run records, and they appear here
+only where the text compares. The timing, clock, power and drop figures rest
+on the typical-only SRAM views (section 8), so they are estimates.
 
 2. Outline and pins
 ===================
@@ -44,16 +46,17 @@ item                       value
 =========================  ============================================
 die                        274.320 x 196.560 um, 53,920.3 um2
 core                       272.160 x 194.400 um from (1.080, 1.080)
-utilization                53.8% with the spare cells, 53.5% without (run r3)
+utilization                53.3% with the spare cells, 53.0% without (run r4)
 SRAMs                      ten, in one row along the north edge
 signal layers              M1 to M7, pins on M5 to M7
 supply                     M8 mesh inside the block, M9 straps as pins
 =========================  ============================================
 
-Run r3 measured this die and core, which are release 1.1's. The die of release 1.0 was
-282.636 x 202.500 um (57,233.8 um2), so a chip floorplan made for it must
-be redone, and every pin has moved (section 2.2). The block uses all nine
-metal layers over its whole outline, so the chip routes nothing across it.
+Run r4 measured this die and core, which are release 1.1's. The die of
+release 1.0 was 282.636 x 202.500 um (57,233.8 um2), so a chip floorplan made
+for it must be redone, and every pin has moved (section 2.2). The block uses
+all nine metal layers over its whole outline, so the chip routes nothing
+across it.
 
 2.2 Signal pins
 ---------------
@@ -63,7 +66,7 @@ the pin's center along its edge (y on the west and east edges, x on the
 south edge), and a bus takes one row for each run of contiguous bits. The
 bit order tells whether the bits rise with the position, fall with it or
 follow no order. The table was written by ``scripts/pin_table.tcl`` (``make
-pin-table``) from the final database of run r3 (commit ``4989240``). The
+pin-table``) from the final database of run r4 (commit ``b025109``). The
 pins are placed with the floorplan, and no later stage moves them.
 
 =====  =====  ===================  ===  ====  ==================  =============  =============
@@ -116,7 +119,7 @@ registers are 32-bit words on word addresses and none is wider than 24 bits.
 
 The supply pins are upright M9 straps over the full core height, listed
 below. The table was written by the same script from the same database
-(run r3).
+(run r4).
 
 =======  =====  ======  ==========  ==========  ==================  ==================
 net      layer  straps  width (um)  pitch (um)  centers             extent
@@ -143,7 +146,7 @@ change sides within each pair.
 
 The block's share of the static drop is the drop inside the block with ideal
 sources along all 28 M9 straps, at the power of the testbench workload at TT
-(0.7 V). The sign-off figures of run r3 are listed below. They rest on
+(0.7 V). The sign-off figures of run r4 are listed below. They rest on
 the fixed SRAM powers and the typical-only SRAM views, so they are
 estimates (section 8).
 
@@ -154,8 +157,8 @@ VDD     0.88%   6.13     3%     ``u_pair_fifo`` (54.70, 174.62)
 VSS     0.75%   5.28     3%     ``u_pair_fifo`` (54.70, 174.24)
 ======  ======  =======  =====  ========================================
 
-The power behind these figures is 83.6 mW (run r3, against 82.8 mW in
-release 1.1), about 118 mA on each rail, with 3.0 mW for each 256x128
+The power behind these figures is 83.2 mW (run r4, against 83.6 mW in
+release 1.2), about 119 mA on each rail, with 3.0 mW for each 256x128
 SRAM, 2.0 mW for each 256x64 and 1.2 mW for the 256x32 added to the
 workload's power. Because the sources are ideal along the whole length of
 each strap, the drop of the chip's bumps, its grid and the M9 straps between
@@ -187,7 +190,7 @@ The mean arrival over the registers is the reference of the port budgets
 (section 5), and the port spread is the farthest that a register on a port
 path lies from that mean. The figures below, all in ps, come from the
 project's clock tree check (insertion and both skews) and from sign-off
-(mean and port spread), both on the sign-off parasitics of run r3. The
+(mean and port spread), both on the sign-off parasitics of run r4. The
 SRAM clock pins are sinks of the tree, so every figure is an estimate
 (section 8).
 
@@ -195,16 +198,16 @@ SRAM clock pins are sinks of the tree, so every figure is an estimate
 clock  corner  mean   insertion  skew   skew with     port spread
                                         derates
 =====  ======  =====  =========  =====  ============  ===========
-clk    SS      261.4  307.6      55.3   92.0          27.4
-clk    TT      210.9  250.0      49.0   77.1          24.0
-clk    FF      184.7  221.1      46.7   70.6          22.2
-pclk   SS      151.6  179.5      30.2   55.9          15.1
-pclk   TT      113.1  135.5      24.4   42.8          11.2
-pclk   FF      91.7   111.3      22.7   36.5          10.3
+clk    SS      257.9  303.7      47.5   84.5          15.5
+clk    TT      207.5  245.6      41.2   70.0          12.6
+clk    FF      181.4  216.8      39.4   63.8          11.1
+pclk   SS      140.5  161.9      26.0   48.7          15.9
+pclk   TT      104.2  120.2      19.9   35.9          11.9
+pclk   FF      84.0   97.0       16.5   29.0          9.7
 =====  ======  =====  =========  =====  ============  ===========
 
 The ``clk`` tree must keep its insertion within 350 ps and its skew within
-80 ps at each corner, and in run r3 it does at every corner. Sign-off
+80 ps at each corner, and in run r4 it does at every corner. Sign-off
 allows a port spread of 45.5 ps on ``clk`` and 500 ps on ``pclk``. Each
 clock port drives a root buffer just inside the core, and the block is
 timed with a ``BUFx2_ASAP7_75t_L`` driving the port, so its figures start
@@ -214,23 +217,24 @@ Every pin of the ``clk`` and ``pclk`` networks, tree cells and sinks alike,
 must switch within 80 ps at every corner (specification, section 18). The
 clock tree check judges the worst one, and sign-off's slew check leaves the
 SDCs' clock-path limit out, so a chip that times the block must judge it
-the same way. The worst input slews of run r3, in ps, by level of the
+the same way. The worst input slews of run r4, in ps, by level of the
 ``clk`` tree, and the worst clock transition of each clock:
 
 =======================  ====  ====  ====
 level                    SS    TT    FF
 =======================  ====  ====  ====
-centre                   47.2  45.6  46.0
-half                     49.2  45.7  45.2
-quarter                  30.2  26.9  26.6
-branch                   55.9  52.4  52.2
-tap                      63.4  57.5  56.1
-worst ``clk`` pin        76.0  66.7  64.7
-worst ``pclk`` pin       65.8  52.2  47.1
+centre                   46.9  45.3  45.8
+half                     47.2  43.8  43.5
+quarter                  29.3  26.0  25.6
+branch                   51.7  49.0  49.2
+tap                      81.2  75.0  74.3
+worst ``clk`` pin        81.2  75.0  74.3
+worst ``pclk`` pin       50.6  39.2  34.7
 =======================  ====  ====  ====
 
-The worst ``clk`` pin is the clock input of the gate copy
-``u_track_pos1.u_request_gate.u_icg_5`` at every corner.
+The worst ``clk`` pin is the input of the tap buffer
+``clock_clk_tap_56`` at every corner. At SS it reads 81.2 ps, over the
+80 ps limit, so the clock tree check of run r4 fails there.
 
 4.2 Balance with the fitter and the event builder
 -------------------------------------------------
@@ -252,7 +256,7 @@ timing and takes nothing from the chip.
 
 The chip can plan its trees on the limits of 350 ps insertion and 80 ps
 skew, but the balance is set on the measured mean insertion of the block at
-each corner. The figures of section 4.1 are those of release 1.2 (run r3).
+each corner. The figures of section 4.1 are those of release 1.3 (run r4).
 ``pclk`` is balanced in the same way against the APB master, where the 5 ns
 budgets leave far more room.
 
@@ -318,7 +322,7 @@ leaves the core running with its working settings, and a ``rst_n`` alone
 leaves the APB side running, with its staged settings in use only after the
 next apply. A transfer in progress when a reset is asserted is discarded,
 as the interface specification (section 4) describes. After both resets no
-control output is unknown (run r3, four-state check). ``res_data`` stays
+control output is unknown (run r4, four-state check). ``res_data`` stays
 unknown until the first record and must be read only with ``res_valid``.
 
 7. Scan
@@ -329,26 +333,26 @@ Every register is on one of eight chains, and chain ``n`` runs from
 which also opens the clock gates, at 100 MHz on both clocks. Capture runs
 in the ``func`` mode with ``scan_en`` low. No chain crosses between the
 clocks. The scan flops have only an inverted output, so a chain with an odd
-count of flops gives its input back inverted. The chains hold the 202 spare
-flops too (section 11). They are listed below (run r3).
+count of flops gives its input back inverted. The chains hold the 206 spare
+flops too (section 11). They are listed below (run r4).
 
 =====  ========  =====  ===========
 chain  clock     flops  scan_out
 =====  ========  =====  ===========
-0      ``clk``   2,465  inverted
-1      ``clk``   2,465  inverted
-2      ``clk``   2,465  inverted
-3      ``clk``   2,465  inverted
-4      ``clk``   2,465  inverted
-5      ``clk``   2,465  inverted
-6      ``clk``   2,466  true
+0      ``clk``   2,459  inverted
+1      ``clk``   2,459  inverted
+2      ``clk``   2,459  inverted
+3      ``clk``   2,459  inverted
+4      ``clk``   2,459  inverted
+5      ``clk``   2,459  inverted
+6      ``clk``   2,460  true
 7      ``pclk``  583    inverted
 =====  ========  =====  ===========
 
-A full load takes 2,466 ``clk`` cycles (24.7 us at 100 MHz), and chain 7
+A full load takes 2,460 ``clk`` cycles (24.6 us at 100 MHz), and chain 7
 shifts in 583 ``pclk`` cycles over the same time. The flow writes the order
 of each chain, from ``scan_in`` to ``scan_out``, beside the database. Each
-chain shifted a pattern through the routed netlist of run r3 in
+chain shifted a pattern through the routed netlist of run r4 in
 simulation.
 
 The kit's clock gates (``ICGx*``) carry a ``when`` condition on their
@@ -376,29 +380,36 @@ checked against a slow or a fast SRAM view.
 9. Sign-off and what it leaves out
 ==================================
 
-Release 1.2 is signed off in run r3, which built every stage from an empty
-build folder. The sign-off command gave ``SIGNOFF PASS v0f: 28 passed``
-inside ``make signoff``, every own check of the project passed on the same
-database, and the release bars gave ``SIGNOFF PASS v0f: 29 passed``. Setup at SS in ``func`` holds
-with +5.2 ps and hold with +3.6 ps at FF, and every port budget is met
+Release 1.3 is not signed off. Run r4 built every stage from an empty build
+folder, and the sign-off command gave ``SIGNOFF FAIL v0f (not signed off): 27
+passed; failed: rtl`` inside ``make signoff``, while the own checks gave ``own
+checks FAIL: clock-tree`` (the clock transition at SS, section 4.1). The
+``rtl`` check found 1,260 of 17,701 registers whose next states differ from
+the RTL, and it traces every difference to registers without a partner: 6 of
+the RTL, in the pair FIFO and the pair generator, and 26 of the final netlist,
+among them the copies made by register cloning (specification, section 17.1).
+The release bars (``--release``) were not run on run r4. Release 1.2 passed
+them in run r3 (``SIGNOFF PASS v0f: 29 passed``). Setup at SS in ``func``
+holds with +6.8 ps and hold with +4.5 ps at FF, and every port budget is met
 (estimates on the typical-only SRAM views). What the sign-off does not
 cover, and what the chip team must therefore keep in mind, is listed below.
 
 ===========================  =================================================
-item                         state (run r3)
+item                         state (run r4)
 ===========================  =================================================
 SRAM timing views            typical only, so every timing figure is an
                              estimate (section 8)
 DRC                          judged on 112 of the die's 560 windows a draw;
-                             the sign-off's draw and five more passed, and
+                             the sign-off's draw passed, the five
+                             more draws were run on r3 alone, and
                              windows that no draw took are unjudged
 SPEF of each corner          the kit has one extraction rule set, so the
                              three corners share one nominal extraction
                              (section 10)
 clock transition             the SDCs' 80 ps clock-path limit is left out by
                              the slew report that sign-off reads; the
-                             project's clock tree check judges it (76.0 ps
-                             at SS, section 4.1)
+                             project's clock tree check judges it and
+                             fails at SS (81.2 ps, section 4.1)
 ===========================  =================================================
 
 10. Hand-off views
@@ -443,7 +454,8 @@ fault in each view (a netlist without ``trk_last``, a SPEF without one net,
 an abstract whose M5 obstruction ends 0.5 um short of the top edge, and the
 SS model under the FF name) and must see each one caught.
 
-On run r3's database all twelve slacks matched sign-off's within 0.00 ps,
+The read-back was not run on run r4. On run r3's database all twelve
+slacks matched sign-off's within 0.00 ps,
 among them setup at SS in ``func`` (+5.188 ps against +5.188 ps) and hold at
 FF (+3.618 ps against +3.618 ps), and ``make handoff-readback-bad`` caught
 each of the four faults.
@@ -451,7 +463,7 @@ each of the four faults.
 11. Spare cells
 ===============
 
-The base layers hold 1,320 spare cells in 64 islands for metal-only ECOs
+The base layers hold 1,344 spare cells in 64 islands for metal-only ECOs
 (specification, section 20). Each island has one TIEHIx1 and one TIELOx1
 cell, on which the inputs of its logic spares are tied, and spare flops.
 The logic spares are LVT NAND2x1, NOR2x1, INVx1, INVx2, AOI21x1, OAI21x1,
@@ -460,18 +472,18 @@ a dense one, whose outputs are open. The spare flops are SDFHx1 with ``D``
 tied low, two in a standard island and four in a dense one, on the ``clk``
 tree. One island beside the register file holds four spare flops on
 ``pclk``. The spare flops stand in the scan chains like any other register.
-The islands are listed below by kind.
+The islands of run r4 are listed below by kind.
 
 ==========  =======  =================  =============
 kind        islands  cells an island    spare flops
 ==========  =======  =================  =============
-standard    27       16                 2
-dense       36       30                 4
+standard    25       16                 2
+dense       38       30                 4
 ``pclk``    1        6                  4
 ==========  =======  =================  =============
 
 Every row point lies within 24.2 um of an island, and the spares take
-177.4 um2. ``doc/spare_map.txt`` is the spare map of the release, written by
+180.8 um2. ``doc/spare_map.txt`` is the spare map of the release, written by
 the placement stage (``flow/spares.tcl``). Its ``island`` lines give each
 island's point and kind, and its ``spare`` lines each spare's instance,
 cell, island, place, orientation, role (``logic``, ``flop``, ``tie_high`` or
@@ -515,4 +527,4 @@ is not a release (run record of release 1.2, section 6).
 Its sign-off with ``signoff/v0f_eco.toml`` gave ``SIGNOFF PASS v0f: 30
 passed``, with the ``frozen`` check's figures at 0 cells added, removed,
 resized and moved, and 3 nets rerouted. The worst slack stayed that of the
-base (+5.188 ps of setup at SS, +3.618 ps of hold at FF).
+base, run r3 (+5.188 ps of setup at SS, +3.618 ps of hold at FF).

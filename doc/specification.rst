@@ -1458,7 +1458,10 @@ registered reset was not among them, and placement ended at -2.1 ps (TNS
 -6.0 ps). In release 1.2 (run r3), with the spare islands in the
 placement, 11 registers met it (worst slack -38.4 ps, TNS -389 ps) and
 received 84 copies, 55 of them for the registered reset, and placement
-ended at -1.8 ps (TNS -1.8 ps). These figures rest on the typical-only SRAM views and are
+ended at -1.8 ps (TNS -1.8 ps). In release 1.3 (run r4), 7 registers met
+it (worst slack -28.3 ps, TNS -942 ps) and received 20 copies,
+none of them for the registered reset, and placement ended at -1.5 ps
+(TNS -4.6 ps). These figures rest on the typical-only SRAM views and are
 estimates.
 
 17.2 Scan enable tree
@@ -1520,12 +1523,12 @@ difference move the arrival most, so it widens the skew toward the 80 ps
 limit and lengthens the insertion toward 350 ps. Both SDCs set the limit on
 the clock paths (``set_max_transition -clock_path``). OpenSTA's slew report,
 which sign-off's electrical check reads, leaves that limit out (with 60 ps in
-the SDC it lists no clock pin, while the worst reads 76.0 ps at SS in run
-r3), so the clock tree check judges the worst clock transition at each
-corner against 80 ps. In release 1.1 the far quarter buffer's
-input read 92.8 ps at SS (run r2), with every other clock pin under 80 ps,
-so the centre now drives two half buffers, each of which drives two
-quarter buffers.
+the SDC it listed no clock pin on run r3, while the worst read 76.0 ps at SS;
+the trial was not repeated on run r4, whose worst clock pin reads 81.2 ps at
+SS, over the limit), so the clock tree check judges the worst clock transition
+at each corner against 80 ps. In release 1.1 the far quarter buffer's input
+read 92.8 ps at SS (run r2), with every other clock pin under 80 ps, so the
+centre now drives two half buffers, each of which drives two quarter buffers.
 
 At the 1.1 outline the tree keeps its levels and cells. Its sinks fell by
 6% (17,792 flops and clock gates at synthesis, against 18,944 in release
@@ -1553,7 +1556,7 @@ port drives the centre buffer over the trunk.
 
 The levels of ``clk`` are listed in the following table, with the counts
 of run f4 (gate copies and balance buffers of both clocks). The half level
-came with release 1.2, and run r3 has 1,866 gate copies and 287 balance
+came with release 1.2, and run r4 has 1,796 gate copies and 301 balance
 buffers on ``clk``.
 
 =========================  ===================  =======  ======  ====================================
@@ -1613,7 +1616,8 @@ total                                                     303.4   243.7   210.3
 The budget is that of release 1.1. The half level of release 1.2 adds one
 BUFx24 stage and splits the centre's 66 fF load in two, which lengthens the
 mean register arrival by about 10 ps on placement parasitics at SS (297.8
-against 287.9 ps at the tree stage, run r3 against r2).
+against 287.9 ps at the tree stage, run r3 against r2, and 295.1 ps in
+run r4).
 
 Slew degradation along the wires adds about 13 ps at SS. The trunk nets
 are wider on M6 and M7 than the estimate assumes (section 18.5), so the
@@ -1780,11 +1784,11 @@ unit's name (``u_lane_scheduler``, ``u_selection_unit``), so a tile in which
 they are at least half of the registers at global placement gets the dense
 mix.
 
-The placement of the frozen RTL gives 64 islands (run r3): 36 dense, 27
-standard and the ``pclk`` island. They hold 1,320 spares with 177.4 um2 of
+The placement of release 1.3's RTL gives 64 islands (run r4): 38 dense, 25
+standard and the ``pclk`` island. They hold 1,344 spares with 180.8 um2 of
 cell area, about 1% of the 133,208 placed cells of release 1.1. On the
-unchanged outline they raise the utilization by 0.33 points, to 53.84% in
-run r3 (53.51% without them), inside the band of 52 to 54% (section 15.1).
+unchanged outline they raise the utilization by 0.35 points, to 53.33% in
+run r4 (52.98% without them), inside the band of 52 to 54% (section 15.1).
 
 20.4 Handling
 -------------

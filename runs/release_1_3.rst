@@ -135,8 +135,10 @@ and ``make directed`` on the same RTL::
     FAIL clock-tree: clk insertion, skew and transition at SS TT FF, failed at SS, on build/v0f/8_final.odb (build/own/clock_tree)
     pair_rate PASS: 2000 steps in 10000 cycles, 5.000 cycles a pair at 2 lanes, bound 5.0
 
-``make signoff`` runs the own checks again after the sign-off command; that
-second pass had not ended when this record was written.
+``make signoff`` ran the own checks again after the sign-off command, with
+the same results, and ended at 18:53 UTC with status 2::
+
+    own checks FAIL: clock-tree
 
 One more DRC draw (``signoff run signoff/v0f.toml --only drc --seed 1 -j
 3``) ran beside the sign-off::
