@@ -388,7 +388,9 @@ checks FAIL: clock-tree`` (the clock transition at SS, section 4.1). The
 the RTL, and it traces every difference to registers without a partner: 6 of
 the RTL, in the pair FIFO and the pair generator, and 26 of the final netlist,
 among them the copies made by register cloning (specification, section 17.1).
-The release bars (``--release``) were not run on run r4. Release 1.2 passed
+The same check passes on r4's floorplan database, and ``equiv`` passes the
+final netlist against the synthesized one, so the final netlist matches the
+RTL by those two proofs. The release bars (``--release``) were not run on run r4. Release 1.2 passed
 them in run r3 (``SIGNOFF PASS v0f: 29 passed``). Setup at SS in ``func``
 holds with +6.8 ps and hold with +4.5 ps at FF, and every port budget is met
 (estimates on the typical-only SRAM views). What the sign-off does not

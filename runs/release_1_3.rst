@@ -247,10 +247,22 @@ they feed, so every one lies behind the pair FIFO's pop. Release 1.2 passed
 the same check with the same pair FIFO and pair generator and with 13
 clones of ``u_lane_scheduler.event_set_q`` too. r4 is the first run in
 which the placement stage cloned ``u_pair_fifo.queue_head_q[0]``, and the
-mended fetch pops the pair FIFO on other conditions than before. Which of these breaks the
-matching, or whether a real difference lies behind it, was not found in
-this session, so the item is listed in ``signoff/pending`` without a cause
-and nothing was added to ``[[retimed]]``.
+mended fetch pops the pair FIFO on other conditions than before. The same check was run once more with ``files.odb`` pointed at r4's
+floorplan database, the synthesized netlist before placement (``signoff
+run signoff/v0f.toml --only rtl -j 4``, from a scratch copy of the
+configuration), and passed::
+
+    PASS  rtl          7 of 7 items passed, 544 s
+            note: not a full proof: 58 of 53788 compare points rest on 20000 random cycles (u_lane_scheduler.g_lane[0].u_lane.u_seed.product_q[10], ...)
+
+With ``equiv`` passing the final netlist against the synthesized one,
+those two proofs match the final netlist to the RTL, so the failure lies
+in the check's matching on the final netlist. A run on the placement
+database stopped in the check's own netlist reading (``Cannot add cell
+`\scan_enable_leaf_0' because a signal with the same name was already
+created``). What breaks the matching was not found, so the item stands in
+``signoff/pending`` as a ``tool:`` row, and nothing was added to
+``[[retimed]]``.
 
 7. Not run or open
 ==================

@@ -13,7 +13,7 @@ OpenROAD flow.
 **Release 1.3 is not signed off.** Its run `r4` (record
 `runs/release_1_3.rst`), a fresh clone of commit `b025109` with an empty
 `build/`, built every stage and ran `make signoff SIGNOFF_FLAGS=--record`.
-Its sign-off command gave `SIGNOFF FAIL v0f (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The `rtl` check, which matches the final netlist to the RTL register by register, could not partner six registers of the pair FIFO and the pair generator and so failed 1,260 registers behind the pair FIFO's pop; `equiv` and the bench on both netlists passed, and the cause is not yet found. The own clock tree check fails: one clock tap input,
+Its sign-off command gave `SIGNOFF FAIL v0f (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The `rtl` check, which matches the final netlist to the RTL register by register, could not partner six registers of the pair FIFO and the pair generator and so failed 1,260 registers behind the pair FIFO's pop. The same check passes on `r4`'s floorplan database (the synthesized netlist), and `equiv` passes the final netlist against that one, so by those two proofs the final netlist matches the RTL; the item stands as a `tool:` row in `signoff/pending` until the matching is understood. The own clock tree check fails: one clock tap input,
 `clock_clk_tap_56/A`, reads 81.2 ps at SS against the 80 ps clock-path
 transition limit (75.0 ps at TT and 74.3 ps at FF), where the branch buffer
 `clock_clk_branch_7` (BUFx16f, SLVT) drives eight taps over a long net. The
@@ -111,9 +111,10 @@ still leaves the limit out.
 ## What is open or weak
 
 - Release 1.3 is not signed off. The sign-off `rtl` check fails on `r4`
-  (1,260 registers behind six that it cannot partner, cause not yet found)
-  and the own clock tree check fails at SS (81.2 ps at one tap input), both
-  in `signoff/pending`. So the release bars (`--release`) were not run and
+  (1,260 registers behind six that it cannot partner; it passes on the
+  floorplan database, and `equiv` passes final against synthesized, so it
+  is a `tool:` row whose cause is not found) and the own clock tree check
+  fails at SS (81.2 ps at one tap input), both in `signoff/pending`. So the release bars (`--release`) were not run and
   no hand-off views were made from `r4`. The clock branch needs a larger
   driver or a split, by a placement and routing ECO on the routed database,
   and then a new sign-off; neither ran in this session.
@@ -156,6 +157,10 @@ still leaves the limit out.
   not run on release 1.3's database.
 - The `clk` skew with both derates reads 84.5 ps at SS on `r4`; no
   limit judges it, and the 80 ps limit on the late spread is met.
+- The integration notes (section 11) and the specification (section
+  20.1) give 16 and 30 cells for a standard and a dense island, while the
+  spare map holds 14 and 26 in `r3` and `r4`; the specification's chain
+  lengths in section 19 are an older run's. Neither was reconciled here.
 - The area aims of the 1.1 work were missed: the selection unit lost 30% of
   its cells, not half, and the block 12,184 synthesized cells, not 20,000
   (`doc/area_breakdown.rst`, `runs/selection_trial.rst`).
