@@ -175,7 +175,7 @@ selection unit kept for `LANES = 2` (`make sim-lanes2`, `make
 synth-lanes2`); the testbenches, the directed testbench, unit benches and
 own checks, each with a failing twin; the flow from RTL to GDS under make,
 spare islands included; the metal-only ECO stage and its trial on release
-1.2; the hand-off views and their read-back; releases 1.0 to 1.3. The
+1.2; the hand-off views and their read-back; releases 1.0 to 1.2. The
 design is flat, so there is no hierarchy and no flat-timing script.
 
 ## Release 1.2
