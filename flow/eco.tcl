@@ -105,6 +105,22 @@ set clock_driver_sizes {
     {BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 }
 
+# The SDCs hold every clock-path pin to 80 ps at each corner, so the inputs
+# of the tree's own cells and of the clock gates get the same treatment
+# with a margin of 5 ps. The worst of them, at SS, is the corner that binds.
+set clock_path_limit_ps 75.0
+set clock_path_pins {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^clock_} $name] && [$inst findITerm A] ne "NULL"} {
+        lappend clock_path_pins [list $inst A]
+    } elseif {[regexp {^ICG} $master_name]} {
+        lappend clock_path_pins [list $inst CLK]
+    }
+}
+utl::report "[llength $clock_path_pins] clock tree and clock gate inputs held to $clock_path_limit_ps ps"
+
 # A driver keeps its flavour: the tree's cells are SLVT, the pclk ones LVT.
 for {set round 1} {$round <= 3} {incr round} {
     set drivers [dict create]
@@ -120,6 +136,26 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
     }
+    set worst_path {}
+    foreach entry $clock_path_pins {
+        lassign $entry inst pin_name
+        set slew [get_property [get_pins "[$inst getName]/$pin_name"] slew_max]
+        if {![string is double -strict $slew]} {
+            error "clock slew at [$inst getName]/$pin_name could not be read ($slew)"
+        }
+        if {$worst_path eq {} || $slew > [lindex $worst_path 0]} {
+            set worst_path [list $slew "[$inst getName]/$pin_name"]
+        }
+        if {$slew > $clock_path_limit_ps} {
+            set driver [[[$inst findITerm $pin_name] getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] [$driver getInst]
+                utl::report [format "Clock path round %d: %.1f ps at %s/%s, driver %s (%s)" $round $slew \
+                    [$inst getName] $pin_name [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]]
+            }
+        }
+    }
+    utl::report [format "Clock path round %d: worst %.1f ps at %s" $round {*}$worst_path]
     set resized 0
     dict for {name driver} $drivers {
         if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] - size flavour]} {
@@ -133,7 +169,7 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
     }
-    utl::report "Clock slew round $round: [dict size $drivers] drivers over $clock_slew_limit_ps ps at SS, $resized upsized"
+    utl::report "Clock slew round $round: [dict size $drivers] drivers over $clock_slew_limit_ps ps at a register or $clock_path_limit_ps ps on the tree at SS, $resized upsized"
     if {$resized == 0} {
         break
     }
