@@ -479,8 +479,8 @@ The islands of run r4 are listed below by kind.
 ==========  =======  =================  =============
 kind        islands  cells an island    spare flops
 ==========  =======  =================  =============
-standard    25       16                 2
-dense       38       30                 4
+standard    25       14                 2
+dense       38       26                 4
 ``pclk``    1        6                  4
 ==========  =======  =================  =============
 

@@ -1693,13 +1693,15 @@ and any functional loads on the old port net move to a net of their own.
 Where a flop drove the port net directly, its output moves with those
 loads, and if it is also the new last flop, the new buffer is fed from the
 moved net. A chain whose order comes out
-unchanged keeps its links and its port driver. The chains hold these flops:
+unchanged keeps its links and its port driver. In run r4 the chains hold
+these flops:
 
 =======  ========  ======================
 chain    clock     flops
 =======  ========  ======================
-0 to 6   ``clk``   2,436 or 2,437 each
-7        ``pclk``  579
+0 to 5   ``clk``   2,459 each
+6        ``clk``   2,460
+7        ``pclk``  583
 =======  ========  ======================
 
 SDFH has only an inverted output, so a chain inverts once for each flop on
@@ -1742,7 +1744,7 @@ XOR2x1            parity, compare     1                 2
 AO22x1            2:1 mux             1                 2
 BUFx2, BUFx4      repeaters           1 each            2 each
 SDFHx1            register            2                 4
-total                                 16                30
+total                                 14                26
 ================  ==================  ================  =============
 
 Every spare is LVT, the flavour of the logic, because an ECO cannot change
