@@ -17,19 +17,22 @@ fitter, which abuts the west edge, and records go to the event builder
 across a channel on the east edge. APB, both clocks, both resets and the
 scan ports are on the south edge.
 
-These notes describe release 1.3, built in run r4 and not signed off (commit
-``b025109``, section 9). It has the function, the ports and the outline of
-release 1.1. Its RTL carries two mends over release 1.2: the run-time
-assertions rest from a rise of ``scan_en`` until the next reset, and the pair
-staging keeps one pair every 5 cycles at two lanes. Its base layers hold spare
-cells for metal-only ECOs (section 11), its result, APB and scan buses stand
-in bit order like its track pins (section 2.2), and its clock network must
-switch within 80 ps at every corner, which run r4 misses at SS (section 4).
-Run r4 built every stage from an empty build folder, and each figure below
-names the run that gave it. Releases 1.2 (run r3), 1.1 (run r2) and 1.0
-(runs f5 and r1) keep their figures in their run records, and they appear here
-only where the text compares. The timing, clock, power and drop figures rest
-on the typical-only SRAM views (section 8), so they are estimates.
+These notes describe release 1.3, run r5e, which is not signed off (section
+9). Its layout is that of run r5, built from commit ``13663ff``, with the
+metal-only patch of commit ``c705e49`` (section 12). It has the function, the
+ports and the outline of release 1.1. Its RTL carries two mends over
+release 1.2: the run-time assertions rest from a rise of ``scan_en`` until the
+next reset, and the pair staging keeps one pair every 5 cycles at two lanes.
+Its base layers hold spare cells for metal-only ECOs (section 11), its result,
+APB and scan buses stand in bit order like its track pins (section 2.2), and
+its clock network switches within 80 ps at every corner (section 4). Run r4
+(commit ``b025109``) built every stage from an empty build folder. Run r5 took
+its databases of stages 1 to 7, whose inputs are the same by content, and ran
+the ECO stage and the threshold-voltage swap again. Each figure below names
+the run that gave it. Releases 1.2 (run r3), 1.1 (run r2) and 1.0 (runs f5 and
+r1) keep their figures in their run records, and they appear here only where
+the text compares. The timing, clock, power and drop figures rest on the
+typical-only SRAM views (section 8), so they are estimates.
 
 2. Outline and pins
 ===================
@@ -46,13 +49,13 @@ item                       value
 =========================  ============================================
 die                        274.320 x 196.560 um, 53,920.3 um2
 core                       272.160 x 194.400 um from (1.080, 1.080)
-utilization                53.3% with the spare cells, 53.0% without (run r4)
+utilization                53.3% with the spare cells, 53.0% without (run r5e)
 SRAMs                      ten, in one row along the north edge
 signal layers              M1 to M7, pins on M5 to M7
 supply                     M8 mesh inside the block, M9 straps as pins
 =========================  ============================================
 
-Run r4 measured this die and core, which are release 1.1's. The die of
+Run r5e measured this die and core, which are release 1.1's. The die of
 release 1.0 was 282.636 x 202.500 um (57,233.8 um2), so a chip floorplan made
 for it must be redone, and every pin has moved (section 2.2). The block uses
 all nine metal layers over its whole outline, so the chip routes nothing
@@ -66,7 +69,7 @@ the pin's center along its edge (y on the west and east edges, x on the
 south edge), and a bus takes one row for each run of contiguous bits. The
 bit order tells whether the bits rise with the position, fall with it or
 follow no order. The table was written by ``scripts/pin_table.tcl`` (``make
-pin-table``) from the final database of run r4 (commit ``b025109``). The
+pin-table``) from the final database of run r5e (commit ``c705e49``). The
 pins are placed with the floorplan, and no later stage moves them.
 
 =====  =====  ===================  ===  ====  ==================  =============  =============
@@ -119,7 +122,7 @@ registers are 32-bit words on word addresses and none is wider than 24 bits.
 
 The supply pins are upright M9 straps over the full core height, listed
 below. The table was written by the same script from the same database
-(run r4).
+(run r5e).
 
 =======  =====  ======  ==========  ==========  ==================  ==================
 net      layer  straps  width (um)  pitch (um)  centers             extent
@@ -146,7 +149,7 @@ change sides within each pair.
 
 The block's share of the static drop is the drop inside the block with ideal
 sources along all 28 M9 straps, at the power of the testbench workload at TT
-(0.7 V). The sign-off figures of run r4 are listed below. They rest on
+(0.7 V). The sign-off figures of run r5e are listed below. They rest on
 the fixed SRAM powers and the typical-only SRAM views, so they are
 estimates (section 8).
 
@@ -157,7 +160,7 @@ VDD     0.88%   6.13     3%     ``u_pair_fifo`` (54.70, 174.62)
 VSS     0.75%   5.28     3%     ``u_pair_fifo`` (54.70, 174.24)
 ======  ======  =======  =====  ========================================
 
-The power behind these figures is 83.2 mW (run r4, against 83.6 mW in
+The power behind these figures is 83.2 mW (run r5e, against 83.6 mW in
 release 1.2), about 119 mA on each rail, with 3.0 mW for each 256x128
 SRAM, 2.0 mW for each 256x64 and 1.2 mW for the 256x32 added to the
 workload's power. Because the sources are ideal along the whole length of
@@ -190,7 +193,7 @@ The mean arrival over the registers is the reference of the port budgets
 (section 5), and the port spread is the farthest that a register on a port
 path lies from that mean. The figures below, all in ps, come from the
 project's clock tree check (insertion and both skews) and from sign-off
-(mean and port spread), both on the sign-off parasitics of run r4. The
+(mean and port spread), both on the sign-off parasitics of run r5e. The
 SRAM clock pins are sinks of the tree, so every figure is an estimate
 (section 8).
 
@@ -198,16 +201,16 @@ SRAM clock pins are sinks of the tree, so every figure is an estimate
 clock  corner  mean   insertion  skew   skew with     port spread
                                         derates
 =====  ======  =====  =========  =====  ============  ===========
-clk    SS      257.9  303.7      47.5   84.5          15.5
-clk    TT      207.5  245.6      41.2   70.0          12.6
-clk    FF      181.4  216.8      39.4   63.8          11.1
-pclk   SS      140.5  161.9      26.0   48.7          15.9
-pclk   TT      104.2  120.2      19.9   35.9          11.9
-pclk   FF      84.0   97.0       16.5   29.0          9.7
+clk    SS      258.3  302.4      46.8   84.6          14.8
+clk    TT      208.1  246.1      42.0   70.8          12.1
+clk    FF      182.0  217.9      40.6   65.1          10.6
+pclk   SS      140.5  161.7      25.7   48.4          15.8
+pclk   TT      104.1  119.8      19.4   35.5          11.7
+pclk   FF      83.9   96.6       15.9   28.4          9.5
 =====  ======  =====  =========  =====  ============  ===========
 
 The ``clk`` tree must keep its insertion within 350 ps and its skew within
-80 ps at each corner, and in run r4 it does at every corner. Sign-off
+80 ps at each corner, and in run r5e it does at every corner. Sign-off
 allows a port spread of 45.5 ps on ``clk`` and 500 ps on ``pclk``. Each
 clock port drives a root buffer just inside the core, and the block is
 timed with a ``BUFx2_ASAP7_75t_L`` driving the port, so its figures start
@@ -217,24 +220,27 @@ Every pin of the ``clk`` and ``pclk`` networks, tree cells and sinks alike,
 must switch within 80 ps at every corner (specification, section 18). The
 clock tree check judges the worst one, and sign-off's slew check leaves the
 SDCs' clock-path limit out, so a chip that times the block must judge it
-the same way. The worst input slews of run r4, in ps, by level of the
+the same way. The worst input slews of run r5e, in ps, by level of the
 ``clk`` tree, and the worst clock transition of each clock:
 
 =======================  ====  ====  ====
 level                    SS    TT    FF
 =======================  ====  ====  ====
-centre                   46.9  45.3  45.8
-half                     47.2  43.8  43.5
-quarter                  29.3  26.0  25.6
+centre                   46.4  44.8  45.3
+half                     49.9  46.9  46.8
+quarter                  29.5  26.1  25.8
 branch                   51.7  49.0  49.2
-tap                      81.2  75.0  74.3
-worst ``clk`` pin        81.2  75.0  74.3
-worst ``pclk`` pin       50.6  39.2  34.7
+tap                      74.6  70.4  70.7
+worst ``clk`` pin        74.6  70.4  70.7
+worst ``pclk`` pin       51.2  39.7  34.9
 =======================  ====  ====  ====
 
 The worst ``clk`` pin is the input of the tap buffer
-``clock_clk_tap_56`` at every corner. At SS it reads 81.2 ps, over the
-80 ps limit, so the clock tree check of run r4 fails there.
+``clock_clk_tap_56`` at every corner. At SS it reads 74.6 ps, under the
+80 ps limit, and the clock tree check passes at every corner. In run r4 it
+read 81.2 ps at SS, and the ECO stage of run r5 upsized the branch buffer
+that drives its net, ``clock_clk_branch_7``, from BUFx16f to BUFx24
+(specification, section 18.6).
 
 4.2 Balance with the fitter and the event builder
 -------------------------------------------------
@@ -256,7 +262,7 @@ timing and takes nothing from the chip.
 
 The chip can plan its trees on the limits of 350 ps insertion and 80 ps
 skew, but the balance is set on the measured mean insertion of the block at
-each corner. The figures of section 4.1 are those of release 1.3 (run r4).
+each corner. The figures of section 4.1 are those of release 1.3 (run r5e).
 ``pclk`` is balanced in the same way against the APB master, where the 5 ns
 budgets leave far more room.
 
@@ -322,8 +328,8 @@ leaves the core running with its working settings, and a ``rst_n`` alone
 leaves the APB side running, with its staged settings in use only after the
 next apply. A transfer in progress when a reset is asserted is discarded,
 as the interface specification (section 4) describes. After both resets no
-control output is unknown (run r4, four-state check). ``res_data`` stays
-unknown until the first record and must be read only with ``res_valid``.
+control output is unknown (four-state check of the RTL, run r5). ``res_data``
+stays unknown until the first record and must be read only with ``res_valid``.
 
 7. Scan
 =======
@@ -334,7 +340,7 @@ which also opens the clock gates, at 100 MHz on both clocks. Capture runs
 in the ``func`` mode with ``scan_en`` low. No chain crosses between the
 clocks. The scan flops have only an inverted output, so a chain with an odd
 count of flops gives its input back inverted. The chains hold the 206 spare
-flops too (section 11). They are listed below (run r4).
+flops too (section 11). They are listed below (run r5e).
 
 =====  ========  =====  ===========
 chain  clock     flops  scan_out
@@ -352,7 +358,7 @@ chain  clock     flops  scan_out
 A full load takes 2,460 ``clk`` cycles (24.6 us at 100 MHz), and chain 7
 shifts in 583 ``pclk`` cycles over the same time. The flow writes the order
 of each chain, from ``scan_in`` to ``scan_out``, beside the database. Each
-chain shifted a pattern through the routed netlist of run r4 in
+chain shifted a pattern through the final netlist of run r5e in
 simulation.
 
 The kit's clock gates (``ICGx*``) carry a ``when`` condition on their
@@ -380,24 +386,30 @@ checked against a slow or a fast SRAM view.
 9. Sign-off and what it leaves out
 ==================================
 
-Release 1.3 is not signed off. Run r4 built every stage from an empty build
-folder, and the sign-off command gave ``SIGNOFF FAIL v0f (not signed off): 27
-passed; failed: rtl`` inside ``make signoff``, while the own checks gave ``own
-checks FAIL: clock-tree`` (the clock transition at SS, section 4.1). The
-``rtl`` check found 1,260 of 17,701 registers whose next states differ from
-the RTL, and it traces every difference to registers without a partner: 6 of
-the RTL, in the pair FIFO and the pair generator, and 26 of the final netlist,
-among them the copies made by register cloning (specification, section 17.1).
-The same check passes on r4's floorplan database, and ``equiv`` passes the
-final netlist against the synthesized one, so the final netlist matches the
-RTL by those two proofs. The release bars (``--release``) were not run on run r4. Release 1.2 passed
-them in run r3 (``SIGNOFF PASS v0f: 29 passed``). Setup at SS in ``func``
-holds with +6.8 ps and hold with +4.5 ps at FF, and every port budget is met
-(estimates on the typical-only SRAM views). What the sign-off does not
-cover, and what the chip team must therefore keep in mind, is listed below.
+Release 1.3 is not signed off. Its sign-off, ``make metal-eco-signoff`` on
+run r5e with ``signoff/v0f_eco.toml`` and its ``[frozen]`` table against
+run r5's base, gave ``SIGNOFF FAIL v0f (not signed off): 29 passed; failed:
+rtl``. The ``rtl`` check fails as on run r4. It finds 1,260 of 17,701
+registers whose next states differ from the RTL and traces every difference to
+registers without a partner, 6 of the RTL in the pair FIFO and the pair
+generator and 26 of the final netlist, among them the copies made by register
+cloning (specification, section 17.1). The check cannot partner the placement
+stage's clone of ``u_pair_fifo.queue_head_q[0]``, and it passes on a scratch
+copy of the final database in which that clone is merged back into its
+original. It also passes on the synthesized netlist (run r4's floorplan
+database, which run r5 keeps), and ``equiv`` passes the final netlist against
+the synthesized one, so the final netlist matches the RTL by those two proofs.
+Of the own checks on the same database, ``spares`` fails with three faults,
+all of the spare that the patch uses (section 11), while the clock tree, scan
+chain, scan shift, SLVT share and utilization checks pass. The release bars
+(``--release``) were not run on run r5e. Release 1.2 passed them in run r3
+(``SIGNOFF PASS v0f: 29 passed``). Setup at SS in ``func`` holds with +5.1 ps
+and hold with +2.3 ps at FF, and every port budget is met (estimates on the
+typical-only SRAM views). What the sign-off does not cover, and what the chip
+team must therefore keep in mind, is listed below.
 
 ===========================  =================================================
-item                         state (run r4)
+item                         state (run r5e)
 ===========================  =================================================
 SRAM timing views            typical only, so every timing figure is an
                              estimate (section 8)
@@ -410,15 +422,18 @@ SPEF of each corner          the kit has one extraction rule set, so the
                              (section 10)
 clock transition             the SDCs' 80 ps clock-path limit is left out by
                              the slew report that sign-off reads; the
-                             project's clock tree check judges it and
-                             fails at SS (81.2 ps, section 4.1)
+                             project's clock tree check judges it (74.6 ps
+                             at SS, section 4.1)
 ===========================  =================================================
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final database; none of them is kept in the repository.
+final database, and ``make metal-eco`` writes them for its own database
+into ``build/eco/NAME/handoff/`` (section 12). None of them is kept in the
+repository. The views of release 1.3 are those of run r5e, in
+``build/eco/hold_track_write_data_11/handoff/``.
 
 ===============================  ==================================================
 view                             content
@@ -456,10 +471,11 @@ fault in each view (a netlist without ``trk_last``, a SPEF without one net,
 an abstract whose M5 obstruction ends 0.5 um short of the top edge, and the
 SS model under the FF name) and must see each one caught.
 
-The read-back was not run on run r4. On run r3's database all twelve
-slacks matched sign-off's within 0.00 ps,
-among them setup at SS in ``func`` (+5.188 ps against +5.188 ps) and hold at
-FF (+3.618 ps against +3.618 ps), and ``make handoff-readback-bad`` caught
+The views of run r5e were read back with their own sign-off report as
+``HANDOFF_SIGNOFF``, and every part passed. All twelve slacks matched
+sign-off's within 0.00 ps, among them setup at SS in ``func`` (+5.124 ps
+against +5.124 ps) and hold at FF (+2.349 ps against +2.349 ps). ``make
+handoff-readback-bad`` was not run on run r5e. On run r3's views it caught
 each of the four faults.
 
 11. Spare cells
@@ -474,7 +490,7 @@ a dense one, whose outputs are open. The spare flops are SDFHx1 with ``D``
 tied low, two in a standard island and four in a dense one, on the ``clk``
 tree. One island beside the register file holds four spare flops on
 ``pclk``. The spare flops stand in the scan chains like any other register.
-The islands of run r4 are listed below by kind.
+The islands of run r5e are listed below by kind.
 
 ==========  =======  =================  =============
 kind        islands  cells an island    spare flops
@@ -490,7 +506,11 @@ the placement stage (``flow/spares.tcl``). Its ``island`` lines give each
 island's point and kind, and its ``spare`` lines each spare's instance,
 cell, island, place, orientation, role (``logic``, ``flop``, ``tie_high`` or
 ``tie_low``) and clock. The places do not change after placement, and the
-own check ``spares`` holds the final database to the map.
+own check ``spares`` holds the final database to the map. It passes on
+run r5's base. On run r5e it reports three faults, all of
+``spare_i50_BUFx2_0``, the spare that the patch of release 1.3 uses: the
+spare is no longer dont_touch, its input is off its island's tie net, and
+its output drives a load (section 12).
 
 An ECO that uses a spare lifts its dont_touch, takes its inputs off the tie
 net (which is dont_touch too) and connects them and its output by metal
@@ -530,3 +550,20 @@ Its sign-off with ``signoff/v0f_eco.toml`` gave ``SIGNOFF PASS v0f: 30
 passed``, with the ``frozen`` check's figures at 0 cells added, removed,
 resized and moved, and 3 nets rerouted. The worst slack stayed that of the
 base, run r3 (+5.188 ps of setup at SS, +3.618 ps of hold at FF).
+
+Release 1.3 is made this way. Its layout is the base of run r5 (commit
+``13663ff``) with one patch, ``eco/hold_track_write_data_11.patch`` (commit
+``c705e49``), and the result is run r5e. The base misses hold at FF by
+0.4 ps at ``wd_in[11]`` of the ``u_track_pos0`` SRAM, on the path from
+``u_track_pos0.request_write_data_q[11]`` through one inverter
+(specification, section 18.6). The patch releases the BUFx2 of island i50
+(``spare_i50_BUFx2_0``), takes its input off the island's tie-low net and
+puts it ahead of that inverter (specification, section 20.6). The stage
+rerouted 3 nets, changed no other wire, moved no cell and left no router
+marker or antenna violation. In its own timing the path went from -0.4 ps
+to +20.6 ps of hold at FF, and from +662.6 ps to +614.7 ps of setup at SS.
+The sign-off of run r5e gave ``SIGNOFF FAIL v0f (not signed off): 29
+passed; failed: rtl`` (section 9), with the ``frozen`` check's figures at
+0 cells added, removed, resized and moved, and 3 nets rerouted. Its worst
+slack is +5.124 ps of setup at SS, that of the base, and +2.349 ps of hold
+at FF, where the base read -0.444 ps.

@@ -1458,11 +1458,11 @@ registered reset was not among them, and placement ended at -2.1 ps (TNS
 -6.0 ps). In release 1.2 (run r3), with the spare islands in the
 placement, 11 registers met it (worst slack -38.4 ps, TNS -389 ps) and
 received 84 copies, 55 of them for the registered reset, and placement
-ended at -1.8 ps (TNS -1.8 ps). In release 1.3 (run r4), 7 registers met
-it (worst slack -28.3 ps, TNS -942 ps) and received 20 copies,
-none of them for the registered reset, and placement ended at -1.5 ps
-(TNS -4.6 ps). These figures rest on the typical-only SRAM views and are
-estimates.
+ended at -1.8 ps (TNS -1.8 ps). In release 1.3 (run r5e, on the placement of
+run r4), 7 registers met it (worst slack -28.3 ps, TNS -942 ps) and received
+20 copies, none of them for the registered reset, and placement ended at
+-1.5 ps (TNS -4.6 ps). These figures rest on the typical-only SRAM views and
+are estimates.
 
 17.2 Scan enable tree
 ---------------------
@@ -1524,8 +1524,8 @@ limit and lengthens the insertion toward 350 ps. Both SDCs set the limit on
 the clock paths (``set_max_transition -clock_path``). OpenSTA's slew report,
 which sign-off's electrical check reads, leaves that limit out (with 60 ps in
 the SDC it listed no clock pin on run r3, while the worst read 76.0 ps at SS;
-the trial was not repeated on run r4, whose worst clock pin reads 81.2 ps at
-SS, over the limit), so the clock tree check judges the worst clock transition
+the trial was not repeated on run r5e, whose worst clock pin reads 74.6 ps at
+SS), so the clock tree check judges the worst clock transition
 at each corner against 80 ps. In release 1.1 the far quarter buffer's input
 read 92.8 ps at SS (run r2), with every other clock pin under 80 ps, so the
 centre now drives two half buffers, each of which drives two quarter buffers.
@@ -1556,7 +1556,7 @@ port drives the centre buffer over the trunk.
 
 The levels of ``clk`` are listed in the following table, with the counts
 of run f4 (gate copies and balance buffers of both clocks). The half level
-came with release 1.2, and run r4 has 1,796 gate copies and 301 balance
+came with release 1.2, and run r5e has 1,796 gate copies and 301 balance
 buffers on ``clk``.
 
 =========================  ===================  =======  ======  ====================================
@@ -1617,7 +1617,8 @@ The budget is that of release 1.1. The half level of release 1.2 adds one
 BUFx24 stage and splits the centre's 66 fF load in two, which lengthens the
 mean register arrival by about 10 ps on placement parasitics at SS (297.8
 against 287.9 ps at the tree stage, run r3 against r2, and 295.1 ps in
-run r4).
+run r4). Run r5 reused the tree stage's database of run r4, so release 1.3
+(run r5e) has no figure of its own here.
 
 Slew degradation along the wires adds about 13 ps at SS. The trunk nets
 are wider on M6 and M7 than the estimate assumes (section 18.5), so the
@@ -1674,6 +1675,24 @@ load come from the same SDC in both. Only a repair session with FF alone
 would pick sign-off's pin, and the ECO must repair setup at SS in the same
 session, so the margin stays on the ``clk`` input ports and on no other path.
 
+Before its timing repair the ECO also holds the clock paths to their
+limits on the routed wires of the stage before it, at SS. The driver of a
+register clock pin over 55 ps (sign-off holds those pins to 60 ps at TT),
+or of an input of a tree cell or a clock gate over 75 ps (5 ps under the
+SDCs' 80 ps clock-path limit), is upsized one step within its family, for
+up to three rounds; a driver keeps its threshold voltage. In run r5 this
+took ``clock_clk_branch_7`` from BUFx16f to BUFx24 (the input of
+``clock_clk_tap_56`` read 84.0 ps before and 79.0 ps after, in the ECO's
+view) and ``clock_clk_tap_47`` and ``clock_clk_tap_62`` from BUFx12f to
+BUFx16f. The ECO then routes every signal net again, clock nets included,
+so an arrival below an upsized driver moves once more. In run r5 the flops
+under ``clock_clk_tap_57`` got their clock 7.8 ps earlier at FF than the
+repair had timed, and one path that the repair had left at its 10 ps
+margin (``u_track_pos0.request_write_data_q[11]`` to the write data of its
+SRAM) missed hold by 0.4 ps. Release 1.3 mends it by the metal-only patch
+``eco/hold_track_write_data_11.patch``, which puts a spare buffer into
+that path (section 20.6).
+
 19. Scan, clock gating and threshold voltage
 ============================================
 
@@ -1693,8 +1712,8 @@ and any functional loads on the old port net move to a net of their own.
 Where a flop drove the port net directly, its output moves with those
 loads, and if it is also the new last flop, the new buffer is fed from the
 moved net. A chain whose order comes out
-unchanged keeps its links and its port driver. In run r4 the chains hold
-these flops:
+unchanged keeps its links and its port driver. In runs r4 and r5e the
+chains hold these flops:
 
 =======  ========  ======================
 chain    clock     flops
@@ -1786,11 +1805,11 @@ unit's name (``u_lane_scheduler``, ``u_selection_unit``), so a tile in which
 they are at least half of the registers at global placement gets the dense
 mix.
 
-The placement of release 1.3's RTL gives 64 islands (run r4): 38 dense, 25
-standard and the ``pclk`` island. They hold 1,344 spares with 180.8 um2 of
-cell area, about 1% of the 133,208 placed cells of release 1.1. On the
-unchanged outline they raise the utilization by 0.35 points, to 53.33% in
-run r4 (52.98% without them), inside the band of 52 to 54% (section 15.1).
+The placement of release 1.3's RTL gives 64 islands (run r4, kept in run r5e):
+38 dense, 25 standard and the ``pclk`` island. They hold 1,344 spares with
+180.8 um2 of cell area, about 1% of the 133,208 placed cells of release 1.1.
+On the unchanged outline they raise the utilization by 0.35 points, to 53.33%
+in run r5e (52.98% without them), inside the band of 52 to 54% (section 15.1).
 
 20.4 Handling
 -------------
@@ -1822,8 +1841,8 @@ ports. Every row point must lie within 25 um of an island.
 20.6 Metal-only ECO
 -------------------
 
-A metal-only ECO starts from the final database of a released base, built
-from committed files, and takes a patch from ``eco/``. A patch holds one
+A metal-only ECO starts from the final database of a base, built from
+committed files, and takes a patch from ``eco/``. A patch holds one
 edit a line, applied in order: ``release`` lifts the dont_touch of a spare
 named in the spare map, ``cut`` takes a pin off a net, and ``connect`` puts
 a free pin on a net, a new one if the name is new. Every line is read before

@@ -1,15 +1,22 @@
 .. ============================================================================
-.. release_1_3.rst : record of release 1.3, run r4
+.. release_1_3.rst : record of release 1.3, runs r4, r5 and r5e
 .. ============================================================================
 
-============================
-Release 1.3 (run r4)
-============================
+=====================================
+Release 1.3 (runs r4, r5 and r5e)
+=====================================
 
-1. Run
-======
+1. Runs
+=======
 
-Run ``r4`` is release 1.3. It was made from a fresh clone of commit
+Release 1.3 has three runs: ``r4``, its first layout, which was not signed
+off; ``r5``, which repairs r4's clock transition miss in the ECO stage;
+and ``r5e``, r5 with one metal-only patch, the layout of release 1.3.
+
+1.1 Run r4
+----------
+
+Run ``r4`` was made from a fresh clone of commit
 ``b025109`` on 2026-12-27, with ``build/`` a link to a new, empty folder and
 the lock folder beside the clone. No database of an earlier run was carried
 into it. ``make signoff SIGNOFF_FLAGS=--record`` built every stage of the
@@ -39,6 +46,51 @@ GDS                 22        24
 
 ``make signoff`` started at 13:56 UTC, and the GDS was written at 17:26 UTC
 (the flow took 210 minutes).
+
+1.2 Run r5 (release 1.3's base)
+-------------------------------
+
+Run ``r5`` repairs r4's clock transition miss in the ECO stage. Commit
+``13663ff`` changes ``flow/eco.tcl`` alone among the flow's files: before its
+timing repair, the ECO now also upsizes the driver of any input of a tree
+cell or a clock gate over 75 ps at SS, as it already did for register clock
+pins over 55 ps (section 5). The run was made in a clone of ``13663ff`` on
+2026-12-27, with ``build/`` a new folder that held a copy of r4's flow
+databases, stamps and reports (not its sign-off or own-check results). The
+content stamps of synthesis, floorplan, power grid, placement, tree, global
+route and detailed route matched r4's, so make kept those databases, and
+only the ECO stage, the SLVT swap and the GDS were built again. A clean
+clone of the same commit builds the same stages from an empty folder; that
+was not run. ``make signoff SIGNOFF_FLAGS=--record`` then ran the sign-off
+command and the own checks, as for r4.
+
+==================  ========  ========
+stage               r4 (s)    r5 (s)
+==================  ========  ========
+ECO                 4,972     5,811
+SLVT swap           434       503
+GDS                 24        25
+==================  ========  ========
+
+The ECO stage started at 20:24 UTC and ``make signoff`` ended at 23:48 UTC.
+The sign-off command ran alone for the first 15 minutes and then beside the
+metal-only ECO of section 1.3, so its times are a guide only.
+
+1.3 Run r5e (release 1.3)
+-------------------------
+
+r5's sign-off found one hold miss of 0.444 ps at FF (section 6). Run
+``r5e`` is r5's final database with the metal-only patch
+``eco/hold_track_write_data_11.patch`` of commit ``c705e49``, made in the
+same folder by ``make metal-eco
+ECO_PATCH=eco/hold_track_write_data_11.patch`` (812 s for the stage, then
+the GDS and the hand-off views), and signed off by ``make
+metal-eco-signoff ECO_PATCH=eco/hold_track_write_data_11.patch``, which runs
+``signoff run signoff/v0f_eco.toml`` with ``[frozen]`` against r5's final
+database at four threads. The own checks that read a layout ran on r5e's
+database with the same make targets, their database and parasitics
+variables pointed at r5e's files and their output in ``build/own_eco/`` and
+``build/scan_eco/``. r5e is the layout of release 1.3.
 
 2. Cause and fix
 ================
@@ -106,6 +158,9 @@ affected.
 3. Verdicts
 ===========
 
+3.1 Run r4
+----------
+
 The sign-off command inside ``make signoff`` (tool lines in
 ``runs/release_1_3_signoff.txt``)::
 
@@ -119,7 +174,7 @@ The sign-off command inside ``make signoff`` (tool lines in
     PASS  clocks       16 of 16 items passed, 3222 s
     PASS  routing      6 of 6 items passed, 4693 s
     N/A   record       15 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL v0f (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL v0f (not signed off): 27 passed; failed: rtl; not applicable: frozen,antenna, rebuilt, levels, faults, record
 
 The own checks, run beside the sign-off command on the same build as soon
 as its inputs existed (the clock tree check on the sign-off parasitics),
@@ -146,51 +201,159 @@ One more DRC draw (``signoff run signoff/v0f.toml --only drc --seed 1 -j
     PASS  drc          3 of 3 items passed, 2948 s     (--seed 1)
 
 
+3.2 Run r5
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` (tool lines in
+``runs/release_1_3_r5_signoff.txt``)::
+
+    FAIL  rtl          5 of 6 items passed, 1854 s
+    FAIL  slack        34 of 36 items passed, 2635 s
+            fail hold/func/FF: -0.000444 ns (at least 0), u_track_pos0.request_write_data_q[11]$_DFF_P_/QN to u_track_pos0.g_256x128.u_sram.u_macro/wd_in[11]; 1 of 37678 endpoints miss, by 0.000444 ns in all
+            fail hold/shift/FF: -0.000444 ns (at least 0), the same path
+    PASS  drc          3 of 3 items passed, 2614 s
+    PASS  routing      6 of 6 items passed, 4662 s
+    SIGNOFF FAIL v0f (not signed off): 26 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own checks PASS: scan-shift scan-chains-final four-state clock-tree slvt-share utilization step-latency spares directed
+
+The ``rtl`` failure is r4's (section 7), and the slack failure is the hold
+miss of section 6. Every own check passed on r5, the clock tree check on
+r5's sign-off parasitics (``clock_clk_tap_56/A``: 74.8 ps at SS).
+
+3.3 Run r5e (release 1.3)
+-------------------------
+
+``make metal-eco-signoff ECO_PATCH=eco/hold_track_write_data_11.patch``
+(``signoff run signoff/v0f_eco.toml -D patch=hold_track_write_data_11 -D
+eco_root=build/eco -D base=build/v0f/8_final.odb -j 4 --out
+build/eco/hold_track_write_data_11/signoff``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 114 s
+    PASS  structure    7 of 7 items passed, 144 s
+    PASS  design       14 of 14 items passed, 227 s
+    PASS  grid         7 of 7 items passed, 266 s
+    PASS  coverage     7 of 7 items passed, 511 s
+    PASS  frozen       5 of 5 items passed, 727 s
+    PASS  crossings    6 of 6 items passed, 752 s
+    PASS  placement    4 of 4 items passed, 755 s
+    PASS  bench        13 of 13 items passed, 826 s
+    PASS  equiv        6 of 6 items passed, 1079 s
+    PASS  lvs          7 of 7 items passed, 1943 s
+    PASS  power        4 of 4 items passed, 2042 s
+    PASS  macros       15 of 15 items passed, 2310 s
+    PASS  gatesim      18 of 18 items passed, 2397 s
+    PASS  electrical   13 of 13 items passed, 2418 s
+    PASS  parasitics   3 of 3 items passed, 2420 s
+    PASS  slack        36 of 36 items passed, 2426 s
+    PASS  corners      11 of 11 items passed, 2426 s
+    FAIL  rtl          5 of 6 items passed, 2444 s
+    PASS  ir           2 of 2 items passed, 3336 s
+    PASS  clocks       16 of 16 items passed, 3447 s
+    PASS  constrained  19 of 19 items passed, 3448 s
+    PASS  exceptions   3 of 3 items passed, 3448 s
+    PASS  sdc          21 of 21 items passed, 3448 s
+    PASS  routing      6 of 6 items passed, 5304 s
+    PASS  drc          3 of 3 items passed, 5470 s
+    PASS  mutants      2 of 2 items passed, 5699 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL v0f (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults
+
+The ``frozen`` check found no change to the base layers, ports, pins, pin
+order or outline, and the goals no added, removed, resized or moved cell,
+with 3 nets rerouted. The ``record`` check compared r5e's figures with the
+``runs/signoff.csv`` that r5's ``--record`` had written in the run's folder
+(the repository's copy still holds release 1.2's). ``rtl`` fails as on r4
+and r5 (section 7). Its pending row had the key ``rtl`` in place of
+``v0f:rtl``, which the command does not take for its own check, so the
+verdict reads ``FAIL`` where the row would make it ``OPEN``. With the key
+mended, the ``rtl`` check alone was run again on r5e (``signoff run
+signoff/v0f_eco.toml ... --only rtl -j 2``), and the command took the
+row::
+
+    OPEN  rtl          5 of 6 items passed, 537 s
+    SIGNOFF PARTIAL v0f (not signed off): 0 passed; open: rtl; not run: lock, design, ...
+
+The own checks that read a layout, on r5e's database with r5e's sign-off
+parasitics (``make clock-tree``, ``scan-chains``, ``slvt-share``,
+``utilization``, ``spares`` and ``scan-shift`` with ``CLOCK_TREE_DB``,
+``SPEF_SS``, ``SPEF_TT``, ``SPEF_FF``, ``SCAN_CHAINS_DB``,
+``SLVT_SHARE_DB``, ``UTILIZATION_DB``, ``SPARES_DB`` and ``SCAN_NETLIST``
+pointed at ``build/eco/hold_track_write_data_11/`` and
+``LAYOUT_CHECK_DIR=build/own_eco``)::
+
+    PASS clock-tree: clk insertion, skew and transition at SS TT FF, on build/eco/hold_track_write_data_11/9_metal_eco.odb (build/own_eco/clock_tree)
+    PASS scan-chains: 8 chains hold all 17797 scan flops in build/eco/hold_track_write_data_11/9_metal_eco.odb, as build/v0f/5_scan_chains.txt lists
+    PASS slvt-share: SLVT 1.98% of 132216 logic cells, limit 25%, on build/eco/hold_track_write_data_11/9_metal_eco.odb
+    PASS utilization: utilization 53.33% (logic, taps and macros over the core, without fillers and decaps; 52.98% without the 1344 spares), target 53%, band 52.0% to 54.0%, on build/eco/hold_track_write_data_11/9_metal_eco.odb
+      FAIL spares: logic spare spare_i50_BUFx2_0 is not dont_touch
+      FAIL spares: logic spare input spare_i50_BUFx2_0/A is on _015992_, no tie net ofisland i50
+      FAIL spares: logic spare output spare_i50_BUFx2_0/Y drives eco_hold_track_write_data_11 with 1 loads: _165792_/A
+    FAIL spares: 3 faults in build/eco/hold_track_write_data_11/9_metal_eco.odb against build/v0f/4_spare_map.txt
+    PASS  scan shift of build/eco/hold_track_write_data_11/9_metal_eco.v  (build/scan_eco/final/scan.log)
+
+The three faults of ``spares`` are the patch's use of one spare, as the
+check is written to see. The checks that read the RTL alone (four-state,
+step latency, directed) passed in r5's ``make signoff``.
+
 4. Figures
 ==========
 
-The table compares r4 with release 1.2's run r3. Timing, power and drop
+The table compares r4 and r5e with release 1.2's run r3. Timing, power and drop
 rest on the typical-only SRAM views and are estimates. Slack, power, wire,
 cells, areas and drop are the sign-off command's figures. Insertion, skew
 and the worst clock transition are the clock tree check's, on the sign-off
 parasitics of each corner.
 
-=========================================  ====================  ====================
-figure                                     r3 (release 1.2)      r4 (release 1.3)
-=========================================  ====================  ====================
-synthesized cells                          128,582               126,145
-placed cells                               134,654               132,220
-spare cells                                1,320 (177.4 um2)     1,344 (180.8 um2)
-standard-cell area                         18,814.9 um2          18,541.8 um2
-utilization with spares                    53.84%                53.33%
-utilization without spares                 53.51%                52.98%
-power (``power_mw``)                       83.58 mW              83.22 mW
-wire length                                784,448 um            769,291 um
-setup slack, func, SS TT FF                +5.2 +132.1 +181.4    +6.8 +131.3 +191.4
-hold slack, SS TT FF                       +25.9 +14.3 +3.6      +27.3 +13.6 +4.5
-clk insertion, SS TT FF                    307.6 250.0 221.1     303.7 245.6 216.8
-clk skew, SS TT FF                         55.3 49.0 46.7        47.5 41.2 39.4
-clk skew with both derates, SS TT FF       92.0 77.1 70.6        84.5 70.0 63.8
-worst clk transition, SS TT FF             76.0 66.7 64.7        81.2 75.0 74.3
-worst pclk transition, SS TT FF            65.8 52.2 47.1        50.6 39.2 34.7
-static drop, VDD and VSS                   0.876% and 0.754%     0.876% and 0.754%
-SLVT share                                 2.08%                 2.01%
-scan flops                                 17,839                17,797
-DRC on the sampled windows                 0                     0
-router markers                             0                     0
-=========================================  ====================  ====================
+=========================================  ====================  ====================  ====================
+figure                                     r3 (release 1.2)      r4                    r5e (release 1.3)
+=========================================  ====================  ====================  ====================
+synthesized cells                          128,582               126,145               126,145
+placed cells                               134,654               132,220               132,216
+spare cells                                1,320 (177.4 um2)     1,344 (180.8 um2)     1,344 (180.8 um2)
+standard-cell area                         18,814.9 um2          18,541.8 um2          18,541.6 um2
+utilization with spares                    53.84%                53.33%                53.33%
+utilization without spares                 53.51%                52.98%                52.98%
+power (``power_mw``)                       83.58 mW              83.22 mW              83.22 mW
+wire length                                784,448 um            769,291 um            769,327 um
+setup slack, func, SS TT FF                +5.2 +132.1 +181.4    +6.8 +131.3 +191.4    +5.1 +133.9 +193.6
+hold slack, SS TT FF                       +25.9 +14.3 +3.6      +27.3 +13.6 +4.5      +25.5 +12.1 +2.3
+clk insertion, SS TT FF                    307.6 250.0 221.1     303.7 245.6 216.8     302.4 246.1 217.9
+clk skew, SS TT FF                         55.3 49.0 46.7        47.5 41.2 39.4        46.8 42.0 40.6
+clk skew with both derates, SS TT FF       92.0 77.1 70.6        84.5 70.0 63.8        84.6 70.8 65.1
+worst clk transition, SS TT FF             76.0 66.7 64.7        81.2 75.0 74.3        74.6 70.4 70.7
+worst pclk transition, SS TT FF            65.8 52.2 47.1        50.6 39.2 34.7        51.2 39.7 34.9
+static drop, VDD and VSS                   0.876% and 0.754%     0.876% and 0.754%     0.876% and 0.754%
+SLVT share                                 2.08%                 2.01%                 1.98%
+scan flops                                 17,839                17,797                17,797
+DRC on the sampled windows                 0                     0                     0
+router markers                             0                     0                     0
+=========================================  ====================  ====================  ====================
 
+r5 before the patch differs in hold (-0.4 ps at FF), wire length (769,301
+um), setup at TT and FF (under 0.1 ps) and the clock figures (up to 0.2 ps;
+74.8 ps worst clk transition at SS), all on its own sign-off parasitics.
 Synthesized by the flow on this machine, the RTL of release 1.2 (commit
 ``9f9541e``) gives 128,592 cells in Yosys's count and the mended RTL
 126,155 (126,145 in the sign-off count). The ECO stage of r4 repaired setup from
 -46.5 ps (TNS -1,293.7 ps) after detailed routing to -15.4 ps, inserted 222
 hold buffers and routed clean, and the SLVT swap took setup to +6.8 ps on
-the flow's extraction with 383 swaps.
+the flow's extraction with 383 swaps. The ECO stage of r5, from the same
+detailed route, repaired setup to -11.5 ps, inserted 218 hold buffers and
+routed clean, and its SLVT swap took setup to +5.1 ps with 341 swaps.
 
-5. Clock transition miss
-========================
+5. Clock transition
+===================
 
-The own clock tree check fails at SS::
+5.1 The miss in r4
+------------------
+
+The own clock tree check of r4 fails at SS::
 
     clk  SS  worst clock transition  81.2 ps at clock_clk_tap_56/A over 19495 clock pins
     FAIL clock_tree SS: clk clock transition 81.2 ps at SS over the 80 ps limit, at clock_clk_tap_56/A
@@ -206,11 +369,9 @@ channels from x = 67 to 144 um and y = 115 to 179 um, and their inputs read
 13 um in y (x = 71 to 148 um, y = 93 to 106 um), and no tap input under
 another branch reads over 54.1 ps. In r3 the worst
 clock pin was a gate copy's clock input at 76.0 ps. The buffer is already
-SLVT, so the swap stage cannot help, and a larger driver (BUFx24, 0.432 um
+SLVT, so the swap stage cannot help; a larger driver (BUFx24, 0.432 um
 wider) or a split of the branch needs a placement and routing ECO on the
-routed database, then a new sign-off. That was not run in this session,
-so release 1.3 is not signed off and the miss stands in
-``signoff/pending``.
+routed database (section 5.2).
 
 Sign-off's electrical check reads the SDCs' 80 ps clock-path limit. Its slew items name no clock pin
 and passed, while ``clock_clk_tap_56/A`` reads 81.2 ps at SS::
@@ -222,7 +383,64 @@ So the tool still leaves the clock-path limit out, and the ``tool:`` row of
 
 
 
-6. RTL check
+
+5.2 Repair in r5
+----------------
+
+The ECO stage of r5 holds every input of a tree cell and of a clock gate to
+75 ps at SS, 5 ps under the limit, on the routed wires of r4's detailed
+route, by upsizing the input's driver one step a round within its family.
+Its log::
+
+    2327 clock tree and clock gate inputs held to 75.0 ps
+    Clock path round 1: 84.0 ps at clock_clk_tap_56/A, driver clock_clk_branch_7 (BUFx16f_ASAP7_75t_SL)
+    Clock path round 1: 78.5 ps at u_circle_neg0.u_request_gate.u_icg_10/CLK, driver clock_clk_tap_47 (BUFx12f_ASAP7_75t_SL)
+    Clock path round 1: 78.1 ps at u_track_pos1.u_request_gate.u_icg_7/CLK, driver clock_clk_tap_62 (BUFx12f_ASAP7_75t_SL)
+    Clock slew round 1: 3 drivers over 55.0 ps at a register or 75.0 ps on the tree atSS, 3 upsized
+    Clock path round 2: 79.0 ps at clock_clk_tap_56/A, driver clock_clk_branch_7 (BUFx24_ASAP7_75t_SL)
+    Clock slew round 2: 1 drivers over 55.0 ps at a register or 75.0 ps on the tree atSS, 0 upsized
+
+(round 1 lists 14 pins in all, under these three drivers). BUFx24 is the
+largest buffer of the family, so the branch stayed over the stage's 75 ps
+aim in its own view; after the stage's new routing the tap input reads
+74.8 ps at SS on r5's sign-off parasitics and 74.6 ps on r5e's. A probe on
+r4's final database with r4's sign-off parasitics had given 76.9 ps for the
+same swap. The own clock tree check passes on r5 and on r5e at every
+corner (section 3).
+
+6. Hold at one SRAM write bit (r5) and the patch (r5e)
+======================================================
+
+r5's sign-off slack check failed in both modes at FF::
+
+    fail hold/func/FF: -0.000444 ns (at least 0), u_track_pos0.request_write_data_q[11]$_DFF_P_/QN to u_track_pos0.g_256x128.u_sram.u_macro/wd_in[11]; 1 of 37678 endpoints miss, by 0.000444 ns in all
+
+The ECO stage times its hold repair on r4's routed wires with the upsized
+clock drivers in place, and there the path had exactly the repair's 10 ps
+margin (flop clock 185.4 ps, SRAM clock 195.3 ps at FF), so the repair
+added no buffer. The stage then routes every signal net again, clock nets
+included; on the new wires the flop, under ``clock_clk_tap_57`` below the
+upsized ``clock_clk_branch_7``, gets its clock at 177.6 ps, 7.8 ps earlier,
+while the SRAM's clock arrives at 195.6 ps, and the slack is -0.4 ps. In r4
+the same path had a hold buffer of r4's ECO and 33.3 ps of slack. The
+flow's own report of the ECO stage gave the same -0.4 ps.
+
+A new ECO run would route every net again and move other arrivals, so the
+one path was mended on r5's routed database without moving any cell. The
+patch ``eco/hold_track_write_data_11.patch`` moves the input of the
+inverter ``_165792_``, between the flop and the SRAM pin, behind the spare
+BUFx2 of island i50, 13.7 um away, whose input leaves the island's tie-low
+net. The stage's own timing of the path on the sign-off parasitics, before
+and after::
+
+    before  setup at SS 662.6 ps   hold at FF  -0.4 ps
+    after   setup at SS 614.7 ps   hold at FF  20.6 ps
+
+The stage rerouted 3 nets, changed no other wire, moved no cell and left no
+router marker or antenna violation. On r5e the sign-off slack check passes
+with +2.349 ps of hold at FF, the worst of the block, on bit 70 of the same SRAM's write data, whose flop sits under ``clock_clk_tap_61`` below the same branch.
+
+7. RTL check
 ============
 
 The sign-off command's ``rtl`` check, which compares the final netlist
@@ -264,21 +482,49 @@ created``). What breaks the matching was not found, so the item stands in
 ``signoff/pending`` as a ``tool:`` row, and nothing was added to
 ``[[retimed]]``.
 
-7. Not run or open
+On r5 and on r5e the check fails in the same way, with the same six
+registers, the same 26 unpartnered netlist registers and the same 1,260
+registers behind them (section 3). To find what breaks the matching, the
+one clone of ``u_pair_fifo.queue_head_q[0]`` was merged back into its
+original in scratch copies of r4's and of r5e's final database (a script
+moved the clone's functional loads to the original's output and the next
+flop's scan input to the clone's own scan input, then removed the clone),
+and the same check ran
+on each copy (``signoff run signoff/v0f.toml --only rtl``, with
+``files.odb`` pointing at the copy)::
+
+    r4's final database, clone merged   PASS  rtl   7 of 7 items passed, 823 s
+    r5e's final database, clone merged  PASS  rtl   7 of 7 items passed, 608 s
+
+Each pass notes that some compare points rest on the check's random cycles
+rather than a proof (256 of 54,205 on both copies), as the check allows
+where a proof is incomplete.
+
+The 19 other clones (13 of ``u_lane_scheduler.event_set_q`` among them)
+stayed in both copies, and the check passed with them. So the check fails on
+the clone of this one register, which the placement stage made as a timing
+repair, and the item stays a ``tool:`` row in ``signoff/pending``; the clone
+stays in the layout. ``equiv`` passes r5e's final netlist against the
+synthesized netlist register by register, and the ``rtl`` check passes on
+the synthesized netlist (r4's floorplan database, which r5 shares), so by
+those two proofs the final netlist matches the RTL.
+
+8. Not run or open
 ==================
 
-* Release 1.3 is not signed off: the sign-off command's ``rtl`` check
-  fails (section 6) and the own clock tree check fails at SS (section 5).
-  Both stand in ``signoff/pending``.
-* The release bars (``--release``) were not run on r4, since nothing may be
-  open for them.
-* The ECO that would repair the clock transition, and a new sign-off after
-  it, were not run.
-* Two DRC draws ran on r4 (the sign-off run's and ``--seed 1``), both with
-  0 markers outside the rules that stock blocks break too; windows that
-  neither took are unjudged.
-* The hand-off views and their read-back were not made from r4.
-* The metal-only ECO stage has not run on r4's database. Its trial patch
-  ``eco/trial_spare_buffer.patch`` fits release 1.2's database and runs at
-  commit ``9f9541e``.
-* Timing, power and drop rest on the typical-only SRAM views.
+* Release 1.3 is not signed off: the sign-off command's ``rtl`` check fails
+  on r5e because it cannot partner one clone (section 7), a ``tool:`` row
+  in ``signoff/pending``. No full sign-off ran with the row's mended key.
+* The release bars (``--release``) were not run, since nothing may be open
+  for them.
+* The own check ``spares`` fails on r5e for the one spare that the patch
+  uses; the spare map is the placement's and still lists it as free.
+* r5 took r4's databases of stages 1 to 7; a build of commit ``13663ff``
+  or later from an empty folder was not run.
+* One DRC draw ran on r5 and one on r5e (the sign-off's own), and two on r4;
+  windows that none took are unjudged.
+* The metal-only ECO stage's result checks have not been seen to fail on a
+  bad input; ``make metal-eco-bad`` was not run on r5.
+* Timing, power and drop rest on the typical-only SRAM views, so r5e's
+  +2.349 ps of hold at FF at the u_track_pos0 SRAM's write data is an
+  estimate with little room.

@@ -23,7 +23,7 @@ files equal ``f5``'s, in ``release_1_0.rst``. Trial ``t12`` of the release
 candidate runs ``c11`` and ``c14`` in ``release_1_1_candidate.rst``, and
 the tree stage's fix ``tf`` and the release run ``r2`` in
 ``release_1_1.rst``, the release run ``r3`` in ``release_1_2.rst``, and
-the release run ``r4`` in ``release_1_3.rst``.
+the release 1.3 runs ``r4``, ``r5`` and ``r5e`` in ``release_1_3.rst``.
 
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 run    RTL and flow               stage      WNS (ps)  TNS (ps)     hold    overflow  DRC    area (util.)
@@ -111,6 +111,11 @@ r4     ``b025109``, make signoff  placement  -1.5      -4.6         \-      \-  
                                   ECO        -15.4     -110.5       +4.5    0         0      53%
                                   swap       +6.8      0.0          +4.5    0         0      53.3%
                                   sign-off   +6.8      0.0          +4.5    \-        0      53.3%
+r5     ``13663ff``, make signoff  ECO        -11.5     -54.4        -0.4    0         0      53%
+       release 1.3's base, on     swap       +5.1      0.0          -0.4    0         0      53.3%
+       r4's stages 1 to 7         sign-off   +5.1      0.0          -0.4    \-        0      53.3%
+r5e    r5 with the patch of       sign-off   +5.1      0.0          +2.3    \-        0      53.3%
+       ``c705e49``, release 1.3
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 Rows ``f2`` detailed route and ECO and ``f3`` ECO are timed on the ECO
@@ -136,6 +141,15 @@ Run ``r4``'s sign-off row gives the slack check's figures, which passed,
 but its sign-off failed the ``rtl`` check, and the own clock tree check
 failed at SS (81.2 ps clock transition at one tap input), so ``r4`` is not
 a release (``release_1_3.rst``).
+
+Run ``r5`` kept r4's databases up to detailed routing (the same inputs by
+content) and ran the ECO stage of ``13663ff``, which also upsizes clock
+drivers for the clock-path transition limit, and the SLVT swap. Its
+sign-off failed ``rtl`` (as r4) and ``slack`` by one hold miss of 0.444 ps
+at FF. Run ``r5e`` is r5's final database with the metal-only patch
+``eco/hold_track_write_data_11.patch``; its sign-off, with ``[frozen]``
+against r5, failed ``rtl`` alone, a ``tool:`` row (``release_1_3.rst``,
+section 7).
 
 2. Placement timing
 ===================

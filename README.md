@@ -10,21 +10,44 @@ stream. It is one flat ASAP7 hard macro (level `v0f`) for 1.1 GHz at SS with
 ten SRAM macros, built from SystemVerilog with the team's own Yosys and
 OpenROAD flow.
 
-**Release 1.3 is not signed off.** Its run `r4` (record
-`runs/release_1_3.rst`), a fresh clone of commit `b025109` with an empty
-`build/`, built every stage and ran `make signoff SIGNOFF_FLAGS=--record`.
-Its sign-off command gave `SIGNOFF FAIL v0f (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The `rtl` check, which matches the final netlist to the RTL register by register, could not partner six registers of the pair FIFO and the pair generator and so failed 1,260 registers behind the pair FIFO's pop. The same check passes on `r4`'s floorplan database (the synthesized netlist), and `equiv` passes the final netlist against that one, so by those two proofs the final netlist matches the RTL; the item stands as a `tool:` row in `signoff/pending` until the matching is understood. The own clock tree check fails: one clock tap input,
-`clock_clk_tap_56/A`, reads 81.2 ps at SS against the 80 ps clock-path
-transition limit (75.0 ps at TT and 74.3 ps at FF), where the branch buffer
-`clock_clk_branch_7` (BUFx16f, SLVT) drives eight taps over a long net. The
-miss stands in `signoff/pending`. Every other own check passed. The
-figures below are `r4`'s. The commits after `b025109` add the directed
-testbench and its place in CI and among the own checks, the documents and
-the records; none changes a stage input. Release 1.2 (run `r3`) stays the
-signed-off release.
+**Release 1.3 is not signed off, for one tool fault.** Its layout is run
+`r5e` (record `runs/release_1_3.rst`): run `r5`'s final database with one
+metal-only patch. `r5` built release 1.3's ECO stage, SLVT swap and GDS
+at commit `13663ff` on run `r4`'s databases of synthesis to detailed
+routing, which make kept because their inputs are the same by content;
+`r5e` applied `eco/hold_track_write_data_11.patch` (commit `c705e49`) with
+`make metal-eco` and was signed off with `make metal-eco-signoff`. Its
+sign-off command gave `SIGNOFF FAIL v0f (not signed off): 29 passed;
+failed: rtl; not applicable: antenna, rebuilt, levels, faults`, with
+`[frozen]` showing no base-layer change. Every own check passed on `r5e`
+but `spares`, which names exactly the one spare that the patch uses (the
+checks that read the RTL ran in `r5`'s `make signoff` and passed).
+
+The `rtl` check, which matches the final netlist to the RTL register by
+register, cannot partner the placement stage's clone of
+`u_pair_fifo.queue_head_q[0]`, a timing repair: with that one clone
+merged back into its original in a scratch copy of `r5e`'s database (and
+of `r4`'s), the same check passes, 7 of 7. `equiv` passes `r5e`'s final
+netlist against the synthesized one and the `rtl` check passes on the
+synthesized netlist, so by those two proofs the final netlist matches the
+RTL. The item is a `tool:` row in `signoff/pending`. Its key lacked the
+level's name (`v0f:rtl`) until after `r5e`'s full sign-off, which
+therefore printed `FAIL`; with the key mended, the `rtl` check alone on
+`r5e` ends `open: rtl`. The clone stays.
+
+Against `r4` (not signed off either), `r5` mends the clock transition miss:
+the ECO stage now upsizes the driver of any clock-tree or clock-gate input
+over 75 ps at SS, which took `clock_clk_branch_7` to a BUFx24, and
+`clock_clk_tap_56/A` reads 74.6 ps at SS on `r5e` (81.2 ps on `r4`,
+limit 80). The ECO's new routing then brought one flop's clock 7.8 ps
+earlier than its hold repair had timed, and `r5`'s sign-off missed hold at
+FF by 0.444 ps at one SRAM write bit; the patch puts a spare buffer of the
+nearest island into that path (hold +20.6 ps there) and changes no cell.
+Release 1.2 (run `r3`) stays the signed-off release.
 
 Release 1.3 has release 1.2's ports, outline, targets, spare islands and
-clock tree, with two mends of the RTL. Every run-time assertion now rests
+clock tree (with three drivers upsized by the ECO stage), with two mends
+of the RTL. Every run-time assertion now rests
 from a rise of `scan_en` until the next reset, as the selection unit's
 already did, so a switch to scan in mid-operation fails none. The lane
 scheduler reads the next pair's track words while the pair before waits
@@ -34,7 +57,7 @@ cycles at two lanes (one every 6.67 before). The directed testbench (`make
 directed`) checks both at the ports, and both of its tests failed on
 release 1.2's RTL.
 
-![routed layout of release 1.3, run r4](runs/release_1_3_route.png)
+![routed layout of release 1.3, run r5e](runs/release_1_3_route.png)
 
 ## Targets and results of release 1.3
 
@@ -42,32 +65,32 @@ Timing, clock, power and drop figures rest on the typical-only SRAM views
 with a 10% derate, so they are estimates. Release 1.2's figures are those
 of its run `r3`, on another machine.
 
-| target | limit | release 1.3 (`r4`) | release 1.2 (`r3`) | state |
+| target | limit | release 1.3 (`r5e`) | release 1.2 (`r3`) | state |
 |---|---|---|---|---|
-| core clock at SS, `func` | slack >= 0 at sign-off | +6.751 ps; TT +131.3, FF +191.4 ps | +5.188 ps | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | +4.536 ps at FF; +27.3 at SS, +13.6 at TT | +3.618 ps | met |
-| `clk` insertion, each corner | <= 350 ps | SS 303.7, TT 245.6, FF 216.8 ps | 307.6, 250.0, 221.1 | met |
-| `clk` skew (late spread, one derate) | <= 80 ps | SS 47.5, TT 41.2, FF 39.4 ps | 55.3, 49.0, 46.7 | met |
-| `clk` skew with early and late derates | reported | SS 84.5, TT 70.0, FF 63.8 ps | 92.0, 77.1, 70.6 | reported |
-| clock transition, every `clk` and `pclk` pin | <= 80 ps at each corner | `clk` SS 81.2, TT 75.0, FF 74.3 ps (at `clock_clk_tap_56/A`); `pclk` 50.6, 39.2, 34.7 | `clk` 76.0, 66.7, 64.7; `pclk` 65.8, 52.2, 47.1 | missed at SS by 1.2 ps (own check) |
-| spare cells | about 1% of placed cells, within 25 um | 1,344 in 64 islands (1,010 logic, 206 flops, 128 ties), 180.8 um2, reach 24.2 um | 1,320 in 64 islands, 177.4 um2, reach 24.2 um | met |
+| core clock at SS, `func` | slack >= 0 at sign-off | +5.124 ps; TT +133.9, FF +193.6 ps | +5.188 ps | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | +2.349 ps at FF; +25.5 at SS, +12.1 at TT (`r5` before the patch: -0.444 ps at FF) | +3.618 ps | met |
+| `clk` insertion, each corner | <= 350 ps | SS 302.4, TT 246.1, FF 217.9 ps | 307.6, 250.0, 221.1 | met |
+| `clk` skew (late spread, one derate) | <= 80 ps | SS 46.8, TT 42.0, FF 40.6 ps | 55.3, 49.0, 46.7 | met |
+| `clk` skew with early and late derates | reported | SS 84.6, TT 70.8, FF 65.1 ps | 92.0, 77.1, 70.6 | reported |
+| clock transition, every `clk` and `pclk` pin | <= 80 ps at each corner | `clk` SS 74.6, TT 70.4, FF 70.7 ps (at `clock_clk_tap_56/A`; `r4` 81.2 at SS); `pclk` 51.2, 39.7, 34.9 | `clk` 76.0, 66.7, 64.7; `pclk` 65.8, 52.2, 47.1 | met (own check) |
+| spare cells | about 1% of placed cells, within 25 um | 1,344 in 64 islands (1,010 logic, 206 flops, 128 ties), 180.8 um2, reach 24.2 um; one BUFx2 used by the patch | 1,320 in 64 islands, 177.4 um2, reach 24.2 um | met |
 | outer buses in bit order | floorplan check | track, result, APB and scan pass | same | met |
 | step slot use (workload) | >= 95% | 99.16% (98.01% at `LANES = 2`) | 99.16% (96.40% at `LANES = 2`) | met |
 | one-step pair, `LANES = 2` (directed `pair_rate`) | 8n/L = 4 cycles; staging pace 5 | 5.000 cycles | 6.667 cycles | 5 met, 4 missed (see below) |
 | scan entry, assertions on (directed `scan_entry`) | no assertion fails | passes at `LANES = 1` and `2` | fails at both | met |
 | step latency, fixed | <= 40 cycles | 36 cycles for each of 10,204 steps | 36 | met |
 | synthesized cells | about 50,000 (estimate); <= 1.5 x 140,000 | 126,145 | 128,582 | over the estimate |
-| placed cells, standard-cell area | | 132,220; 18,541.8 um2 | 134,654; 18,814.9 um2 | |
+| placed cells, standard-cell area | | 132,216; 18,541.6 um2 | 134,654; 18,814.9 um2 | |
 | die | 53,850 to 54,000 um2 (locked goal) | 274.320 x 196.560 um, 53,920.3 um2 | same | met |
 | utilization | 53% within one point | 53.33% (52.98% without spares) | 53.84% (53.51% without spares) | met |
 | power (workload, TT) | | 83.22 mW | 83.58 mW | |
-| wire length | | 769,291 um | 784,448 um | |
-| SLVT share | <= 25% | 2.01% | 2.08% | met |
+| wire length | | 769,327 um | 784,448 um | |
+| SLVT share | <= 25% | 1.98% | 2.08% | met |
 | static IR drop | <= 3% | 0.876% VDD, 0.754% VSS, at the pair FIFO SRAM | 0.876% VDD, 0.754% VSS | met |
-| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0; one more draw also 0 | 0 and 0; five more draws also 0 | met |
+| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0 on `r5e` and on `r5` | 0 and 0; five more draws also 0 | met |
 | scan chains, scan shift, four-state | own checks | all pass (17,797 scan flops, spare flops included) | all pass (17,839 scan flops) | met |
 | bench, coverage, mutants | 9 runs; 90%; 85% and 70% | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | met |
-| sign-off verdict | SIGNOFF PASS | `SIGNOFF FAIL` (`rtl`); own check `clock-tree` fails | `make signoff` and `--release` both `SIGNOFF PASS` | missed |
+| sign-off verdict | SIGNOFF PASS | `SIGNOFF FAIL` on `rtl` alone, a `tool:` row | `make signoff` and `--release` both `SIGNOFF PASS` | missed (tool) |
 
 At `LANES = 2` a pair that ends after one step costs 5 cycles, not the
 requirements' 8n/L = 4: the staging's constants multiplier takes one pair
@@ -83,16 +106,27 @@ The clock transition limit stands in both SDCs, but sign-off's electrical
 check reports no clock pin against it (OpenSTA's slew report leaves the
 clock-path limit out), so it is a `tool:` row in `signoff/pending` and the
 own clock tree check judges it at each corner. On `r4` the electrical
-check passed while `clock_clk_tap_56/A` reads 81.2 ps at SS, so the tool
-still leaves the limit out.
+check passed while `clock_clk_tap_56/A` read 81.2 ps at SS; on `r5e` every
+clock pin is under the limit, so that run cannot show a change.
 
 ## Rebuild and check
 
-- Release 1.3: clone, `git checkout b025109`, link `build/` to an empty
-  folder, `make signoff SIGNOFF_FLAGS=--record` (about 5 hours on
-  this machine), then `make directed` (the directed testbench joined the
-  own checks after `b025109`). The lock folder must stand beside the clone
-  for the lock check.
+- Release 1.3 (`r5e`): clone commit `c705e49` or later, link `build/` to
+  an empty folder and run `make signoff SIGNOFF_FLAGS=--record` (the flow
+  of `13663ff`; about 5 hours from an empty folder on this machine, and
+  its sign-off fails `slack` by the 0.444 ps hold miss at FF that the
+  patch mends), then `make metal-eco
+  ECO_PATCH=eco/hold_track_write_data_11.patch` (about 35 minutes with
+  the hand-off views) and `make metal-eco-signoff
+  ECO_PATCH=eco/hold_track_write_data_11.patch` (about 95 minutes at four
+  threads). The own checks that read a layout run on the patched database
+  with their database and parasitics variables pointed at
+  `build/eco/hold_track_write_data_11/` (record, section 3). `r5` itself
+  took `r4`'s stages 1 to 7 from a copy of `r4`'s build folder instead of
+  building them; that is the only difference. The lock folder must stand
+  beside the clone for the lock check.
+- Release 1.3's first layout, `r4` (not signed off): the same `make
+  signoff` from commit `b025109`.
 - Release 1.2: the same from commit `4989240` (record
   `runs/release_1_2.rst`), then `signoff run signoff/v0f.toml --release -j
   8 --out build/signoff/v0f.release`. Its ECO trial,
@@ -110,29 +144,43 @@ still leaves the limit out.
 
 ## What is open or weak
 
-- Release 1.3 is not signed off. The sign-off `rtl` check fails on `r4`
-  (1,260 registers behind six that it cannot partner; it passes on the
-  floorplan database, and `equiv` passes final against synthesized, so it
-  is a `tool:` row whose cause is not found) and the own clock tree check
-  fails at SS (81.2 ps at one tap input), both in `signoff/pending`. So the release bars (`--release`) were not run and
-  no hand-off views were made from `r4`. The clock branch needs a larger
-  driver or a split, by a placement and routing ECO on the routed database,
-  and then a new sign-off; neither ran in this session.
+- Release 1.3 is not signed off: the sign-off `rtl` check fails on `r5e`
+  (as on `r4` and `r5`) because it cannot partner the placement stage's
+  clone of `u_pair_fifo.queue_head_q[0]`; a `tool:` row in
+  `signoff/pending`, with `equiv` and the `rtl` check on the synthesized
+  netlist standing in. The row's key first lacked the level's name
+  (`v0f:rtl`), so `r5e`'s full sign-off printed `FAIL`; the `rtl` check
+  alone with the mended key ends `open: rtl`, and no full run with it was
+  made. The release bars
+  (`--release`) were not run, since nothing may be open for them.
+- Release 1.3's layout is `r5`'s base with a metal-only patch, not one
+  flow run: the ECO stage's hold repair is timed on the wires before its
+  own new routing, and in `r5` that left the 0.444 ps miss that the patch
+  mends. The worst hold slack of `r5e` is +2.349 ps at FF, on bit 70 of
+  the same SRAM's write data under the same upsized branch.
+- The own check `spares` fails on `r5e`'s database with three faults, all
+  of `spare_i50_BUFx2_0`, the spare that the patch uses (not dont_touch,
+  input off its tie net, output loaded); it passes on `r5`. The spare map
+  still lists that spare.
+- `clock_clk_branch_7` is a BUFx24, the largest buffer, and its far tap
+  input reads 74.6 ps at SS against 80: the tree stage still groups eight
+  taps over 77 x 64 um under one branch, and only the ECO's upsizing
+  holds it.
 - At `LANES = 2` one-step pairs cost 5 cycles against the requirements'
   8n/L = 4 (directed `pair_rate`: 5.000), because the staging's constants
   multiplier takes a pair every 5 cycles. The layout is built at
   `LANES = 1`, where they cost 8.
 - Sign-off's electrical check reports no clock pin against the SDCs'
   80 ps clock-path transition limit (OpenSTA's slew report leaves that
-  limit out). On `r4` it passed while one tap input reads 81.2 ps at SS.
+  limit out). On `r4` it passed while one tap input read 81.2 ps at SS.
   It stands as a `tool:` row in `signoff/pending`, and the own clock tree check judges the worst clock transition at each
   corner against 80 ps instead.
 - Every timing figure rests on the typical-only SRAM views with a 10%
   derate, so the slack, clock and port figures are estimates; the SRAM
   power and the static drop are estimates too.
-- The sign-off DRC judges 112 of the die's 560 windows a draw. One draw
-  ran on `r4` in the sign-off run and a second (`--seed 1`) beside it, and
-  windows that neither took are unjudged.
+- The sign-off DRC judges 112 of the die's 560 windows a draw. On `r5e`
+  and `r5` one draw ran each (the sign-off's default), on `r4` one more
+  with `--seed 1`; windows that none took are unjudged.
 - The sign-off mutant draw leaves two survivors in the shared selection
   unit (28 of 30). The unit bench runs `saturated1` and `carries1` catch
   both, each seen to fail on its mutant, but the sign-off command counts
@@ -147,20 +195,16 @@ still leaves the limit out.
   pick itself is not aligned.
 - No rule keeps two clock buffers off one rail end beside a macro halo. In
   the 1.1 candidate's run `c14` that raised the static drop to 1.016%
-  (specification, section 16.3); `r4` reads 0.876%.
+  (specification, section 16.3); `r5e` reads 0.876%.
 - The spare flops are not dont_touch, since the tree stage reconnects
   their clock pins; only the own check `spares` would see one resized by
   repair.
 - The metal-only ECO stage's result checks (markers, antenna, moved cells,
   changed wires, wires outside their guides) have not been seen to fail on
-  a bad input; only its patch reader has (`make metal-eco-bad`). It has
-  not run on release 1.3's database.
-- The `clk` skew with both derates reads 84.5 ps at SS on `r4`; no
+  a bad input; only its patch reader has (`make metal-eco-bad`, not run
+  on `r5`).
+- The `clk` skew with both derates reads 84.6 ps at SS on `r5e`; no
   limit judges it, and the 80 ps limit on the late spread is met.
-- The integration notes (section 11) and the specification (section
-  20.1) give 16 and 30 cells for a standard and a dense island, while the
-  spare map holds 14 and 26 in `r3` and `r4`; the specification's chain
-  lengths in section 19 are an older run's. Neither was reconciled here.
 - The area aims of the 1.1 work were missed: the selection unit lost 30% of
   its cells, not half, and the block 12,184 synthesized cells, not 20,000
   (`doc/area_breakdown.rst`, `runs/selection_trial.rst`).
@@ -237,7 +281,7 @@ ImageMagick and GNU make.
 | `bash .ci/run` | the test command: model self-check, the directed testbench, bench, coverage and mutants on the RTL, flow through placement with its checks, the scan chain check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement with cloning and scan, each stage rerun only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, global and detailed routing, the ECO stage and the SLVT swap on the routed database, fill and the GDS, with the routed picture |
-| `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (it holds release 1.2's figures, run `r3`, the last signed-off release; earlier releases' are in their commits, and `r4`'s are in its record) |
+| `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (it holds release 1.2's figures, run `r3`, the last signed-off release; earlier releases' are in their commits, and those of `r4`, `r5` and `r5e` in release 1.3's record) |
 | `signoff run signoff/v0f.toml --release -j 8 --out build/signoff/v0f.release` | the release bars on the result of `make signoff` |
 | `make handoff`, `handoff-readback`, `handoff-readback-bad` | the hand-off views in `build/handoff/` and their read-back |
 | `make stage-table RUN=... COMMIT=...` | lane 0's stages with SS setup and FF hold slack on the sign-off parasitics |
