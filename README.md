@@ -21,7 +21,10 @@ sign-off command gave `SIGNOFF FAIL v0f (not signed off): 29 passed;
 failed: rtl; not applicable: antenna, rebuilt, levels, faults`, with
 `[frozen]` showing no base-layer change. Every own check passed on `r5e`
 but `spares`, which names exactly the one spare that the patch uses (the
-checks that read the RTL ran in `r5`'s `make signoff` and passed).
+checks that read the RTL ran in `r5`'s `make signoff` and passed). The
+hand-off views of `r5e` were written by `make metal-eco` and read back
+(`make handoff-readback` pointed at them): all twelve slacks match
+sign-off's within 0.00 ps.
 
 The `rtl` check, which matches the final netlist to the RTL register by
 register, cannot partner the placement stage's clone of
