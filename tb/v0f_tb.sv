@@ -1738,9 +1738,10 @@ module v0f_tb;
 
   // The workload case holds six events of 46 tracks and 1,588 to 1,889
   // steps each (a step fills one slot, so about 13,600 cycles an event at
-  // one lane), against the drain of at most 24 slots at each boundary. Step slots are counted from the first trailer,
-  // once both bank sets and the pair FIFO are filled, to the last one. Each
-  // snapshot follows its trailer by the same APB latency, which cancels.
+  // one lane), against the drain of at most 27 slots at each boundary (63
+  // at two lanes). Step slots are counted from the first trailer, once both
+  // bank sets and the pair FIFO are filled, to the last one. Each snapshot
+  // follows its trailer by the same APB latency, which cancels.
   task automatic test_workload();
     logic [31:0] first_steps;
     logic [31:0] first_cycles;

@@ -188,9 +188,6 @@ clock pin is under the limit, so that run cannot show a change.
   unit (28 of 30). The unit bench runs `saturated1` and `carries1` catch
   both, each seen to fail on its mutant, but the sign-off command counts
   only the top-level bench, which is locked.
-- The locked top-level testbench's comment gives the drain at a boundary
-  as at most 24 slots; the specification (section 7) now derives at most
-  27 at one lane and 63 at two. The bench is locked and was not changed.
 - The ECO repairs the `clk` input ports with 10 ps more hold margin than
   other paths, because the SDC's reference pin for the port budgets is
   picked per session and the ECO's two-corner session picks another pin
