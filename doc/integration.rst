@@ -534,7 +534,8 @@ edit                           effect
 
 ``make metal-eco ECO_PATCH=eco/NAME.patch`` applies the patch to the final
 database, routes the touched nets again with every other wire held, and
-writes the database, GDS and hand-off views into ``build/eco/NAME/``. ``make
+writes the database, GDS, spare map and hand-off views into
+``build/eco/NAME/``. ``make
 metal-eco-signoff`` runs sign-off with ``signoff/v0f_eco.toml``, which keeps
 the level's name and limits and holds the base layers, ports, pins, pin
 order and outline to the base database. The chip then takes the new metal
@@ -560,7 +561,7 @@ Release 1.3 is made this way. Its layout is the base of run r5 (commit
 (``spare_i50_BUFx2_0``), takes its input off the island's tie-low net and
 puts it ahead of that inverter (specification, section 20.6). The stage
 rerouted 3 nets, changed no other wire, moved no cell and left no router
-marker or antenna violation. In its own timing the path went from -0.4 ps
+marker. The kit has no antenna rules, so antennas were not judged. In its own timing the path went from -0.4 ps
 to +20.6 ps of hold at FF, and from +662.6 ps to +614.7 ps of setup at SS.
 The sign-off of run r5e gave ``SIGNOFF FAIL v0f (not signed off): 29
 passed; failed: rtl`` (section 9), with the ``frozen`` check's figures at

@@ -1846,8 +1846,9 @@ committed files, and takes a patch from ``eco/``. A patch holds one
 edit a line, applied in order: ``release`` lifts the dont_touch of a spare
 named in the spare map, ``cut`` takes a pin off a net, and ``connect`` puts
 a free pin on a net, a new one if the name is new. Every line is read before
-the database, and a line that cannot be parsed or a name that matches
-nothing stops the stage. A spare's tie net is opened only for the edits.
+the database, and a line that cannot be parsed, a name that matches
+nothing or the release of a spare that the map marks as used stops the
+stage. A spare's tie net is opened only for the edits.
 The stage changes connections alone. It creates, removes, moves and resizes
 no cell and leaves the fill as it is.
 
@@ -1858,10 +1859,19 @@ would otherwise assign tracks to every net of the block, so every other
 signal net is held for its run: the router sees only the held wires within
 15 global routing cells of the touched nets, as obstructions, and the
 wires of all held nets are restored afterwards. The stage fails if any
-untouched wire changed, any cell or fill moved, any router marker or
-antenna violation remains, or a touched wire leaves its guides by more than
-three global routing cells. It then writes the database, DEF, netlist and
-GDS, and the hand-off views of the result.
+untouched wire changed, any cell or fill moved, any router marker remains,
+or a touched wire leaves its guides by more than three global routing
+cells. Antenna violations are judged only where the technology has antenna
+rules. The kit's LEF has none, so the stage reports antennas as not judged,
+as sign-off does. It then writes the database, DEF, netlist, the spare map
+of the result and GDS, and the hand-off views of the result.
+
+``make metal-eco-bad`` gives the stage a patch with a pin that its cell
+lacks, and the good patch with a map that marks its spare as used. ``make
+metal-eco-faults`` runs the good patch and plants, after the router, one
+router marker, one cell moved by a site, one untouched wire left off and
+one touched wire five global routing cells past its guides. The stage must
+report each and write no database.
 
 The sign-off configuration of such a run keeps the level's name and limits
 and adds a ``[frozen]`` table against the base: the base layers (the same

@@ -16,18 +16,18 @@ ECO_THREADS  := $(FLOW_THREADS)
 ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_TCL      := flow/metal_eco.tcl flow/multi_corner.tcl flow/route_settings.tcl flow/clock_trace.tcl $(FLOW_TCL)
 
-.PHONY: metal-eco metal-eco-signoff metal-eco-bad
-.NOTPARALLEL: metal-eco metal-eco-signoff metal-eco-bad
+.PHONY: metal-eco metal-eco-signoff metal-eco-bad metal-eco-faults
+.NOTPARALLEL: metal-eco metal-eco-signoff metal-eco-bad metal-eco-faults
 
 # $(call eco_input,TARGET,FILE)
 define eco_input
 [ -e $(2) ] || { echo "FAIL $(1): $(2) does not exist"; exit 1; }
 endef
 
-# $(call eco_session,PATCH,OUT,LOG): the stage on one patch
+# $(call eco_session,PATCH,OUT,LOG[,SCRIPT[,MAP]]): the stage on one patch
 define eco_session
-ECO_PATCH=$(1) ECO_SPARE_MAP=$(ECO_SPARE_MAP) ECO_SPEF_DIR=$(ECO_BASE_SPEF_DIR) STAGE_IN=$(ECO_BASE_DB) \
-    STAGE_OUT=$(2) REPORT_DIR=$(dir $(2))reports FUNC_SDC=$(FUNC_SDC) $(ECO_OPENROAD) flow/metal_eco.tcl > $(3) 2>&1
+ECO_PATCH=$(1) ECO_SPARE_MAP=$(or $(5),$(ECO_SPARE_MAP)) ECO_SPEF_DIR=$(ECO_BASE_SPEF_DIR) STAGE_IN=$(ECO_BASE_DB) \
+    STAGE_OUT=$(2) REPORT_DIR=$(dir $(2))reports FUNC_SDC=$(FUNC_SDC) $(ECO_OPENROAD) $(or $(4),flow/metal_eco.tcl) > $(3) 2>&1
 endef
 
 # ============================================================================
@@ -54,7 +54,7 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	grep -E "^(Timing before|Global routing|Held|Result|Timing after):" $(ECO_DIR)/logs/metal_eco.log; \
 	echo "metal_eco $(ECO_NAME) $$(( $$(date +%s) - start )) s at $(ECO_THREADS) threads" | tee -a $(ECO_DIR)/logs/stage_times.txt
 
-$(ECO_DIR)/9_metal_eco.def $(ECO_DIR)/9_metal_eco.v: $(ECO_DB)
+$(ECO_DIR)/9_metal_eco.def $(ECO_DIR)/9_metal_eco.v $(ECO_DIR)/9_metal_eco_spare_map.txt: $(ECO_DB)
 
 # The layer file finds its LEFs from the DEF's own folder.
 $(ECO_DIR)/klayout.lyt: $(KLAYOUT_TEMPLATE)
@@ -92,8 +92,11 @@ metal-eco-signoff: $(ECO_DIR)/handoff/notes.txt
 # ============================================================================
 
 # The patch with the pin of its first connect renamed to one that its cell
-# lacks. The stage must stop on that line before it changes anything.
+# lacks, and then the patch itself with a spare map that marks its first
+# released spare as used. The stage must stop on that line each time before
+# it changes anything.
 ECO_BAD_DIR := $(ECO_ROOT)/bad_pin
+ECO_USED_DIR := $(ECO_ROOT)/bad_used
 
 metal-eco-bad:
 	@$(call eco_input,metal-eco-bad,$(ECO_BASE_DB)); \
@@ -111,4 +114,55 @@ metal-eco-bad:
 	    echo "metal-eco-bad: the missing pin on line $$(cat $(ECO_BAD_DIR)/line) stops the stage"; \
 	else \
 	    echo "FAIL metal-eco-bad: the stage did not stop on the missing pin ($(ECO_BAD_DIR)/metal_eco.log)"; exit 1; \
+	fi; \
+	rm -rf $(ECO_USED_DIR); \
+	mkdir -p $(ECO_USED_DIR); \
+	spare=$$(awk '$$1 == "release" { print $$2; exit }' $(ECO_PATCH)); \
+	line=$$(awk '$$1 == "release" { print NR; exit }' $(ECO_PATCH)); \
+	[ -n "$$spare" ] || { echo "FAIL metal-eco-bad: $(ECO_PATCH) has no release line"; exit 1; }; \
+	awk -v name="$$spare" '{ print } $$1 == "spare" && $$2 == name { print "used " name " earlier_patch"; found = 1 } \
+	     END { if (!found) exit 1 }' $(ECO_SPARE_MAP) > $(ECO_USED_DIR)/spare_map.txt \
+	    || { echo "FAIL metal-eco-bad: $$spare is not in $(ECO_SPARE_MAP)"; exit 1; }; \
+	status=0; \
+	$(call eco_session,$(ECO_PATCH),$(ECO_USED_DIR)/9_metal_eco.odb,$(ECO_USED_DIR)/metal_eco.log,,$(ECO_USED_DIR)/spare_map.txt) || status=$$?; \
+	grep -A3 "^Error" $(ECO_USED_DIR)/metal_eco.log | sed 's/^/  /'; \
+	if [ $$status -ne 0 ] && grep -q "^line $$line: $$spare was used by the patch earlier_patch$$" $(ECO_USED_DIR)/metal_eco.log \
+	    && [ ! -e $(ECO_USED_DIR)/9_metal_eco.odb ]; then \
+	    echo "metal-eco-bad: the release of the used spare $$spare on line $$line stops the stage"; \
+	else \
+	    echo "FAIL metal-eco-bad: the stage did not stop on the used spare ($(ECO_USED_DIR)/metal_eco.log)"; exit 1; \
 	fi
+
+# ============================================================================
+# Faults in the result
+# ============================================================================
+
+# The good patch, with a router marker, a moved cell, an untouched wire
+# left off and a touched wire past its guides planted after the router.
+# Each must be reported, and the stage must write no database.
+ECO_FAULTS_DIR := $(ECO_ROOT)/result_faults
+ECO_FAULT_LINES := \
+    "the router left 1 markers" \
+    "base layers changed: 1 cells differ" \
+    "1 untouched nets changed their wires" \
+    "a wire of .* leaves the touched nets' guides by more than 3 gcells"
+
+metal-eco-faults:
+	@$(call eco_input,metal-eco-faults,$(ECO_BASE_DB)); \
+	$(call eco_input,metal-eco-faults,$(ECO_SPARE_MAP)); \
+	rm -rf $(ECO_FAULTS_DIR); \
+	mkdir -p $(ECO_FAULTS_DIR); \
+	status=0; \
+	$(call eco_session,$(ECO_PATCH),$(ECO_FAULTS_DIR)/9_metal_eco.odb,$(ECO_FAULTS_DIR)/metal_eco.log,scripts/metal_eco_faults.tcl) \
+	    || status=$$?; \
+	grep "^plant " $(ECO_FAULTS_DIR)/metal_eco.log | sed 's/^/  /'; \
+	result=PASS; \
+	[ $$(grep -c "^plant " $(ECO_FAULTS_DIR)/metal_eco.log) -eq 4 ] || { echo "  not every fault was planted"; result=FAIL; }; \
+	for line in $(ECO_FAULT_LINES); do \
+	    if grep -q "^$$line" $(ECO_FAULTS_DIR)/metal_eco.log; then echo "  reported: $$line"; \
+	    else echo "  not reported: $$line"; result=FAIL; fi; \
+	done; \
+	[ $$status -ne 0 ] || { echo "  the stage did not stop"; result=FAIL; }; \
+	[ ! -e $(ECO_FAULTS_DIR)/9_metal_eco.odb ] || { echo "  the stage wrote a database"; result=FAIL; }; \
+	if [ $$result = PASS ]; then echo "metal-eco-faults: every planted fault is reported and stops the stage"; \
+	else echo "FAIL metal-eco-faults: $(ECO_FAULTS_DIR)/metal_eco.log"; exit 1; fi

@@ -437,7 +437,8 @@ and after::
     after   setup at SS 614.7 ps   hold at FF  20.6 ps
 
 The stage rerouted 3 nets, changed no other wire, moved no cell and left no
-router marker or antenna violation. On r5e the sign-off slack check passes
+router marker. Its antenna count read 0, but the kit has no antenna rules,
+so nothing was judged there. On r5e the sign-off slack check passes
 with +2.349 ps of hold at FF, the worst of the block, on bit 70 of the same SRAM's write data, whose flop sits under ``clock_clk_tap_61`` below the same branch.
 
 7. RTL check
