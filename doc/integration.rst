@@ -501,20 +501,23 @@ dense       38       26                 4
 ==========  =======  =================  =============
 
 Every row point lies within 24.2 um of an island, and the spares take
-180.8 um2. ``doc/spare_map.txt`` is the spare map of the release, written by
-the placement stage (``flow/spares.tcl``). Its ``island`` lines give each
-island's point and kind, and its ``spare`` lines each spare's instance,
-cell, island, place, orientation, role (``logic``, ``flop``, ``tie_high`` or
-``tie_low``) and clock. The places do not change after placement, and the
-own check ``spares`` holds the final database to the map. It passes on
-run r5's base. On run r5e it reports three faults, all of
-``spare_i50_BUFx2_0``, the spare that the patch of release 1.3 uses: the
-spare is no longer dont_touch, its input is off its island's tie net, and
-its output drives a load (section 12).
+180.8 um2. ``doc/spare_map.txt`` is the spare map of release 1.3, written
+by the metal-only ECO stage of run r5e from the placement stage's map
+(``flow/spares.tcl``). Its ``island`` lines give each island's point and
+kind, and its ``spare`` lines each spare's instance, cell, island, place,
+orientation, role (``logic``, ``flop``, ``tie_high`` or ``tie_low``) and
+clock. A ``used`` line follows each spare that a patch took and names the
+patch. In release 1.3 that is ``spare_i50_BUFx2_0``, taken by
+``eco/hold_track_write_data_11.patch`` (section 12). The places do not
+change after placement, and the own check ``spares`` holds the final
+database to the map. It passes on run r5e with this map, and on run r5's
+base with the placement stage's.
 
 An ECO that uses a spare lifts its dont_touch, takes its inputs off the tie
 net (which is dont_touch too) and connects them and its output by metal
-alone, as the ECO stage does (section 12).
+alone, as the ECO stage does (section 12). The next ECO starts from the map
+that the stage writes, and the stage refuses a patch that releases a spare
+marked as used.
 
 12. Metal-only ECO
 ==================

@@ -1823,8 +1823,10 @@ on no timing path, so timing repair never sees them.
 
 The placement stage writes the spare map beside its database. It lists
 every island with its point and kind, and every spare with its instance,
-cell, island, place, orientation, role and clock. The map of the release
-is kept with the integration notes as the input of an ECO. The own check
+cell, island, place, orientation, role and clock. A metal-only ECO writes
+the map of its result, in which a line ``used INSTANCE PATCH`` follows each
+spare that its patch released (section 20.6). The map of the release is
+kept with the integration notes as the input of the next ECO. The own check
 ``spares`` holds the final database to the map (section 20.5).
 
 20.5 Spare check
@@ -1836,7 +1838,10 @@ holds exactly the mix of its kind. The inputs of every logic spare must be
 on a tie cell of its island, and its output must be unloaded. Each spare
 flop must be on the clock that the map names, with ``D`` on its island's
 tie-low cell, and its output must reach nothing but scan inputs and scan
-ports. Every row point must lie within 25 um of an island.
+ports. A spare that the map marks as used is held to its place and counted
+in its island's mix, but none of its inputs may remain on a tie net of its
+island, and its outputs must drive a load. Every row point must lie within
+25 um of an island.
 
 20.6 Metal-only ECO
 -------------------

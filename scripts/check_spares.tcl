@@ -60,10 +60,12 @@ proc pin_name {iterm} {
 set number_pattern {-?[0-9]+(?:\.[0-9]+)?}
 set island_pattern "^island\\s+(i\[0-9\]+)\\s+($number_pattern)\\s+($number_pattern)\\s+(\\S+)\\s*$"
 set spare_pattern  "^spare\\s+(\\S+)\\s+(\\S+)\\s+(i\[0-9\]+)\\s+($number_pattern)\\s+($number_pattern)\\s+(\\S+)\\s+(logic|flop|tie_high|tie_low)\\s+(clk|pclk|-)\\s*$"
+set used_pattern   {^used\s+(\S+)\s+([^\s/]+)\s*$}
 set orientations   {R0 R90 R180 R270 MX MY MXR90 MYR90}
 
-set islands {}
-set spares  {}
+set islands    {}
+set spares     {}
+set used_lines {}
 set line_number 0
 set handle [open $map_file]
 while {[gets $handle line] >= 0} {
@@ -86,11 +88,31 @@ while {[gets $handle line] >= 0} {
         } else {
             dict set spares $name [list $cell $island [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient $role $clock]
         }
+    } elseif {[regexp $used_pattern $line -> name patch]} {
+        lappend used_lines [list $line_number $name $patch]
+    } elseif {[regexp {^used(\s|$)} $line]} {
+        fail "map line $line_number is no 'used INSTANCE PATCH' line: $line"
     } else {
         fail "map line $line_number is not understood: $line"
     }
 }
 close $handle
+
+# Spares released by a patch. A used line may stand anywhere in the map, so
+# it is matched once every spare line is read.
+set used {}
+foreach entry $used_lines {
+    lassign $entry line_number name patch
+    if {![dict exists $spares $name]} {
+        fail "map line $line_number: used spare $name is not listed as a spare"
+    } elseif {[dict exists $used $name]} {
+        fail "map line $line_number: spare $name is marked used twice, first on line [lindex [dict get $used $name] 1]"
+    } elseif {[lindex [dict get $spares $name] 5] ni {logic flop}} {
+        fail "map line $line_number: spare $name is a tie cell, which no patch can release"
+    } else {
+        dict set used $name [list $patch $line_number]
+    }
+}
 
 if {[dict size $islands] == 0 || [dict size $spares] == 0} {
     fail "$map_file lists [dict size $islands] islands and [dict size $spares] spares"
@@ -273,7 +295,7 @@ proc tie_net {island role} {
 
 dict for {name inst} $present {
     lassign [dict get $spares $name] cell island x y orient role clock
-    if {$role ne "logic"} {
+    if {$role ne "logic" || [dict exists $used $name]} {
         continue
     }
     if {![$inst isDoNotTouch]} {
@@ -398,7 +420,7 @@ proc scan_loads {iterm} {
 
 dict for {name inst} $present {
     lassign [dict get $spares $name] cell island x y orient role clock
-    if {$role ne "flop"} {
+    if {$role ne "flop" || [dict exists $used $name]} {
         continue
     }
     set clock_pin [$inst findITerm CLK]
@@ -427,6 +449,50 @@ dict for {name inst} $present {
         if {[llength $sinks] == 0} {
             fail "spare flop output [pin_name $iterm] reaches no scan input or scan_out port"
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+dict for {name entry} $used {
+    if {![dict exists $present $name]} {
+        continue
+    }
+    set inst   [dict get $present $name]
+    set island [lindex [dict get $spares $name] 1]
+    set patch  [lindex $entry 0]
+    set ties   [list [tie_net $island tie_high] [tie_net $island tie_low]]
+    set loads  0
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                fail "used spare input [pin_name $iterm] ($patch) is unconnected"
+            } elseif {$net in $ties} {
+                fail "used spare input [pin_name $iterm] ($patch) is still on [$net getName], a tie net of island $island"
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs [pin_name $iterm]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loads
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] ne "INPUT"} {
+                    incr loads
+                }
+            }
+        }
+    }
+    if {$loads == 0} {
+        fail "used spare output [join $outputs {, }] ($patch) drives no load"
     }
 }
 
@@ -526,6 +592,7 @@ dict for {island entry} $islands {
 set role_text [join [lmap {role count} $by_role {list $role $count}] {, }]
 set kind_text [join [lmap {kind count} $by_kind {list $kind $count}] {, }]
 puts "roles: $role_text"
+puts [string trimright "used: [dict size $used] [join [lmap {name entry} $used {format "%s (%s)" $name [lindex $entry 0]}] {, }]"]
 puts "islands: [dict size $islands] ($kind_text)"
 puts [format "farthest spare from its island point: %.1f um (%s)" {*}$farthest]
 if {$samples} {
@@ -533,5 +600,5 @@ if {$samples} {
         [um [lindex $worst_point 0]] [um [lindex $worst_point 1]] $worst_reach $spare_reach_limit $samples]
 }
 
-verdict [format "%d spares (%s) in %d islands (%s), %.1f um2, worst reach %.1f um of %.1f um" \
-    [dict size $spares] $role_text [dict size $islands] $kind_text $total_area $worst_reach $spare_reach_limit]
+verdict [format "%d spares (%s), %d of them used, in %d islands (%s), %.1f um2, worst reach %.1f um of %.1f um" \
+    [dict size $spares] $role_text [dict size $used] [dict size $islands] $kind_text $total_area $worst_reach $spare_reach_limit]

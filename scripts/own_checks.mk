@@ -211,7 +211,8 @@ spares:
 	[ $$result = PASS ]
 
 # Bad input: one logic spare removed, and the output of another put on an
-# input of a third. The check must fail on both.
+# input of a third. The map copy marks a fourth one used, which is still on
+# its tie nets with its output unloaded. The check must fail on all three.
 spares-bad:
 	@$(call layout_input,spares-bad,$(SPARES_DB)); \
 	$(call layout_input,spares-bad,$(SPARE_MAP)); \
@@ -219,12 +220,20 @@ spares-bad:
 	$(call layout_fault,spare_faults,$(SPARES_DB),$(SPARES_BAD_DIR)/faulted.odb,$(SPARES_BAD_DIR)/plant.log); \
 	removed=$$(sed -n 's/^fault spare_faults: removed \([^ ]*\)$$/\1/p' $(SPARES_BAD_DIR)/plant.log); \
 	driver=$$(sed -n 's/^fault spare_faults: \([^ ]*\) drives .*/\1/p' $(SPARES_BAD_DIR)/plant.log); \
-	$(call layout_run,check_spares.tcl,$(SPARES_BAD_DIR)/check.log,STAGE_DB=$(SPARES_BAD_DIR)/faulted.odb SPARE_MAP=$(SPARE_MAP)); \
+	load=$$(sed -n 's/^fault spare_faults: [^ ]* drives \([^ ]*\)$$/\1/p' $(SPARES_BAD_DIR)/plant.log); \
+	unused=$$(awk -v skip=" $$removed $${driver%/*} $${load%/*} " \
+	    '$$1 == "spare" && $$8 == "logic" && index(skip, " " $$2 " ") == 0 {print $$2; exit}' $(SPARE_MAP)); \
+	awk -v name="$$unused" '{print} $$1 == "spare" && $$2 == name {print "used " name " spares_bad"}' \
+	    $(SPARE_MAP) > $(SPARES_BAD_DIR)/spare_map.txt; \
+	grep "^used " $(SPARES_BAD_DIR)/spare_map.txt || { echo "FAIL: no free logic spare could be marked used"; exit 1; }; \
+	$(call layout_run,check_spares.tcl,$(SPARES_BAD_DIR)/check.log,STAGE_DB=$(SPARES_BAD_DIR)/faulted.odb SPARE_MAP=$(SPARES_BAD_DIR)/spare_map.txt); \
 	echo "$$result spares: $$(tail -n 1 $(SPARES_BAD_DIR)/check.log | sed 's/^check_spares: [A-Z]*,* *//')"; \
-	if [ $$result = FAIL ] && [ -n "$$removed" ] && [ -n "$$driver" ] \
+	if [ $$result = FAIL ] && [ -n "$$removed" ] && [ -n "$$driver" ] && [ -n "$$unused" ] \
 	    && grep -qF "FAIL spares: spare $$removed (" $(SPARES_BAD_DIR)/check.log \
-	    && grep -qF "FAIL spares: logic spare output $$driver drives" $(SPARES_BAD_DIR)/check.log; then \
-	    echo "spares-bad: the removed spare $$removed and the loaded output $$driver are caught"; \
+	    && grep -qF "FAIL spares: logic spare output $$driver drives" $(SPARES_BAD_DIR)/check.log \
+	    && grep -q "^FAIL spares: used spare input $$unused/[^ ]* (spares_bad) is still on spare_i[0-9]*_tie_" $(SPARES_BAD_DIR)/check.log \
+	    && grep -q "^FAIL spares: used spare output $$unused/.* drives no load" $(SPARES_BAD_DIR)/check.log; then \
+	    echo "spares-bad: the removed spare $$removed, the loaded output $$driver and the unwired used spare $$unused are caught"; \
 	else \
-	    echo "spares-bad: the removed spare '$$removed' or the loaded output '$$driver' was not caught"; exit 1; \
+	    echo "spares-bad: the removed spare '$$removed', the loaded output '$$driver' or the unwired used spare '$$unused' was not caught"; exit 1; \
 	fi
