@@ -92,6 +92,24 @@ database with the same make targets, their database and parasitics
 variables pointed at r5e's files and their output in ``build/own_eco/`` and
 ``build/scan_eco/``. r5e is the layout of release 1.3.
 
+1.4 Reruns on r5e and its base
+------------------------------
+
+On 2026-12-28, in the same folder, r5's clone was moved to commit
+``b312b75`` (documents and the lock folder's new copy of the top-level
+testbench) and ``make metal-eco-signoff
+ECO_PATCH=eco/hold_track_write_data_11.patch ECO_SIGNOFF_THREADS=4`` ran
+again. The ECO stage's stamp matched, so make rebuilt nothing and the
+sign-off command judged r5e's files as before (section 3.4).
+
+The stage was then run once more at commit ``263fd21``, which changes
+``flow/metal_eco.tcl`` (its antenna report and the spare map of its
+result), on r5's base with the same patch and a scratch ``ECO_ROOT``. Its
+database, DEF and netlist are byte-identical to r5e's. Its GDS differs only
+in the date fields of its records (KLayout's ``LayoutDiff`` finds the
+layouts identical), and its hand-off views only in the SPEF date. The run
+wrote ``9_metal_eco_spare_map.txt``, now ``doc/spare_map.txt``.
+
 2. Cause and fix
 ================
 
@@ -300,6 +318,43 @@ pointed at ``build/eco/hold_track_write_data_11/`` and
 The three faults of ``spares`` are the patch's use of one spare, as the
 check is written to see. The checks that read the RTL alone (four-state,
 step latency, directed) passed in r5's ``make signoff``.
+
+3.4 Run r5e, signed off again
+-----------------------------
+
+With the pending row keyed ``v0f:rtl``, the full sign-off of r5e (section
+1.4, tool lines in ``runs/release_1_3_r5_signoff.txt``) took the row::
+
+    OPEN  rtl          5 of 6 items passed, 2934 s
+    PASS  slack        36 of 36 items passed, 3642 s
+    PASS  drc          3 of 3 items passed, 6463 s
+    SIGNOFF OPEN v0f (not signed off): 29 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed as in section 3.3, with the same figures. The
+``rtl`` check reports the same 1,260 registers through the same six
+unpartnered registers, so the check's matching is unchanged.
+
+The own check ``spares`` on r5e's database, with the spare map that the ECO
+stage wrote at ``263fd21`` (section 1.4), passes::
+
+    PASS spares: 1344 spares (logic 1010, flop 206, tie_high 64, tie_low 64), 1 of them used, in 64 islands (standard 25, dense 38, pclk 1), 180.8 um2, worst reach 24.2 um of 25.0 um, in build/eco/hold_track_write_data_11/9_metal_eco.odb as build/eco/hold_track_write_data_11/9_metal_eco_spare_map.txt lists
+
+The ECO stage's failing twins ran on r5's base at ``263fd21``. ``make
+metal-eco-faults`` plants a router marker, a moved cell, an untouched wire
+left off and a touched wire past its guides after the router, and ``make
+metal-eco-bad`` gives a patch with a missing pin and the good patch with its
+spare marked used::
+
+    metal-eco-faults: every planted fault is reported and stops the stage
+    metal-eco-bad: the missing pin on line 26 stops the stage
+    metal-eco-bad: the release of the used spare spare_i50_BUFx2_0 on line 21 stops the stage
+
+The ten worst hold paths at FF in that sign-off hold between 2.3 and 11.9
+ps. Five are under 5 ps: the write data of ``u_track_pos0``'s SRAM (bit 70)
+and of ``u_track_pos1``'s (bit 33), one path from lane 0's ``track_q`` into
+its fused multiplier's ``sum_low_q``, one between two read capture
+registers of ``u_track_neg1`` and one between stages of the loader's
+reciprocal unit.
 
 4. Figures
 ==========
@@ -513,19 +568,23 @@ those two proofs the final netlist matches the RTL.
 8. Not run or open
 ==================
 
-* Release 1.3 is not signed off: the sign-off command's ``rtl`` check fails
-  on r5e because it cannot partner one clone (section 7), a ``tool:`` row
-  in ``signoff/pending``. No full sign-off ran with the row's mended key.
+* Release 1.3 is not signed off: the sign-off command's ``rtl`` check
+  cannot partner one clone (section 7), a ``tool:`` row in
+  ``signoff/pending``, and r5e's full sign-off ends ``SIGNOFF OPEN``
+  (section 3.4).
 * The release bars (``--release``) were not run, since nothing may be open
   for them.
-* The own check ``spares`` fails on r5e for the one spare that the patch
-  uses; the spare map is the placement's and still lists it as free.
-* r5 took r4's databases of stages 1 to 7; a build of commit ``13663ff``
-  or later from an empty folder was not run.
-* One DRC draw ran on r5 and one on r5e (the sign-off's own), and two on r4;
-  windows that none took are unjudged.
-* The metal-only ECO stage's result checks have not been seen to fail on a
-  bad input; ``make metal-eco-bad`` was not run on r5.
+* The own check ``spares`` passes on r5e only with the ECO stage's spare
+  map, written by the stage's rerun at ``263fd21`` (section 1.4); with the
+  placement's map it reports the three faults of the used spare.
+* r5 took r4's databases of stages 1 to 7. A build of a later commit from
+  an empty folder is recorded in the run table once it has ended.
+* One DRC draw ran on r5 and one on each sign-off of r5e (the sign-off's
+  own), and two on r4; windows that none took are unjudged.
+* The ECO stage judges no antenna rule, since the kit has none.
+* Five hold paths at FF are under 5 ps (section 3.4). Flat timing of the
+  chip can read a block's internal hold a few picoseconds worse than the
+  block's own timing, which this margin would not cover.
 * Timing, power and drop rest on the typical-only SRAM views, so r5e's
   +2.349 ps of hold at FF at the u_track_pos0 SRAM's write data is an
   estimate with little room.

@@ -149,7 +149,9 @@ sign-off failed ``rtl`` (as r4) and ``slack`` by one hold miss of 0.444 ps
 at FF. Run ``r5e`` is r5's final database with the metal-only patch
 ``eco/hold_track_write_data_11.patch``; its sign-off, with ``[frozen]``
 against r5, failed ``rtl`` alone, a ``tool:`` row (``release_1_3.rst``,
-section 7).
+section 7). Run again at ``b312b75`` with that row keyed for the command,
+it ended ``SIGNOFF OPEN`` with the same figures (``release_1_3.rst``,
+section 3.4).
 
 2. Placement timing
 ===================

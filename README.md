@@ -16,13 +16,14 @@ metal-only patch. `r5` built release 1.3's ECO stage, SLVT swap and GDS
 at commit `13663ff` on run `r4`'s databases of synthesis to detailed
 routing, which make kept because their inputs are the same by content;
 `r5e` applied `eco/hold_track_write_data_11.patch` (commit `c705e49`) with
-`make metal-eco` and was signed off with `make metal-eco-signoff`. Its
-sign-off command gave `SIGNOFF FAIL v0f (not signed off): 29 passed;
-failed: rtl; not applicable: antenna, rebuilt, levels, faults`, with
-`[frozen]` showing no base-layer change. Every own check passed on `r5e`
-but `spares`, which names exactly the one spare that the patch uses (the
-checks that read the RTL ran in `r5`'s `make signoff` and passed). The
-hand-off views of `r5e` were written by `make metal-eco` and read back
+`make metal-eco` and was signed off with `make metal-eco-signoff`. That
+sign-off, run again at commit `b312b75` with the `rtl` row keyed for the
+command, gives `SIGNOFF OPEN v0f (not signed off): 29 passed; open: rtl;
+not applicable: antenna, rebuilt, levels, faults`, with `[frozen]` showing
+no base-layer change. Every own check passes on `r5e`, `spares` with the
+spare map that the ECO stage writes (`doc/spare_map.txt`, which marks the
+one spare that the patch uses as used); the checks that read the RTL ran in
+`r5`'s `make signoff` and passed. The hand-off views of `r5e` were written by `make metal-eco` and read back
 (`make handoff-readback` pointed at them): all twelve slacks match
 sign-off's within 0.00 ps.
 
@@ -33,10 +34,8 @@ merged back into its original in a scratch copy of `r5e`'s database (and
 of `r4`'s), the same check passes, 7 of 7. `equiv` passes `r5e`'s final
 netlist against the synthesized one and the `rtl` check passes on the
 synthesized netlist, so by those two proofs the final netlist matches the
-RTL. The item is a `tool:` row in `signoff/pending`. Its key lacked the
-level's name (`v0f:rtl`) until after `r5e`'s full sign-off, which
-therefore printed `FAIL`; with the key mended, the `rtl` check alone on
-`r5e` ends `open: rtl`. The clone stays.
+RTL. The item is a `tool:` row in `signoff/pending`. Tried again at
+`b312b75`, the check reports the same 1,260 registers. The clone stays.
 
 Against `r4` (not signed off either), `r5` mends the clock transition miss:
 the ECO stage now upsizes the driver of any clock-tree or clock-gate input
@@ -93,7 +92,7 @@ of its run `r3`, on another machine.
 | DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0 on `r5e` and on `r5` | 0 and 0; five more draws also 0 | met |
 | scan chains, scan shift, four-state | own checks | all pass (17,797 scan flops, spare flops included) | all pass (17,839 scan flops) | met |
 | bench, coverage, mutants | 9 runs; 90%; 85% and 70% | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | met |
-| sign-off verdict | SIGNOFF PASS | `SIGNOFF FAIL` on `rtl` alone, a `tool:` row | `make signoff` and `--release` both `SIGNOFF PASS` | missed (tool) |
+| sign-off verdict | SIGNOFF PASS | `SIGNOFF OPEN`, with `rtl` alone open (a `tool:` row) | `make signoff` and `--release` both `SIGNOFF PASS` | missed (tool) |
 
 At `LANES = 2` a pair that ends after one step costs 5 cycles, not the
 requirements' 8n/L = 4: the staging's constants multiplier takes one pair
@@ -109,8 +108,9 @@ The clock transition limit stands in both SDCs, but sign-off's electrical
 check reports no clock pin against it (OpenSTA's slew report leaves the
 clock-path limit out), so it is a `tool:` row in `signoff/pending` and the
 own clock tree check judges it at each corner. On `r4` the electrical
-check passed while `clock_clk_tap_56/A` read 81.2 ps at SS; on `r5e` every
-clock pin is under the limit, so that run cannot show a change.
+check passed while `clock_clk_tap_56/A` read 81.2 ps at SS, and it still
+passes there when run again at `b312b75`; on `r5e` every clock pin is under
+the limit, so that run cannot show a change.
 
 ## Rebuild and check
 
@@ -126,7 +126,10 @@ clock pin is under the limit, so that run cannot show a change.
   with their database and parasitics variables pointed at
   `build/eco/hold_track_write_data_11/` (record, section 3). `r5` itself
   took `r4`'s stages 1 to 7 from a copy of `r4`'s build folder instead of
-  building them; that is the only difference. The lock folder must stand
+  building them; that is the only difference. From `263fd21` on, `make
+  metal-eco` also writes the spare map of its result, and its database,
+  DEF and netlist on `r5`'s base are byte-identical to `r5e`'s (record,
+  section 1.4). The lock folder must stand
   beside the clone for the lock check.
 - Release 1.3's first layout, `r4` (not signed off): the same `make
   signoff` from commit `b025109`.
@@ -149,22 +152,22 @@ clock pin is under the limit, so that run cannot show a change.
 
 - Release 1.3 is not signed off: the sign-off `rtl` check fails on `r5e`
   (as on `r4` and `r5`) because it cannot partner the placement stage's
-  clone of `u_pair_fifo.queue_head_q[0]`; a `tool:` row in
+  clone of `u_pair_fifo.queue_head_q[0]`. It is a `tool:` row in
   `signoff/pending`, with `equiv` and the `rtl` check on the synthesized
-  netlist standing in. The row's key first lacked the level's name
-  (`v0f:rtl`), so `r5e`'s full sign-off printed `FAIL`; the `rtl` check
-  alone with the mended key ends `open: rtl`, and no full run with it was
-  made. The release bars
-  (`--release`) were not run, since nothing may be open for them.
+  netlist standing in, and `r5e`'s sign-off ends `SIGNOFF OPEN`. The
+  release bars (`--release`) were not run, since nothing may be open for
+  them.
 - Release 1.3's layout is `r5`'s base with a metal-only patch, not one
   flow run: the ECO stage's hold repair is timed on the wires before its
   own new routing, and in `r5` that left the 0.444 ps miss that the patch
   mends. The worst hold slack of `r5e` is +2.349 ps at FF, on bit 70 of
   the same SRAM's write data under the same upsized branch.
-- The own check `spares` fails on `r5e`'s database with three faults, all
-  of `spare_i50_BUFx2_0`, the spare that the patch uses (not dont_touch,
-  input off its tie net, output loaded); it passes on `r5`. The spare map
-  still lists that spare.
+- The own check `spares` passes on `r5e`'s database only with the spare
+  map that the ECO stage writes (`doc/spare_map.txt`, which marks
+  `spare_i50_BUFx2_0` used). That map was written by a rerun of the stage
+  at `263fd21` on `r5`'s base, whose database, DEF and netlist were
+  byte-identical to `r5e`'s. Against the placement stage's map it reports
+  the three faults of that spare.
 - `clock_clk_branch_7` is a BUFx24, the largest buffer, and its far tap
   input reads 74.6 ps at SS against 80: the tree stage still groups eight
   taps over 77 x 64 um under one branch, and only the ECO's upsizing
@@ -175,7 +178,8 @@ clock pin is under the limit, so that run cannot show a change.
   `LANES = 1`, where they cost 8.
 - Sign-off's electrical check reports no clock pin against the SDCs'
   80 ps clock-path transition limit (OpenSTA's slew report leaves that
-  limit out). On `r4` it passed while one tap input read 81.2 ps at SS.
+  limit out). On `r4` it passed while one tap input read 81.2 ps at SS,
+  and again when run at `b312b75`.
   It stands as a `tool:` row in `signoff/pending`, and the own clock tree check judges the worst clock transition at each
   corner against 80 ps instead.
 - Every timing figure rests on the typical-only SRAM views with a 10%
@@ -188,6 +192,11 @@ clock pin is under the limit, so that run cannot show a change.
   unit (28 of 30). The unit bench runs `saturated1` and `carries1` catch
   both, each seen to fail on its mutant, but the sign-off command counts
   only the top-level bench, which is locked.
+- Five hold paths at FF are under 5 ps on `r5e` (2.3 to 4.9 ps: two SRAM
+  write data bits, one lane multiplier input, one read capture and one
+  reciprocal stage). Flat timing of the chip can read a block's internal
+  hold a few picoseconds worse than the block's own timing, which this
+  margin would not cover.
 - The ECO repairs the `clk` input ports with 10 ps more hold margin than
   other paths, because the SDC's reference pin for the port budgets is
   picked per session and the ECO's two-corner session picks another pin
@@ -199,10 +208,11 @@ clock pin is under the limit, so that run cannot show a change.
 - The spare flops are not dont_touch, since the tree stage reconnects
   their clock pins; only the own check `spares` would see one resized by
   repair.
-- The metal-only ECO stage's result checks (markers, antenna, moved cells,
-  changed wires, wires outside their guides) have not been seen to fail on
-  a bad input; only its patch reader has (`make metal-eco-bad`, not run
-  on `r5`).
+- The metal-only ECO stage judges no antenna rule, because the kit's LEF
+  has none (sign-off's `antenna` check is N/A for the same reason). Its
+  other result checks fail on planted faults (`make metal-eco-faults`) and
+  its patch reader on bad patches (`make metal-eco-bad`), both run on `r5`'s
+  base at `263fd21`.
 - The `clk` skew with both derates reads 84.6 ps at SS on `r5e`; no
   limit judges it, and the 80 ps limit on the late spread is met.
 - The area aims of the 1.1 work were missed: the selection unit lost 30% of
@@ -292,7 +302,7 @@ ImageMagick and GNU make.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make scan-shift`, `four-state`, `step-latency`, `clock-tree`, `slvt-share`, `utilization`, `scan-chains`, `spares` | each own check alone; each has a `-bad` twin that feeds it a faulty input and must see it fail, and `clock-transition-bad` feeds the clock tree check a tap shrunk to a BUFx2 |
 | `make image` | the placement picture and the spare islands over the placement (`build/flow/v0f_spares.png`) |
-| `make metal-eco ECO_PATCH=eco/NAME.patch`, `metal-eco-signoff`, `metal-eco-bad` | the metal-only ECO of a patch on the final database (spare pins connected, nets cut, the touched nets routed again), its GDS and hand-off views in `build/eco/NAME/`, its sign-off with `signoff/v0f_eco.toml` (`[frozen]` against the base), and the stage's failing twin on a patch that names a missing pin |
+| `make metal-eco ECO_PATCH=eco/NAME.patch`, `metal-eco-signoff`, `metal-eco-bad`, `metal-eco-faults` | the metal-only ECO of a patch on the final database (spare pins connected, nets cut, the touched nets routed again), its GDS, spare map and hand-off views in `build/eco/NAME/`, its sign-off with `signoff/v0f_eco.toml` (`[frozen]` against the base), the stage's failing twin on a patch that names a missing pin and on a spare marked used, and the stage with faults planted in its result |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make area-breakdown` | cells and area by unit and kind for release 1.0 (`757fd86`) and the working tree, written to `doc/area_breakdown.rst` |
 | `make -f tb/unit/selection_unit.mk selection`, `selection-bad` | the selection unit's bench at `LANES = 1` and `2`, and its failing twin |
