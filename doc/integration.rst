@@ -388,8 +388,9 @@ checked against a slow or a fast SRAM view.
 
 Release 1.3 is not signed off. Its sign-off, ``make metal-eco-signoff`` on
 run r5e with ``signoff/v0f_eco.toml`` and its ``[frozen]`` table against
-run r5's base, gave ``SIGNOFF FAIL v0f (not signed off): 29 passed; failed:
-rtl``. The ``rtl`` check fails as on run r4. It finds 1,260 of 17,701
+run r5's base, gives ``SIGNOFF OPEN v0f (not signed off): 29 passed; open:
+rtl``, the one open item being a ``tool:`` row. The ``rtl`` check fails as
+on run r4. It finds 1,260 of 17,701
 registers whose next states differ from the RTL and traces every difference to
 registers without a partner, 6 of the RTL in the pair FIFO and the pair
 generator and 26 of the final netlist, among them the copies made by register
@@ -399,9 +400,9 @@ copy of the final database in which that clone is merged back into its
 original. It also passes on the synthesized netlist (run r4's floorplan
 database, which run r5 keeps), and ``equiv`` passes the final netlist against
 the synthesized one, so the final netlist matches the RTL by those two proofs.
-Of the own checks on the same database, ``spares`` fails with three faults,
-all of the spare that the patch uses (section 11), while the clock tree, scan
-chain, scan shift, SLVT share and utilization checks pass. The release bars
+The own checks on the same database pass: the clock tree, scan chain, scan
+shift, SLVT share and utilization checks, and ``spares`` with the spare map
+that the ECO stage writes (section 11). The release bars
 (``--release``) were not run on run r5e. Release 1.2 passed them in run r3
 (``SIGNOFF PASS v0f: 29 passed``). Setup at SS in ``func`` holds with +5.1 ps
 and hold with +2.3 ps at FF, and every port budget is met (estimates on the
@@ -424,6 +425,10 @@ clock transition             the SDCs' 80 ps clock-path limit is left out by
                              the slew report that sign-off reads; the
                              project's clock tree check judges it (74.6 ps
                              at SS, section 4.1)
+hold margin                  +2.3 ps at FF, with five paths under 5 ps (two
+                             SRAM write data bits among them); flat timing
+                             of the chip can read internal hold a few
+                             picoseconds worse than the block's own timing
 ===========================  =================================================
 
 10. Hand-off views
@@ -564,10 +569,11 @@ Release 1.3 is made this way. Its layout is the base of run r5 (commit
 (``spare_i50_BUFx2_0``), takes its input off the island's tie-low net and
 puts it ahead of that inverter (specification, section 20.6). The stage
 rerouted 3 nets, changed no other wire, moved no cell and left no router
-marker. The kit has no antenna rules, so antennas were not judged. In its own timing the path went from -0.4 ps
-to +20.6 ps of hold at FF, and from +662.6 ps to +614.7 ps of setup at SS.
-The sign-off of run r5e gave ``SIGNOFF FAIL v0f (not signed off): 29
-passed; failed: rtl`` (section 9), with the ``frozen`` check's figures at
+marker. The kit has no antenna rules, so antennas were not judged. In its
+own timing the path went from -0.4 ps to +20.6 ps of hold at FF, and from
++662.6 ps to +614.7 ps of setup at SS. The sign-off of run r5e gives
+``SIGNOFF OPEN v0f (not signed off): 29 passed; open: rtl`` (section 9),
+with the ``frozen`` check's figures at
 0 cells added, removed, resized and moved, and 3 nets rerouted. Its worst
 slack is +5.124 ps of setup at SS, that of the base, and +2.349 ps of hold
 at FF, where the base read -0.444 ps.
