@@ -146,7 +146,7 @@ the limit, so that run cannot show a change.
   holds release 1.1's outline, so its `lock` check fails against
   `757fd86`'s limits; release 1.0's `make signoff` ran with no lock folder
   beside the clone.
-- The test command is `bash .ci/run` (about 20 to 40 minutes; 37 minutes on `feb256f` with an empty HOME, beside a sign-off run).
+- The test command is `bash .ci/run` (about 20 to 40 minutes; 36 minutes on a clean clone of `5b703a1` with an empty HOME, `3 passed, 0 failed`, beside a flow run).
 
 ## What is open or weak
 
