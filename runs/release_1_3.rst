@@ -349,6 +349,11 @@ spare marked used::
     metal-eco-bad: the missing pin on line 26 stops the stage
     metal-eco-bad: the release of the used spare spare_i50_BUFx2_0 on line 21 stops the stage
 
+One more DRC draw on r5e (``signoff run signoff/v0f_eco.toml ... --only
+drc --seed 1 -j 4``) passed::
+
+    PASS  drc          3 of 3 items passed, 2356 s     (--seed 1)
+
 The ten worst hold paths at FF in that sign-off hold between 2.3 and 11.9
 ps. Five are under 5 ps: the write data of ``u_track_pos0``'s SRAM (bit 70)
 and of ``u_track_pos1``'s (bit 33), one path from lane 0's ``track_q`` into
@@ -579,8 +584,9 @@ those two proofs the final netlist matches the RTL.
   placement's map it reports the three faults of the used spare.
 * r5 took r4's databases of stages 1 to 7. A build of a later commit from
   an empty folder is recorded in the run table once it has ended.
-* One DRC draw ran on r5 and one on each sign-off of r5e (the sign-off's
-  own), and two on r4; windows that none took are unjudged.
+* One DRC draw ran on r5, two on r5e (the sign-off's default, in both of
+  its sign-offs, and one with ``--seed 1``) and two on r4; windows that none
+  took are unjudged.
 * The ECO stage judges no antenna rule, since the kit has none.
 * Five hold paths at FF are under 5 ps (section 3.4). Flat timing of the
   chip can read a block's internal hold a few picoseconds worse than the

@@ -89,7 +89,7 @@ of its run `r3`, on another machine.
 | wire length | | 769,327 um | 784,448 um | |
 | SLVT share | <= 25% | 1.98% | 2.08% | met |
 | static IR drop | <= 3% | 0.876% VDD, 0.754% VSS, at the pair FIFO SRAM | 0.876% VDD, 0.754% VSS | met |
-| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0 on `r5e` and on `r5` | 0 and 0; five more draws also 0 | met |
+| DRC (sampled windows), router markers | no class beyond a stock block's; none | 0 and 0 on `r5e` (one more draw with `--seed 1` also 0) and on `r5` | 0 and 0; five more draws also 0 | met |
 | scan chains, scan shift, four-state | own checks | all pass (17,797 scan flops, spare flops included) | all pass (17,839 scan flops) | met |
 | bench, coverage, mutants | 9 runs; 90%; 85% and 70% | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | 9 of 9; 100% and 100%; 28 of 30 and 20 of 20 | met |
 | sign-off verdict | SIGNOFF PASS | `SIGNOFF OPEN`, with `rtl` alone open (a `tool:` row) | `make signoff` and `--release` both `SIGNOFF PASS` | missed (tool) |
@@ -185,9 +185,9 @@ the limit, so that run cannot show a change.
 - Every timing figure rests on the typical-only SRAM views with a 10%
   derate, so the slack, clock and port figures are estimates; the SRAM
   power and the static drop are estimates too.
-- The sign-off DRC judges 112 of the die's 560 windows a draw. On `r5e`
-  and `r5` one draw ran each (the sign-off's default), on `r4` one more
-  with `--seed 1`; windows that none took are unjudged.
+- The sign-off DRC judges 112 of the die's 560 windows a draw. On `r5`
+  one draw ran (the sign-off's default), on `r4` and `r5e` one more with
+  `--seed 1`; windows that none took are unjudged.
 - The sign-off mutant draw leaves two survivors in the shared selection
   unit (28 of 30). The unit bench runs `saturated1` and `carries1` catch
   both, each seen to fail on its mutant, but the sign-off command counts
