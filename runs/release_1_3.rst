@@ -11,7 +11,8 @@ Release 1.3 (runs r4, r5 and r5e)
 
 Release 1.3 has three runs: ``r4``, its first layout, which was not signed
 off; ``r5``, which repairs r4's clock transition miss in the ECO stage;
-and ``r5e``, r5 with one metal-only patch, the layout of release 1.3.
+and ``r5e``, r5 with one metal-only patch, the layout of release 1.3. Run
+``r6`` rebuilt r5 from an empty folder (section 1.5).
 
 1.1 Run r4
 ----------
@@ -109,6 +110,37 @@ database, DEF and netlist are byte-identical to r5e's. Its GDS differs only
 in the date fields of its records (KLayout's ``LayoutDiff`` finds the
 layouts identical), and its hand-off views only in the SPEF date. The run
 wrote ``9_metal_eco_spare_map.txt``, now ``doc/spare_map.txt``.
+
+1.5 Run r6, from an empty folder
+--------------------------------
+
+Run ``r6`` is ``make gds`` in a fresh clone of commit ``b312b75``, with
+``build/`` a link to a new, empty folder, started at 02:40 UTC on
+2026-12-28. It built every stage from synthesis to the GDS and ended at
+06:39 UTC (239 minutes, beside the sign-off of section 3.4 and a CI run).
+Every database it wrote (synthesis netlist, floorplan, power grid,
+placement, tree, global and detailed route, ECO and final), the spare map,
+the scan chain lists and the final DEF and netlist are byte-identical to
+r5's, and KLayout's ``LayoutDiff`` finds its GDS identical to r5's. So the
+base of release 1.3 rebuilds from committed files, and the ECO of section
+1.4 on that base gives r5e.
+
+==================  ========  ========
+stage               r5 (s)    r6 (s)
+==================  ========  ========
+synthesis           297       270
+floorplan           16        16
+power grid          22        22
+placement           1,120     1,204
+tree                1,303     1,745
+global route        218       302
+detailed route      3,817     4,626
+ECO                 5,811     5,338
+SLVT swap           503       533
+GDS                 25        31
+==================  ========  ========
+
+r5's first seven stage times are r4's, whose databases it kept.
 
 2. Cause and fix
 ================
@@ -582,8 +614,8 @@ those two proofs the final netlist matches the RTL.
 * The own check ``spares`` passes on r5e only with the ECO stage's spare
   map, written by the stage's rerun at ``263fd21`` (section 1.4); with the
   placement's map it reports the three faults of the used spare.
-* r5 took r4's databases of stages 1 to 7. A build of a later commit from
-  an empty folder is recorded in the run table once it has ended.
+* r6 was not signed off. Its final database is byte-identical to r5's,
+  whose sign-off stands for it, and no ``make metal-eco`` ran on r6 itself.
 * One DRC draw ran on r5, two on r5e (the sign-off's default, in both of
   its sign-offs, and one with ``--seed 1``) and two on r4; windows that none
   took are unjudged.

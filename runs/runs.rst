@@ -116,6 +116,9 @@ r5     ``13663ff``, make signoff  ECO        -11.5     -54.4        -0.4    0   
        r4's stages 1 to 7         sign-off   +5.1      0.0          -0.4    \-        0      53.3%
 r5e    r5 with the patch of       sign-off   +5.1      0.0          +2.3    \-        0      53.3%
        ``c705e49``, release 1.3
+r6     ``b312b75``, make gds,     swap       +5.1      0.0          -0.4    0         0      53.3%
+       fresh clone and empty
+       build/, r5 rebuilt
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 Rows ``f2`` detailed route and ECO and ``f3`` ECO are timed on the ECO
@@ -151,7 +154,9 @@ at FF. Run ``r5e`` is r5's final database with the metal-only patch
 against r5, failed ``rtl`` alone, a ``tool:`` row (``release_1_3.rst``,
 section 7). Run again at ``b312b75`` with that row keyed for the command,
 it ended ``SIGNOFF OPEN`` with the same figures (``release_1_3.rst``,
-section 3.4).
+section 3.4). Run ``r6`` built ``b312b75`` from an empty folder, and every
+database it wrote is byte-identical to r5's, so its row repeats r5's swap
+row (``release_1_3.rst``, section 1.5).
 
 2. Placement timing
 ===================

@@ -116,7 +116,7 @@ the limit, so that run cannot show a change.
 
 - Release 1.3 (`r5e`): clone commit `c705e49` or later, link `build/` to
   an empty folder and run `make signoff SIGNOFF_FLAGS=--record` (the flow
-  of `13663ff`; about 5 hours from an empty folder on this machine, and
+  of `13663ff`; about 4 hours from an empty folder on this machine, and
   its sign-off fails `slack` by the 0.444 ps hold miss at FF that the
   patch mends), then `make metal-eco
   ECO_PATCH=eco/hold_track_write_data_11.patch` (about 35 minutes with
@@ -125,11 +125,13 @@ the limit, so that run cannot show a change.
   threads). The own checks that read a layout run on the patched database
   with their database and parasitics variables pointed at
   `build/eco/hold_track_write_data_11/` (record, section 3). `r5` itself
-  took `r4`'s stages 1 to 7 from a copy of `r4`'s build folder instead of
-  building them; that is the only difference. From `263fd21` on, `make
-  metal-eco` also writes the spare map of its result, and its database,
-  DEF and netlist on `r5`'s base are byte-identical to `r5e`'s (record,
-  section 1.4). The lock folder must stand
+  took `r4`'s stages 1 to 7 from a copy of `r4`'s build folder. Run `r6`,
+  `make gds` of `b312b75` from an empty folder (239 minutes), wrote every
+  database byte-identical to `r5`'s, and its GDS is identical by KLayout's
+  `LayoutDiff` (record, section 1.5). From `263fd21` on, `make metal-eco`
+  also writes the spare map of its result, and its database, DEF and
+  netlist on `r5`'s base are byte-identical to `r5e`'s (record, section
+  1.4). The lock folder must stand
   beside the clone for the lock check.
 - Release 1.3's first layout, `r4` (not signed off): the same `make
   signoff` from commit `b025109`.
