@@ -23,8 +23,8 @@ not applicable: antenna, rebuilt, levels, faults`, with `[frozen]` showing
 no base-layer change. Every own check passes on `r5e`, `spares` with the
 spare map that the ECO stage writes (`doc/spare_map.txt`, which marks the
 one spare that the patch uses as used); the checks that read the RTL ran in
-`r5`'s `make signoff` and passed. The hand-off views of `r5e` were written by `make metal-eco` and read back
-(`make handoff-readback` pointed at them): all twelve slacks match
+`r5`'s `make signoff` and passed. The hand-off views of `r5e` were written
+by `make metal-eco` and read back (`make handoff-readback` pointed at them): all twelve slacks match
 sign-off's within 0.00 ps.
 
 The `rtl` check, which matches the final netlist to the RTL register by
