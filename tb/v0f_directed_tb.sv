@@ -1,5 +1,5 @@
 // ============================================================================
-// v0f_directed_tb.sv : directed scan entry and pair rate testbench
+// v0f_directed_tb.sv : directed scan entry, pair rate and vertex norm testbench
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -18,6 +18,7 @@ module v0f_directed_tb;
   localparam int  CORE_RESET_CYCLES = 100;
   localparam int  APB_RESET_CYCLES  = 8;
   localparam int  TRACK_CAPACITY    = 256;
+  localparam int  RECORD_CAPACITY   = 64;
   localparam int  POLL_LIMIT        = 40;
 
   localparam logic [11:0] ADDRESS_ID      = 12'h000;
@@ -27,7 +28,9 @@ module v0f_directed_tb;
 
   localparam logic [31:0] CONTROL_SNAPSHOT = 32'h2;
 
-  localparam string SCAN_ENTRY_TRACKS = "tests/cases/scan_entry_tracks.hex";
+  localparam string SCAN_ENTRY_TRACKS  = "tests/cases/scan_entry_tracks.hex";
+  localparam string VERTEX_NORM_TRACKS = "tests/cases/vertex_norm_tracks.hex";
+  localparam string VERTEX_NORM_EXPECT = "tests/cases/vertex_norm_expect.hex";
 
   localparam logic [127:0] RATE_POSITIVE_WORD = 128'h138c7f57f7d161b22e90e0152d70c0f4;
   localparam logic [127:0] RATE_NEGATIVE_WORD = 128'h0f57bf03e6b8b4569e90e0152d70c0f4;
@@ -255,6 +258,108 @@ module v0f_directed_tb;
   endtask
 
   // ==========================================================================
+  // Result sink
+  // ==========================================================================
+
+  logic [63:0] expected_records [RECORD_CAPACITY];
+  int          expected_count    = 0;
+  logic [63:0] received_records  [RECORD_CAPACITY];
+  logic        received_last     [RECORD_CAPACITY];
+  int          received_count    = 0;
+
+  always @(posedge clk) begin
+    if (res_valid === 1'b1 && res_ready) begin
+      if (received_count < RECORD_CAPACITY) begin
+        received_records[received_count] = res_data;
+        received_last[received_count]    = res_last;
+      end
+      received_count++;
+    end
+  end
+
+  // Lines carry one record each, with the four bits above it zero, and the
+  // last one must be a trailer.
+  task automatic load_records(string path);
+    logic [67:0] lines [RECORD_CAPACITY];
+    int          descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      fail({"missing case file ", path});
+      finish_run();
+    end
+    $fclose(descriptor);
+    for (int i = 0; i < RECORD_CAPACITY; i++) begin
+      lines[i] = {68{1'b1}};
+    end
+    $readmemh(path, lines);
+    expected_count = 0;
+    while (expected_count < RECORD_CAPACITY && lines[expected_count][67:64] == 4'h0) begin
+      expected_records[expected_count] = lines[expected_count][63:0];
+      expected_count++;
+    end
+    if (expected_count == 0 || !expected_records[expected_count - 1][63]) begin
+      fail($sformatf("%s: %0d records, the last not a trailer", path, expected_count));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_for_trailer(int cycles);
+    int waited;
+    waited = 0;
+    while (received_count == 0 || !received_last[received_count - 1]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > cycles || received_count >= RECORD_CAPACITY) begin
+        fail($sformatf("no trailer within %0d cycles of the last track, %0d records", cycles, received_count));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Candidates of one event may leave in any order, so each is matched
+  // against the expected set once. The trailer must come last.
+  task automatic check_records();
+    bit matched [RECORD_CAPACITY];
+    bit found;
+    for (int i = 0; i < expected_count; i++) begin
+      matched[i] = 1'b0;
+    end
+    if (received_count != expected_count) begin
+      fail($sformatf("%0d records, expected %0d", received_count, expected_count));
+    end
+    for (int i = 0; i < received_count && i < RECORD_CAPACITY; i++) begin
+      if (received_last[i] !== received_records[i][63]) begin
+        fail($sformatf("record %h with res_last %b", received_records[i], received_last[i]));
+      end
+      if (received_records[i][63]) begin
+        if (i != received_count - 1) begin
+          fail($sformatf("trailer %h before the last record", received_records[i]));
+        end
+        if (received_records[i] !== expected_records[expected_count - 1]) begin
+          fail($sformatf("trailer %h, expected %h", received_records[i], expected_records[expected_count - 1]));
+        end
+        continue;
+      end
+      found = 1'b0;
+      for (int j = 0; j < expected_count - 1; j++) begin
+        if (!matched[j] && received_records[i] === expected_records[j]) begin
+          matched[j] = 1'b1;
+          found      = 1'b1;
+          break;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("candidate %h not expected", received_records[i]));
+      end
+    end
+    for (int j = 0; j < expected_count - 1; j++) begin
+      if (!matched[j]) begin
+        fail($sformatf("candidate %h missing", expected_records[j]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // APB master
   // ==========================================================================
 
@@ -435,6 +540,19 @@ module v0f_directed_tb;
     end
   endtask
 
+  // One event at the reset settings. The records are checked a while after
+  // the trailer so that a late or repeated record is seen as well.
+  task automatic test_vertex_norm();
+    load_tracks(VERTEX_NORM_TRACKS);
+    load_records(VERTEX_NORM_EXPECT);
+    send_event();
+    wait_for_trailer(5000);
+    note($sformatf("trailer at cycle %0d", clk_cycles));
+    repeat (200) @(negedge clk);
+    check_records();
+    note($sformatf("%0d records, %0d expected", received_count, expected_count));
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -456,6 +574,9 @@ module v0f_directed_tb;
     end else if (test_name == "pair_rate") begin
       watchdog_limit = 40000;
       test_pair_rate();
+    end else if (test_name == "vertex_norm") begin
+      watchdog_limit = 20000;
+      test_vertex_norm();
     end else begin
       fail({"unknown test ", test_name});
     end
