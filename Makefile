@@ -148,6 +148,16 @@ $(STAGE_DIR)/8_eco.odb: $(STAMP_DIR)/eco.sha256
 
 $(REPORT_DIR)/8_eco_after.spef: $(STAGE_DIR)/8_eco.odb
 
+# The routed wires' parasitics for each corner that the metal-only ECO
+# times its pins at before it acts. The Vt swap after that extraction
+# changes no wire and no pin name.
+FINAL_SPEF_DIR := $(REPORT_DIR)/8_final_spef
+FINAL_SPEF     := $(FINAL_SPEF_DIR)/SS.spef $(FINAL_SPEF_DIR)/FF.spef
+
+$(FINAL_SPEF): $(REPORT_DIR)/8_eco_after.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Cells on the paths and nets that the ECO left short swap to their SLVT
 # twins in place, which needs no routing.
 $(STAGE_DIR)/8_final.odb: $(STAMP_DIR)/vt_swap.sha256
@@ -273,17 +283,13 @@ ci: model-check directed function flow-check
 # Sign-off
 # ============================================================================
 
-# The whole flow to GDS, the sign-off command in both modes, and the
-# project's own checks. Every check runs even when one before it fails, and
-# the target fails if any did.
-OWN_CHECKS := scan-shift scan-chains-final four-state clock-tree slvt-share utilization step-latency spares directed
-
-# The chains as the tree stage reordered them, on the routed database
-.PHONY: scan-chains-final
-scan-chains-final:
-	$(MAKE) --no-print-directory scan-chains SCAN_CHAINS_DB=$(STAGE_DIR)/8_final.odb SCAN_CHECK_LIST=$(STAGE_DIR)/5_scan_chains.txt
-
-.PHONY: signoff signoff-command own-checks
+# The release is the flow's final database with the metal-only patch that
+# mends what sign-off found there (a 0.444 ps hold miss at FF), applied by
+# the ECO stage of flow/metal_eco.mk. Sign-off and the own checks that read
+# a layout judge that result.
+RELEASE_PATCH := eco/hold_track_write_data_11.patch
+RELEASE_DIR   := build/eco/$(basename $(notdir $(RELEASE_PATCH)))
+RELEASE_DB    := $(RELEASE_DIR)/9_metal_eco.odb
 
 # The sign-off command runs alone, so it takes eight threads.
 SIGNOFF_THREADS := 8
@@ -291,23 +297,46 @@ SIGNOFF_THREADS := 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff-command: $(STAGE_DIR)/8_final.gds $(STAGE_DIR)/1_synth.v
-	signoff run signoff/v0f.toml -j $(SIGNOFF_THREADS) --out build/signoff/v0f $(SIGNOFF_FLAGS)
+OWN_CHECKS := scan-shift scan-chains-final four-state clock-tree slvt-share utilization step-latency spares directed
+
+RELEASE_CHECK_VARS := CLOCK_TREE_DB=$(RELEASE_DB) SLVT_SHARE_DB=$(RELEASE_DB) UTILIZATION_DB=$(RELEASE_DB) \
+                      SPARES_DB=$(RELEASE_DB) SPARE_MAP=$(RELEASE_DIR)/9_metal_eco_spare_map.txt \
+                      SCAN_NETLIST=$(RELEASE_DIR)/9_metal_eco.v
+
+.PHONY: release release-layout scan-chains-final signoff signoff-command own-checks
+
+# The patched layout, then its hand-off views
+release-layout: $(STAGE_DIR)/8_final.gds $(FINAL_SPEF)
+	$(MAKE) --no-print-directory $(RELEASE_DIR)/9_metal_eco.gds $(RELEASE_DIR)/9_metal_eco.v ECO_PATCH=$(RELEASE_PATCH)
+
+release: release-layout
+	$(MAKE) --no-print-directory metal-eco ECO_PATCH=$(RELEASE_PATCH)
+
+# The chains as the tree stage reordered them, on the release's database
+scan-chains-final:
+	$(MAKE) --no-print-directory scan-chains SCAN_CHAINS_DB=$(RELEASE_DB) SCAN_CHECK_LIST=$(STAGE_DIR)/5_scan_chains.txt
+
+signoff-command: release-layout
+	$(MAKE) --no-print-directory metal-eco-signoff-run ECO_PATCH=$(RELEASE_PATCH) ECO_SIGNOFF_OUT=build/signoff/v0f \
+	    ECO_SIGNOFF_THREADS=$(SIGNOFF_THREADS) ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # The clock tree is timed on the sign-off command's extracted parasitics
 # where they exist; without them the check says it used estimates.
 SIGNOFF_SPEF = $(wildcard build/signoff/v0f/parasitics/$(1).spef)
 
-own-checks: $(STAGE_DIR)/8_final.gds
+own-checks: release-layout
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SPEF_SS=$(call SIGNOFF_SPEF,SS) SPEF_TT=$(call SIGNOFF_SPEF,TT) \
-	        SPEF_FF=$(call SIGNOFF_SPEF,FF) || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check $(RELEASE_CHECK_VARS) SPEF_SS=$(call SIGNOFF_SPEF,SS) \
+	        SPEF_TT=$(call SIGNOFF_SPEF,TT) SPEF_FF=$(call SIGNOFF_SPEF,FF) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS: $(OWN_CHECKS)"
 
-signoff: $(STAGE_DIR)/8_final.gds
+# The flow to GDS, the release's patch, the sign-off command in both modes
+# and the project's own checks. Every check runs even when one before it
+# fails, and the target fails if any did.
+signoff: release-layout
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -1883,3 +1883,11 @@ and adds a ``[frozen]`` table against the base: the base layers (the same
 cells in the same places, fill included), the ports, the pins and their
 order, and the outline. Its goals allow no added, removed, resized or moved
 cell.
+
+A release whose base needs a patch names it in the Makefile
+(``RELEASE_PATCH``), and ``make signoff`` then runs the stage on the final
+database with that patch, signs off its result with the ``[frozen]`` table
+and runs the own checks that read a layout on it. The stage times the
+touched pins before its edits on the flow's own extraction of the routed
+wires (the Vt swap after it changes no wire), and that timing is a report
+alone.

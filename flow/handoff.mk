@@ -2,10 +2,11 @@
 # handoff.mk : integration views, their read-back, lane stage table
 # ============================================================================
 
+# The release's layout, as make signoff judges it
 HANDOFF_DIR       ?= build/handoff
-HANDOFF_DB        ?= build/v0f/8_final.odb
-HANDOFF_GDS       ?= build/v0f/8_final.gds
-HANDOFF_NETLIST   ?= build/v0f/8_final.v
+HANDOFF_DB        ?= $(RELEASE_DB)
+HANDOFF_GDS       ?= $(RELEASE_DIR)/9_metal_eco.gds
+HANDOFF_NETLIST   ?= $(RELEASE_DIR)/9_metal_eco.v
 HANDOFF_SIGNOFF   ?= build/signoff/v0f/report.json
 HANDOFF_FUNC_SDC  ?= constraints/v0f_func.sdc
 HANDOFF_SHIFT_SDC ?= constraints/v0f_shift.sdc
@@ -139,7 +140,7 @@ handoff-readback-bad:
 # Lane stage table
 # ============================================================================
 
-STAGE_TABLE_DB      ?= build/v0f/8_final.odb
+STAGE_TABLE_DB      ?= $(RELEASE_DB)
 STAGE_TABLE_SPEF_SS ?= build/signoff/v0f/parasitics/SS.spef
 STAGE_TABLE_SPEF_FF ?= build/signoff/v0f/parasitics/FF.spef
 STAGE_TABLE_OUT     ?= build/flow/reports/lane_stage_table.rst
@@ -177,7 +178,7 @@ stage-table:
 # Pin table of the integration notes
 # ============================================================================
 
-PIN_TABLE_DB  ?= build/v0f/8_final.odb
+PIN_TABLE_DB  ?= $(RELEASE_DB)
 PIN_TABLE_OUT ?= build/flow/reports/pin_table.rst
 
 .PHONY: pin-table

@@ -5,7 +5,7 @@
 ECO_PATCH         ?= eco/trial_spare_buffer.patch
 ECO_ROOT          ?= build/eco
 ECO_BASE_DB       ?= $(STAGE_DIR)/8_final.odb
-ECO_BASE_SPEF_DIR ?= build/signoff/v0f/parasitics
+ECO_BASE_SPEF_DIR ?= $(FINAL_SPEF_DIR)
 ECO_SPARE_MAP     ?= $(STAGE_DIR)/4_spare_map.txt
 ECO_SIGNOFF_ONLY  ?=
 
@@ -17,7 +17,7 @@ ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -no_init -threads $(ECO_THREADS)
 ECO_TCL      := flow/metal_eco.tcl flow/multi_corner.tcl flow/route_settings.tcl flow/clock_trace.tcl $(FLOW_TCL)
 
 .PHONY: metal-eco metal-eco-signoff metal-eco-bad metal-eco-faults
-.NOTPARALLEL: metal-eco metal-eco-signoff metal-eco-bad metal-eco-faults
+.NOTPARALLEL: metal-eco metal-eco-signoff metal-eco-signoff-run metal-eco-bad metal-eco-faults
 
 # $(call eco_input,TARGET,FILE)
 define eco_input
@@ -82,10 +82,18 @@ metal-eco: $(ECO_DIR)/handoff/notes.txt
 # ============================================================================
 
 ECO_SIGNOFF_THREADS := $(FLOW_THREADS)
+ECO_SIGNOFF_OUT     ?= $(ECO_DIR)/signoff
+ECO_SIGNOFF_FLAGS   ?=
+
+.PHONY: metal-eco-signoff-run
 
 metal-eco-signoff: $(ECO_DIR)/handoff/notes.txt
+	$(MAKE) --no-print-directory metal-eco-signoff-run
+
+# The sign-off alone, on the stage's layout and netlist
+metal-eco-signoff-run: $(ECO_DIR)/9_metal_eco.gds $(ECO_DIR)/9_metal_eco.v
 	signoff run signoff/v0f_eco.toml -D patch=$(ECO_NAME) -D eco_root=$(ECO_ROOT) -D base=$(ECO_BASE_DB) \
-	    $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) -j $(ECO_SIGNOFF_THREADS) --out $(ECO_DIR)/signoff
+	    $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) -j $(ECO_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS)
 
 # ============================================================================
 # Bad patch
