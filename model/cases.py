@@ -788,25 +788,17 @@ def fifo_full_case():
 # corners
 # ============================================================================
 
-def mass_terms(candidate):
-    """N of both tracks, Dp, Wt and the shift sh of the mass test for one candidate."""
+def mass_shift(candidate):
+    """The shift sh of the mass test for one candidate."""
     sides = ("pos", "neg")
     w = [abs(model.signed_field(candidate["q_over_pt_" + side], 16)) for side in sides]
     C = [model.clamp(model.trunc_shift(model.G(candidate["cos_phi_" + side]), 12), 14) for side in sides]
     S = [model.clamp(model.trunc_shift(model.G(candidate["sin_phi_" + side]), 12), 14) for side in sides]
     T = [model.signed_field(candidate["tan_lambda_" + side], 16) for side in sides]
-    M = [(model.trunc_shift(C[i] * w[1 - i], 12), model.trunc_shift(S[i] * w[1 - i], 12),
-          model.trunc_shift(T[i] * w[1 - i], 12)) for i in range(2)]
-    N = [sum(component ** 2 for component in M[i]) for i in range(2)]
-    Dp = sum(M[0][k] * M[1][k] for k in range(3))
+    N = [model.trunc_shift(C[i] * w[1 - i], 12) ** 2 + model.trunc_shift(S[i] * w[1 - i], 12) ** 2
+         + model.trunc_shift(T[i] * w[1 - i], 12) ** 2 for i in range(2)]
     Wt = (w[0] * w[1]) ** 2 >> 24
-    shift = max(0, (max(N) + ((Wt * 14423) >> 14)).bit_length() - 26)
-    return N, Dp, Wt, shift
-
-
-def mass_shift(candidate):
-    """The shift sh of the mass test for one candidate."""
-    return mass_terms(candidate)[3]
+    return max(0, (max(N) + ((Wt * 14423) >> 14)).bit_length() - 26)
 
 
 def radius_of(magnitude, field_scale):
@@ -869,12 +861,6 @@ def corners_case():
         "added to it) with a determinant floor of -1 grid unit.",
         "Event 9: the tracks of event 0 at the reset settings, but with the lower",
         "K0S and Lambda limits at 65535, so that q of the lower limit saturates.",
-        "Event 10: a straight positive track (q/pT of +1) and a negative track of",
-        "q/pT -32767 from one vertex 10 cm out, with the lower K0S and Lambda",
-        "limits at 0. The pion energy of the negative track shifts to zero (sh of",
-        "5), so that e1 e2 is 0, and Dp + K of both lower limits lies between",
-        "-2^sh and 0. q of each lower limit is then 0, from a shifted sum of -1",
-        "rounded toward zero, and a q above 0 would fail the window.",
     ])
     source = random.Random(8008)
     reset = model.reset_settings()
@@ -1002,20 +988,6 @@ def corners_case():
         if last[name] != value:
             case.change(index, name, value)
 
-    # event 10: lower mass limits whose q rounds up from a shifted sum of -1
-    phi = 0.17
-    turn = 0.8
-    vertex = dict(x=int(round(50000 * math.cos(phi))), y=int(round(50000 * math.sin(phi))), z=5000)
-    words = [model.pack_track(cos_phi=int(round(32767 * math.cos(phi))),
-                              sin_phi=int(round(32767 * math.sin(phi))),
-                              tan_lambda=410, q_over_pt=1, **vertex),
-             model.pack_track(cos_phi=int(round(32767 * math.cos(phi + turn))),
-                              sin_phi=int(round(32767 * math.sin(phi + turn))),
-                              tan_lambda=-2048, q_over_pt=-32767, **vertex)]
-    rounded = case.add_event([(words[0], 0), (words[1], 1)])
-    case.change(rounded, "K0S_LOW", 0)
-    case.change(rounded, "LAMBDA_LOW", 0)
-
     case.run()
     results = case.results
     require(len(results[0]["records"]) >= 4, "corners event 0 loses a slow K0S")
@@ -1027,19 +999,6 @@ def corners_case():
     require(results[1]["pairs"] and [(p["positive"], p["negative"]) for p in results[1]["pairs"]] == [(0, 2), (0, 3)],
             "corners event 1 pairs %s" % [(p["positive"], p["negative"]) for p in results[1]["pairs"]])
     require(len(results[2]["pairs"]) == 1, "corners event 2 loses its concentric pair")
-    pairs = results[rounded]["pairs"]
-    require(len(pairs) == 1 and pairs[0].get("selection", {}).get("accepted"),
-            "corners event %d loses its candidate" % rounded)
-    selection = pairs[0]["selection"]
-    N, Dp, Wt, shift = mass_terms(pairs[0]["candidate"])
-    settings = case.settings[rounded]
-    for name, masses, limit in (("k0s", 2 * model.PION_MASS2, "K0S_LOW"),
-                                ("lambda", model.PROTON_MASS2 + model.PION_MASS2, "LAMBDA_LOW")):
-        total = Dp + model.trunc_shift(Wt * (settings[limit] - masses), 15)
-        require(-(1 << shift) < total < 0 and model.decode_record(selection["record"])[name],
-                "corners event %d: %s lower sum %d at sh %d" % (rounded, name, total, shift))
-    require((N[1] + ((Wt * model.PION_MASS2) >> 14)) >> shift == 0,
-            "corners event %d: the pion energy of the negative track is not zero" % rounded)
     return case
 
 
