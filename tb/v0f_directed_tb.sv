@@ -1,5 +1,5 @@
 // ============================================================================
-// v0f_directed_tb.sv : directed scan entry, pair rate and vertex norm testbench
+// v0f_directed_tb.sv : directed scan, pair rate and selection testbench
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -19,6 +19,7 @@ module v0f_directed_tb;
   localparam int  APB_RESET_CYCLES  = 8;
   localparam int  TRACK_CAPACITY    = 256;
   localparam int  RECORD_CAPACITY   = 64;
+  localparam int  SETTING_CAPACITY  = 16;
   localparam int  POLL_LIMIT        = 40;
 
   localparam logic [11:0] ADDRESS_ID      = 12'h000;
@@ -26,11 +27,11 @@ module v0f_directed_tb;
   localparam logic [11:0] ADDRESS_STEPS   = 12'h090;
   localparam logic [11:0] ADDRESS_CYCLES  = 12'h09C;
 
+  localparam logic [31:0] CONTROL_APPLY    = 32'h1;
   localparam logic [31:0] CONTROL_SNAPSHOT = 32'h2;
 
-  localparam string SCAN_ENTRY_TRACKS  = "tests/cases/scan_entry_tracks.hex";
-  localparam string VERTEX_NORM_TRACKS = "tests/cases/vertex_norm_tracks.hex";
-  localparam string VERTEX_NORM_EXPECT = "tests/cases/vertex_norm_expect.hex";
+  localparam string CASE_DIRECTORY    = "tests/cases/";
+  localparam string SCAN_ENTRY_TRACKS = "tests/cases/scan_entry_tracks.hex";
 
   localparam logic [127:0] RATE_POSITIVE_WORD = 128'h138c7f57f7d161b22e90e0152d70c0f4;
   localparam logic [127:0] RATE_NEGATIVE_WORD = 128'h0f57bf03e6b8b4569e90e0152d70c0f4;
@@ -443,6 +444,64 @@ module v0f_directed_tb;
     bus_read(ADDRESS_CYCLES, cycles);
   endtask
 
+  // Lines carry {event, register byte address, value}, with the four bits
+  // above them zero. Every change must be for event 0, since each test
+  // sends one event.
+  task automatic apply_settings(string path);
+    logic [67:0] lines [SETTING_CAPACITY];
+    logic [31:0] data;
+    logic [31:0] control;
+    int          descriptor;
+    int          count;
+    int          polls;
+
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      fail({"missing case file ", path});
+      finish_run();
+    end
+    $fclose(descriptor);
+    for (int i = 0; i < SETTING_CAPACITY; i++) begin
+      lines[i] = {68{1'b1}};
+    end
+    $readmemh(path, lines);
+    count = 0;
+    while (count < SETTING_CAPACITY && lines[count][67:64] == 4'h0) begin
+      count++;
+    end
+    if (count == 0) begin
+      fail({path, ": no settings"});
+      finish_run();
+    end
+
+    // staged writes, each read back
+    for (int i = 0; i < count; i++) begin
+      if (lines[i][63:48] != 16'd0 || lines[i][47:44] != 4'h0) begin
+        fail($sformatf("%s: line %h is not a register of event 0", path, lines[i][63:0]));
+        finish_run();
+      end
+      bus_write(lines[i][43:32], lines[i][31:0]);
+      bus_read(lines[i][43:32], data);
+      if (data !== lines[i][31:0]) begin
+        fail($sformatf("register %h reads %h after a write of %h", lines[i][43:32], data, lines[i][31:0]));
+      end
+      note($sformatf("register %h set to %0d", lines[i][43:32], lines[i][31:0]));
+    end
+
+    // apply while the engine is idle
+    bus_write(ADDRESS_CONTROL, CONTROL_APPLY);
+    polls = 0;
+    do begin
+      bus_read(ADDRESS_CONTROL, control);
+      polls++;
+      if (polls > POLL_LIMIT) begin
+        fail($sformatf("APPLY still busy after %0d reads", POLL_LIMIT));
+        finish_run();
+      end
+    end while ((control & CONTROL_APPLY) != 0);
+    note($sformatf("%0d settings applied", count));
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -540,11 +599,12 @@ module v0f_directed_tb;
     end
   endtask
 
-  // One event at the reset settings. The records are checked a while after
-  // the trailer so that a late or repeated record is seen as well.
-  task automatic test_vertex_norm();
-    load_tracks(VERTEX_NORM_TRACKS);
-    load_records(VERTEX_NORM_EXPECT);
+  // One event of the named case under the settings at work. The records are
+  // checked a while after the trailer so that a late or repeated record is
+  // seen as well.
+  task automatic check_event(string name);
+    load_tracks({CASE_DIRECTORY, name, "_tracks.hex"});
+    load_records({CASE_DIRECTORY, name, "_expect.hex"});
     send_event();
     wait_for_trailer(5000);
     note($sformatf("trailer at cycle %0d", clk_cycles));
@@ -576,7 +636,11 @@ module v0f_directed_tb;
       test_pair_rate();
     end else if (test_name == "vertex_norm") begin
       watchdog_limit = 20000;
-      test_vertex_norm();
+      check_event("vertex_norm");
+    end else if (test_name == "lower_round") begin
+      watchdog_limit = 20000;
+      apply_settings({CASE_DIRECTORY, "lower_round_settings.hex"});
+      check_event("lower_round");
     end else begin
       fail({"unknown test ", test_name});
     end
