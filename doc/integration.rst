@@ -435,9 +435,10 @@ hold margin                  +2.3 ps at FF, with five paths under 5 ps (two
 ==================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final database, and ``make metal-eco`` writes them for its own database
-into ``build/eco/NAME/handoff/`` (section 12). None of them is kept in the
-repository. The views of release 1.3 are those of run r5e, in
+release's layout, the final database with the release's metal-only patch
+(section 12), and ``make metal-eco`` writes them for its own database into
+``build/eco/NAME/handoff/``. None of them is kept in the repository. The
+views of release 1.3 are those of run r5e, in
 ``build/eco/hold_track_write_data_11/handoff/``.
 
 ===============================  ==================================================
@@ -548,6 +549,13 @@ metal-eco-signoff`` runs sign-off with ``signoff/v0f_eco.toml``, which keeps
 the level's name and limits and holds the base layers, ports, pins, pin
 order and outline to the base database. The chip then takes the new metal
 layers and views, with the base layers as they were.
+
+A release whose base needs a patch names it as ``RELEASE_PATCH`` in the
+Makefile. ``make signoff`` then builds the flow to GDS, applies that patch
+with the same stage, signs off the result with ``signoff/v0f_eco.toml``
+into ``build/signoff/v0f/`` and runs the own checks on it, so the verdict
+of ``make signoff`` is that of the layout the chip takes. For release 1.3
+the patch is ``eco/hold_track_write_data_11.patch``.
 
 The stage was tried once on release 1.2's database (run r3) with
 ``eco/trial_spare_buffer.patch``, which puts ``spare_i44_BUFx2_0`` on one
