@@ -27,6 +27,13 @@ one spare that the patch uses as used); the checks that read the RTL ran in
 by `make metal-eco` and read back (`make handoff-readback` pointed at them): all twelve slacks match
 sign-off's within 0.00 ps.
 
+From commit `4be1d8e` on, `make signoff` judges that layout itself: it
+builds the flow to GDS, applies the release's patch with the ECO stage,
+signs off the result with `signoff/v0f_eco.toml` into `build/signoff/v0f/`
+and runs the own checks on it. Before, it judged the base, whose sign-off
+fails `slack` at FF in both modes by the 0.444 ps that the patch mends,
+and the patch and its sign-off were separate make targets.
+
 The `rtl` check, which matches the final netlist to the RTL register by
 register, cannot partner the placement stage's clone of
 `u_pair_fifo.queue_head_q[0]`, a timing repair: with that one clone
@@ -114,25 +121,22 @@ the limit, so that run cannot show a change.
 
 ## Rebuild and check
 
-- Release 1.3 (`r5e`): clone commit `c705e49` or later, link `build/` to
-  an empty folder and run `make signoff SIGNOFF_FLAGS=--record` (the flow
-  of `13663ff`; about 4 hours from an empty folder on this machine, and
-  its sign-off fails `slack` by the 0.444 ps hold miss at FF that the
-  patch mends), then `make metal-eco
-  ECO_PATCH=eco/hold_track_write_data_11.patch` (about 35 minutes with
-  the hand-off views) and `make metal-eco-signoff
-  ECO_PATCH=eco/hold_track_write_data_11.patch` (about 95 minutes at four
-  threads). The own checks that read a layout run on the patched database
-  with their database and parasitics variables pointed at
-  `build/eco/hold_track_write_data_11/` (record, section 3). `r5` itself
+- Release 1.3 (`r5e`): clone commit `4be1d8e` or later, link `build/` to
+  an empty folder and run `make signoff SIGNOFF_FLAGS=--record` (about 4
+  hours of flow from an empty folder on this machine, the ECO stage, then
+  the sign-off and own checks of the patched layout); `make release` adds
+  its hand-off views. At commits `c705e49` to `c68114e` the same took
+  three steps, `make signoff` on the base (whose `slack` fails by the
+  0.444 ps hold miss at FF), `make metal-eco
+  ECO_PATCH=eco/hold_track_write_data_11.patch` and `make
+  metal-eco-signoff` with the same patch (record, section 3). `r5` itself
   took `r4`'s stages 1 to 7 from a copy of `r4`'s build folder. Run `r6`,
   `make gds` of `b312b75` from an empty folder (239 minutes), wrote every
   database byte-identical to `r5`'s, and its GDS is identical by KLayout's
   `LayoutDiff` (record, section 1.5). From `263fd21` on, `make metal-eco`
   also writes the spare map of its result, and its database, DEF and
   netlist on `r5`'s base are byte-identical to `r5e`'s (record, section
-  1.4). The lock folder must stand
-  beside the clone for the lock check.
+  1.4). The lock folder must stand beside the clone for the lock check.
 - Release 1.3's first layout, `r4` (not signed off): the same `make
   signoff` from commit `b025109`.
 - Release 1.2: the same from commit `4989240` (record
@@ -159,9 +163,10 @@ the limit, so that run cannot show a change.
   netlist standing in, and `r5e`'s sign-off ends `SIGNOFF OPEN`. The
   release bars (`--release`) were not run, since nothing may be open for
   them.
-- Release 1.3's layout is `r5`'s base with a metal-only patch, not one
-  flow run: the ECO stage's hold repair is timed on the wires before its
-  own new routing, and in `r5` that left the 0.444 ps miss that the patch
+- Release 1.3's layout is `r5`'s base with a metal-only patch, which
+  `make signoff` applies as a scripted stage after the flow: the flow's
+  own ECO stage's hold repair is timed on the wires before its
+  new routing, and in `r5` that left the 0.444 ps miss that the patch
   mends. The worst hold slack of `r5e` is +2.349 ps at FF, on bit 70 of
   the same SRAM's write data under the same upsized branch.
 - The own check `spares` passes on `r5e`'s database only with the spare
@@ -193,7 +198,18 @@ the limit, so that run cannot show a change.
 - The sign-off mutant draw leaves two survivors in the shared selection
   unit (28 of 30). The unit bench runs `saturated1` and `carries1` catch
   both, each seen to fail on its mutant, but the sign-off command counts
-  only the top-level bench, which is locked.
+  only the top-level bench, which is locked, with its case files, and runs
+  at `LANES = 1`.
+- Two one-line faults passed every CI test until `dbc61d1`: the rounding
+  increment of the lower mass limit subtracted in the shared selection
+  unit, and the vertex norm's phase-2 multiplier left unset in the slotted
+  one (`LANES = 2`). The directed tests `lower_round` and `vertex_norm`
+  now fail on them, and CI's top-level testbench at `LANES = 2` fails on
+  the second in eight of nine runs; sign-off's own draw cannot reach
+  them. A fault that drops the increment altogether (q reads -1) still
+  passes every test: only an upper limit whose shifted sum is -1 with
+  e1 e2 = 0 shows it, and no case has one. The directed tests check
+  records and trailers, not the counters.
 - Five hold paths at FF are under 5 ps on `r5e` (2.3 to 4.9 ps: two SRAM
   write data bits, one lane multiplier input, one read capture and one
   reciprocal stage). Flat timing of the chip can read a block's internal
@@ -290,17 +306,18 @@ ImageMagick and GNU make.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-check, the directed testbench, bench, coverage and mutants on the RTL, flow through placement with its checks, the scan chain check and the early sign-off |
+| `bash .ci/run` | the test command: model self-check, the directed testbench, the top-level testbench at `LANES = 2`, bench, coverage and mutants on the RTL, flow through placement with its checks, the scan chain check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement with cloning and scan, each stage rerun only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, global and detailed routing, the ECO stage and the SLVT swap on the routed database, fill and the GDS, with the routed picture |
-| `make signoff` | the flow to GDS, then `signoff run signoff/v0f.toml` (every group, both modes) and the project's own checks; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (it holds release 1.2's figures, run `r3`, the last signed-off release; earlier releases' are in their commits, and those of `r4`, `r5` and `r5e` in release 1.3's record) |
-| `signoff run signoff/v0f.toml --release -j 8 --out build/signoff/v0f.release` | the release bars on the result of `make signoff` |
-| `make handoff`, `handoff-readback`, `handoff-readback-bad` | the hand-off views in `build/handoff/` and their read-back |
+| `make signoff` | the flow to GDS, the ECO stage with the release's patch (`RELEASE_PATCH`), then `signoff run signoff/v0f_eco.toml` on its result (every group, both modes, `[frozen]` against the base) into `build/signoff/v0f/` and the project's own checks on it; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (it holds release 1.2's figures, run `r3`, the last signed-off release; earlier releases' are in their commits, and those of `r4`, `r5` and `r5e` in release 1.3's record) |
+| `signoff run signoff/v0f_eco.toml -D patch=hold_track_write_data_11 --release -j 8 --out build/signoff/v0f.release` | the release bars on the result of `make signoff` (releases 1.0 to 1.2, with no patch: `signoff/v0f.toml`) |
+| `make release` | the release's patched layout with its hand-off views, in `build/eco/hold_track_write_data_11/` |
+| `make handoff`, `handoff-readback`, `handoff-readback-bad` | the hand-off views of the release's layout in `build/handoff/` and their read-back against `build/signoff/v0f/` |
 | `make stage-table RUN=... COMMIT=...` | lane 0's stages with SS setup and FF hold slack on the sign-off parasitics |
 | `make clone-list RUN=... COMMIT=...`, `make pin-table` | the cloned-register list and the pin tables of the integration notes |
 | `make drop-trace` | the static drop around its worst point, by cell, rail segment and strap, from the sign-off drop map (a diagnosis aid) |
 | `make -f tb/sim.mk sim` | every run of the top-level testbench |
-| `make directed` | the directed testbench at `LANES = 1` and `2`: `scan_entry` (a rise of `scan_en` with pairs in the lanes, assertions on) and `pair_rate` (cycles a one-step pair, at most 5 at two lanes and 8 at one) |
+| `make directed` | the directed testbench at `LANES = 1` and `2`: `scan_entry` (a rise of `scan_en` with pairs in the lanes, assertions on) `pair_rate` (cycles a one-step pair, at most 5 at two lanes and 8 at one), `vertex_norm` (one K0S that passes pointing by 2% and one Lambda that fails it, records against the model's) and `lower_round` (K0S_LOW and LAMBDA_LOW at 0, where q of the lower limits rounds up from -1) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make scan-shift`, `four-state`, `step-latency`, `clock-tree`, `slvt-share`, `utilization`, `scan-chains`, `spares` | each own check alone; each has a `-bad` twin that feeds it a faulty input and must see it fail, and `clock-transition-bad` feeds the clock tree check a tap shrunk to a BUFx2 |
 | `make image` | the placement picture and the spare islands over the placement (`build/flow/v0f_spares.png`) |
