@@ -152,7 +152,7 @@ the limit, so that run cannot show a change.
   holds release 1.1's outline, so its `lock` check fails against
   `757fd86`'s limits; release 1.0's `make signoff` ran with no lock folder
   beside the clone.
-- The test command is `bash .ci/run` (about 20 to 40 minutes; 36 minutes on a clean clone of `5b703a1` with an empty HOME, `3 passed, 0 failed`, beside a flow run).
+- The test command is `bash .ci/run` (about 20 to 40 minutes; 22 minutes on a clean clone of `1408405` with an empty HOME, at nice 10 beside a flow run, `3 passed, 0 failed`, with `vertex_norm`, `lower_round` and the nine `LANES = 2` runs passing).
 
 ## What is open or weak
 
