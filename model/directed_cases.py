@@ -152,6 +152,20 @@ def settings_witness(builder, kind, settings):
         del builder.words[-2:]
 
 
+def rounding_pair():
+    """A straight positive track and a negative track of q/pT -32767 turned
+    by 0.8 rad, both from a vertex 10 cm out. Dp is 0, Wt 63 and sh 5."""
+    phi = 0.17
+    turn = 0.8
+    vertex = dict(x=int(round(50000 * math.cos(phi))), y=int(round(50000 * math.sin(phi))), z=5000)
+    return [model.pack_track(cos_phi=int(round(32767 * math.cos(phi))),
+                             sin_phi=int(round(32767 * math.sin(phi))),
+                             tan_lambda=410, q_over_pt=1, **vertex),
+            model.pack_track(cos_phi=int(round(32767 * math.cos(phi + turn))),
+                             sin_phi=int(round(32767 * math.sin(phi + turn))),
+                             tan_lambda=-2048, q_over_pt=-32767, **vertex)]
+
+
 def lower_round_case():
     case = cases.Case("lower_round", [
         "One pair from a vertex 10 cm out: a straight positive track (q/pT of +1,",
@@ -168,15 +182,7 @@ def lower_round_case():
         "which gains the Lambda bit at a lower Lambda limit of 0. The records",
         "differ for each of the four combinations of the two limits.",
     ])
-    phi = 0.17
-    turn = 0.8
-    vertex = dict(x=int(round(50000 * math.cos(phi))), y=int(round(50000 * math.sin(phi))), z=5000)
-    words = [model.pack_track(cos_phi=int(round(32767 * math.cos(phi))),
-                              sin_phi=int(round(32767 * math.sin(phi))),
-                              tan_lambda=410, q_over_pt=1, **vertex),
-             model.pack_track(cos_phi=int(round(32767 * math.cos(phi + turn))),
-                              sin_phi=int(round(32767 * math.sin(phi + turn))),
-                              tan_lambda=-2048, q_over_pt=-32767, **vertex)]
+    words = rounding_pair()
 
     # witnesses of the applied limits
     lowered = dict(model.reset_settings(), K0S_LOW=0, LAMBDA_LOW=0)
@@ -211,6 +217,101 @@ def lower_round_case():
         variants.append(tuple(records[0][:-1]))
     cases.require(len(set(variants)) == len(variants) and variants[-1] == tuple(case.records[0][:-1]),
                   "lower_round: the records do not show both limits")
+    return case
+
+
+# ============================================================================
+# upper_round
+# ============================================================================
+
+def limit_sum(terms, limit, masses):
+    """Dp + K of one window limit."""
+    N, Dp, Wt, shift = terms
+    return Dp + model.trunc_shift(Wt * (limit - masses), 15)
+
+
+def lost_witness(builder, kind, settings):
+    """A decay accepted at the reset settings whose record differs under settings."""
+    reset = model.reset_settings()
+    while True:
+        words = builder.decay(kind, radius=(0.05, 0.25), momentum=(0.8, 1.5))
+        record = pair_record(words, reset)
+        if record is not None and record != pair_record(words, settings):
+            return words
+        del builder.words[-2:]
+
+
+def upper_round_case():
+    # highest upper limits whose sums stay below zero for the rounding pair
+    words = rounding_pair()
+    fields = [model.unpack_track(word) for word in words]
+    outcome, steps, state = model.run_pair(fields[0], fields[1], model.reset_settings())
+    cases.require(outcome == model.CONVERGED, "upper_round: the rounding pair does not converge")
+    terms = mass_terms(model.make_candidate(0, 0, steps, state, fields[0], fields[1]))
+    k0s_masses = 2 * model.PION_MASS2
+    lambda_masses = model.PROTON_MASS2 + model.PION_MASS2
+    k0s_high = max(limit for limit in range(1 << 16) if limit_sum(terms, limit, k0s_masses) < 0)
+    lambda_high = max(limit for limit in range(1 << 16) if limit_sum(terms, limit, lambda_masses) < 0)
+
+    case = cases.Case("upper_round", [
+        "The pair of lower_round (Dp of 0, Wt of 63, sh of 5, and a negative track",
+        "whose pion energy shifts to zero, so e1 e2 is 0 for K0S and Lambda), with",
+        "K0S_HIGH at %d and LAMBDA_HIGH at %d, the highest limits whose Dp + K is" % (k0s_high, lambda_high),
+        "still negative. Each upper sum lies between -2^sh and 0, so q of each upper",
+        "limit is 0, from a shifted sum of -1 rounded toward zero, and the pair",
+        "passes both upper limits, since e1 e2 is not above q^2. A negative q would",
+        "fail both and lose the record. A q whose value reads -1 with its sign",
+        "cleared passes here as well, since e1 e2 is never 1 at an sh above 0,",
+        "and lower_round fails on it. The lower limits stay at reset, where both",
+        "sums are positive and q is 0 without rounding.",
+        "At the reset upper limits the record is the same, so two more decays",
+        "follow the pair: a K0S, lost at the lowered K0S_HIGH, and a Lambda, lost",
+        "at the lowered LAMBDA_HIGH. The records differ for each of the four",
+        "combinations of the two limits.",
+    ])
+    lowered = dict(model.reset_settings(), K0S_HIGH=k0s_high, LAMBDA_HIGH=lambda_high)
+    builder = cases.EventBuilder(random.Random(2727))
+    lost_witness(builder, "K0S", dict(model.reset_settings(), K0S_HIGH=k0s_high))
+    lost_witness(builder, "Lambda", dict(model.reset_settings(), LAMBDA_HIGH=lambda_high))
+    words += builder.words
+    case.add_event([(word, 1 if index == len(words) - 1 else 0) for index, word in enumerate(words)])
+    case.change(0, "K0S_HIGH", k0s_high)
+    case.change(0, "LAMBDA_HIGH", lambda_high)
+    case.run()
+    cases.require(case.settings[0] == lowered, "upper_round: settings differ from the lowered limits")
+
+    # rounding corner of the first pair
+    pairs = [pair for pair in case.results[0]["pairs"] if (pair["positive"], pair["negative"]) == (0, 0)]
+    cases.require(len(pairs) == 1 and pairs[0].get("selection", {}).get("accepted"),
+                  "upper_round loses its candidate")
+    selection = pairs[0]["selection"]
+    decoded = model.decode_record(selection["record"])
+    N, Dp, Wt, shift = mass_terms(pairs[0]["candidate"])
+    cases.require(shift > 0, "upper_round: sh is 0, so no bit is shifted out")
+    settings = case.settings[0]
+    for name, mass_positive, mass_negative, low, high in (
+            ("k0s", model.PION_MASS2, model.PION_MASS2, "K0S_LOW", "K0S_HIGH"),
+            ("lambda", model.PROTON_MASS2, model.PION_MASS2, "LAMBDA_LOW", "LAMBDA_HIGH")):
+        masses = mass_positive + mass_negative
+        upper = limit_sum((N, Dp, Wt, shift), settings[high], masses)
+        lower = limit_sum((N, Dp, Wt, shift), settings[low], masses)
+        e1 = (N[0] + ((Wt * mass_positive) >> 14)) >> shift
+        e2 = (N[1] + ((Wt * mass_negative) >> 14)) >> shift
+        cases.require(-(1 << shift) < upper < 0 and decoded[name],
+                      "upper_round: %s upper sum %d at sh %d" % (name, upper, shift))
+        cases.require(0 <= lower < (1 << shift),
+                      "upper_round: %s lower sum %d is not an exact zero q" % (name, lower))
+        cases.require(e1 * e2 == 0, "upper_round: %s e1 e2 is %d" % (name, e1 * e2))
+    cases.require(not decoded["anti_lambda"], "upper_round: the anti-Lambda bit would keep the record")
+
+    # each limit on its own changes the records
+    variants = []
+    for changed in ({}, {"K0S_HIGH": k0s_high}, {"LAMBDA_HIGH": lambda_high},
+                    {"K0S_HIGH": k0s_high, "LAMBDA_HIGH": lambda_high}):
+        records = model.run_block(case.events, [dict(model.reset_settings(), **changed)])[0]
+        variants.append(tuple(records[0][:-1]))
+    cases.require(len(set(variants)) == len(variants) and variants[-1] == tuple(case.records[0][:-1]),
+                  "upper_round: the records do not show both limits")
     return case
 
 
@@ -264,6 +365,10 @@ def main():
     write_tracks(lower_round)
     write_settings(lower_round)
     write_expect(lower_round)
+    upper_round = upper_round_case()
+    write_tracks(upper_round)
+    write_settings(upper_round)
+    write_expect(upper_round)
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ DIRECTED_DESIGN_JSON := design.json
 DIRECTED_JOBS        := 4
 DIRECTED_SEED        := 1
 DIRECTED_TIMEOUT     := 300
-DIRECTED_TESTS       := scan_entry pair_rate vertex_norm lower_round
+DIRECTED_TESTS       := scan_entry pair_rate vertex_norm lower_round upper_round
 
 DIRECTED_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                       $(DIRECTED_DESIGN_JSON))

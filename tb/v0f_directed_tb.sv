@@ -641,6 +641,10 @@ module v0f_directed_tb;
       watchdog_limit = 20000;
       apply_settings({CASE_DIRECTORY, "lower_round_settings.hex"});
       check_event("lower_round");
+    end else if (test_name == "upper_round") begin
+      watchdog_limit = 20000;
+      apply_settings({CASE_DIRECTORY, "upper_round_settings.hex"});
+      check_event("upper_round");
     end else begin
       fail({"unknown test ", test_name});
     end
