@@ -206,10 +206,11 @@ the limit, so that run cannot show a change.
   one (`LANES = 2`). The directed tests `lower_round` and `vertex_norm`
   now fail on them, and CI's top-level testbench at `LANES = 2` fails on
   the second in eight of nine runs; sign-off's own draw cannot reach
-  them. A fault that drops the increment altogether (q reads -1) still
-  passes every test: only an upper limit whose shifted sum is -1 with
-  e1 e2 = 0 shows it, and no case has one. The directed tests check
-  records and trailers, not the counters.
+  them. The directed test `upper_round` also fails on a rounding that
+  never clears the sign, and `lower_round` on one that drops the
+  increment. All three directed selection tests rest on one pair (Dp = 0,
+  sh = 5), so no rounding corner with another Dp or shift is run, and
+  they check records and trailers, not the counters.
 - Five hold paths at FF are under 5 ps on `r5e` (2.3 to 4.9 ps: two SRAM
   write data bits, one lane multiplier input, one read capture and one
   reciprocal stage). Flat timing of the chip can read a block's internal
@@ -317,7 +318,7 @@ ImageMagick and GNU make.
 | `make clone-list RUN=... COMMIT=...`, `make pin-table` | the cloned-register list and the pin tables of the integration notes |
 | `make drop-trace` | the static drop around its worst point, by cell, rail segment and strap, from the sign-off drop map (a diagnosis aid) |
 | `make -f tb/sim.mk sim` | every run of the top-level testbench |
-| `make directed` | the directed testbench at `LANES = 1` and `2`: `scan_entry` (a rise of `scan_en` with pairs in the lanes, assertions on) `pair_rate` (cycles a one-step pair, at most 5 at two lanes and 8 at one), `vertex_norm` (one K0S that passes pointing by 2% and one Lambda that fails it, records against the model's) and `lower_round` (K0S_LOW and LAMBDA_LOW at 0, where q of the lower limits rounds up from -1) |
+| `make directed` | the directed testbench at `LANES = 1` and `2`: `scan_entry` (a rise of `scan_en` with pairs in the lanes, assertions on) `pair_rate` (cycles a one-step pair, at most 5 at two lanes and 8 at one), `vertex_norm` (one K0S that passes pointing by 2% and one Lambda that fails it, records against the model's) `lower_round` (K0S_LOW and LAMBDA_LOW at 0, where q of the lower limits rounds up from -1) and `upper_round` (the same at K0S_HIGH and LAMBDA_HIGH) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make scan-shift`, `four-state`, `step-latency`, `clock-tree`, `slvt-share`, `utilization`, `scan-chains`, `spares` | each own check alone; each has a `-bad` twin that feeds it a faulty input and must see it fail, and `clock-transition-bad` feeds the clock tree check a tap shrunk to a BUFx2 |
 | `make image` | the placement picture and the spare islands over the placement (`build/flow/v0f_spares.png`) |
