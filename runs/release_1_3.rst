@@ -142,6 +142,47 @@ GDS                 25        31
 
 r5's first seven stage times are r4's, whose databases it kept.
 
+1.6 Run r7, make signoff from an empty folder
+---------------------------------------------
+
+Run ``r7`` is a fresh clone of commit ``c68114e`` on a new machine, with
+``build/`` a link to a new, empty folder. ``make gds`` started at 14:30
+UTC on 2026-12-28 and ended after 8,014 s (134 minutes, beside helper
+builds and a CI run). The clone was then moved to commit ``6105b82``,
+whose ``make signoff`` applies the release's patch, and ``make signoff
+SIGNOFF_FLAGS=--record`` ran in 3,634 s: the ECO stage (347 s at four
+threads), its GDS, the sign-off of the patched layout at eight threads
+and the own checks (``runs/release_1_3_r7_signoff.txt``).
+
+The ECO stage on r7's base rerouted 3 nets, changed no other wire, moved
+no cell and left no marker, as on r5's base. On the flow's own extraction
+it read the patched pin at -0.4 ps of hold at FF before the edits and
++20.6 ps after. Every figure of the sign-off equals r5e's (section 4):
+setup +5.124 ps at SS, hold +2.349 ps at FF, 83.22 mW, 769,327 um of
+wire, 132,216 placed cells and 18,541.6 um2, a static drop of 0.876%, and
+the clock tree check's insertion, skew and transitions to 0.1 ps. So the
+release's layout rebuilds from committed files through ``make signoff``
+alone.
+
+==================  ========  ========
+stage               r6 (s)    r7 (s)
+==================  ========  ========
+synthesis           270       229
+floorplan           16        15
+power grid          22        12
+placement           1,204     916
+tree                1,745     1,130
+global route        302       201
+detailed route      4,626     2,220
+ECO                 5,338     2,732
+SLVT swap           533       260
+GDS                 31        19
+metal-only ECO      \-        347
+==================  ========  ========
+
+r7's database files were not compared byte by byte with r5's, whose
+folder is on the earlier machine; the sign-off figures above stand in.
+
 2. Cause and fix
 ================
 
@@ -392,6 +433,29 @@ and of ``u_track_pos1``'s (bit 33), one path from lane 0's ``track_q`` into
 its fused multiplier's ``sum_low_q``, one between two read capture
 registers of ``u_track_neg1`` and one between stages of the loader's
 reciprocal unit.
+
+3.5 Run r7, make signoff
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on r7 (section 1.6) ran
+``signoff run signoff/v0f_eco.toml -D patch=hold_track_write_data_11 -D
+eco_root=build/eco -D base=build/v0f/8_final.odb -j 8 --out
+build/signoff/v0f --record``::
+
+    OPEN  rtl          5 of 6 items passed, 1128 s
+    PASS  slack        36 of 36 items passed, 1104 s
+    PASS  frozen       5 of 5 items passed, 350 s
+    PASS  routing      6 of 6 items passed, 2560 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN v0f (not signed off): 27 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The ``lock`` check had no lock folder beside that clone. Run alone with
+one there (``--only lock``), it passed, 3 of 3. The own checks then
+passed on the patched layout::
+
+    own checks PASS: scan-shift scan-chains-final four-state clock-tree slvt-share utilization step-latency spares directed
+
+``runs/signoff.csv`` is now r7's record, which equals r5e's figures.
 
 4. Figures
 ==========

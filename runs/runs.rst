@@ -23,7 +23,7 @@ files equal ``f5``'s, in ``release_1_0.rst``. Trial ``t12`` of the release
 candidate runs ``c11`` and ``c14`` in ``release_1_1_candidate.rst``, and
 the tree stage's fix ``tf`` and the release run ``r2`` in
 ``release_1_1.rst``, the release run ``r3`` in ``release_1_2.rst``, and
-the release 1.3 runs ``r4``, ``r5`` and ``r5e`` in ``release_1_3.rst``.
+the release 1.3 runs ``r4``, ``r5``, ``r5e``, ``r6`` and ``r7`` in ``release_1_3.rst``.
 
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 run    RTL and flow               stage      WNS (ps)  TNS (ps)     hold    overflow  DRC    area (util.)
@@ -119,6 +119,9 @@ r5e    r5 with the patch of       sign-off   +5.1      0.0          +2.3    \-  
 r6     ``b312b75``, make gds,     swap       +5.1      0.0          -0.4    0         0      53.3%
        fresh clone and empty
        build/, r5 rebuilt
+r7     ``6105b82``, make          sign-off   +5.1      0.0          +2.3    \-        0      53.3%
+       signoff, fresh clone and
+       empty build/, r5e rebuilt
 =====  =========================  =========  ========  ===========  ======  ========  =====  ==============
 
 Rows ``f2`` detailed route and ECO and ``f3`` ECO are timed on the ECO
@@ -156,7 +159,10 @@ section 7). Run again at ``b312b75`` with that row keyed for the command,
 it ended ``SIGNOFF OPEN`` with the same figures (``release_1_3.rst``,
 section 3.4). Run ``r6`` built ``b312b75`` from an empty folder, and every
 database it wrote is byte-identical to r5's, so its row repeats r5's swap
-row (``release_1_3.rst``, section 1.5).
+row (``release_1_3.rst``, section 1.5). Run ``r7`` is ``make signoff``
+from an empty folder on another machine, which now applies the patch
+itself; its sign-off figures equal r5e's (``release_1_3.rst``, sections
+1.6 and 3.5).
 
 2. Placement timing
 ===================

@@ -32,7 +32,13 @@ builds the flow to GDS, applies the release's patch with the ECO stage,
 signs off the result with `signoff/v0f_eco.toml` into `build/signoff/v0f/`
 and runs the own checks on it. Before, it judged the base, whose sign-off
 fails `slack` at FF in both modes by the 0.444 ps that the patch mends,
-and the patch and its sign-off were separate make targets.
+and the patch and its sign-off were separate make targets. Run `r7`, `make
+signoff SIGNOFF_FLAGS=--record` of commit `6105b82` from an empty folder
+on another machine (134 minutes of flow, then 61 minutes), gave `SIGNOFF
+OPEN v0f (not signed off): 27 passed; open: rtl`, with `lock` not
+applicable for want of a lock folder beside that clone (run alone with
+one, it passes) and `record` writing its figures. Every own check passed,
+and every figure equals `r5e`'s (record, sections 1.6 and 3.5).
 
 The `rtl` check, which matches the final netlist to the RTL register by
 register, cannot partner the placement stage's clone of
@@ -70,7 +76,8 @@ release 1.2's RTL.
 
 ## Targets and results of release 1.3
 
-Timing, clock, power and drop figures rest on the typical-only SRAM views
+The figures of release 1.3 are run `r5e`'s; run `r7` (`make signoff` of
+`6105b82`) gave the same. Timing, clock, power and drop figures rest on the typical-only SRAM views
 with a 10% derate, so they are estimates. Release 1.2's figures are those
 of its run `r3`, on another machine.
 
@@ -122,9 +129,9 @@ the limit, so that run cannot show a change.
 ## Rebuild and check
 
 - Release 1.3 (`r5e`): clone commit `4be1d8e` or later, link `build/` to
-  an empty folder and run `make signoff SIGNOFF_FLAGS=--record` (about 4
-  hours of flow from an empty folder on this machine, the ECO stage, then
-  the sign-off and own checks of the patched layout); `make release` adds
+  an empty folder and run `make signoff SIGNOFF_FLAGS=--record` (2 to 4
+  hours of flow from an empty folder, then about an hour for the ECO
+  stage, the sign-off and the own checks of the patched layout; run `r7`); `make release` adds
   its hand-off views. At commits `c705e49` to `c68114e` the same took
   three steps, `make signoff` on the base (whose `slack` fails by the
   0.444 ps hold miss at FF), `make metal-eco
@@ -310,7 +317,7 @@ ImageMagick and GNU make.
 | `bash .ci/run` | the test command: model self-check, the directed testbench, the top-level testbench at `LANES = 2`, bench, coverage and mutants on the RTL, flow through placement with its checks, the scan chain check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement with cloning and scan, each stage rerun only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, global and detailed routing, the ECO stage and the SLVT swap on the routed database, fill and the GDS, with the routed picture |
-| `make signoff` | the flow to GDS, the ECO stage with the release's patch (`RELEASE_PATCH`), then `signoff run signoff/v0f_eco.toml` on its result (every group, both modes, `[frozen]` against the base) into `build/signoff/v0f/` and the project's own checks on it; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (it holds release 1.2's figures, run `r3`, the last signed-off release; earlier releases' are in their commits, and those of `r4`, `r5` and `r5e` in release 1.3's record) |
+| `make signoff` | the flow to GDS, the ECO stage with the release's patch (`RELEASE_PATCH`), then `signoff run signoff/v0f_eco.toml` on its result (every group, both modes, `[frozen]` against the base) into `build/signoff/v0f/` and the project's own checks on it; fails if any fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (it holds release 1.3's figures from run `r7`, which equal `r5e`'s; release 1.2's are in `runs/release_1_2.rst` and its commit) |
 | `signoff run signoff/v0f_eco.toml -D patch=hold_track_write_data_11 --release -j 8 --out build/signoff/v0f.release` | the release bars on the result of `make signoff` (releases 1.0 to 1.2, with no patch: `signoff/v0f.toml`) |
 | `make release` | the release's patched layout with its hand-off views, in `build/eco/hold_track_write_data_11/` |
 | `make handoff`, `handoff-readback`, `handoff-readback-bad` | the hand-off views of the release's layout in `build/handoff/` and their read-back against `build/signoff/v0f/` |
