@@ -457,6 +457,11 @@ passed on the patched layout::
 
 ``runs/signoff.csv`` is now r7's record, which equals r5e's figures.
 
+``make handoff`` and ``make handoff-readback`` then ran on r7 with their
+defaults (945 s), which are now the release's layout and its sign-off
+report: every part passed, and all twelve slacks lay 0.00 ps from
+sign-off's.
+
 4. Figures
 ==========
 

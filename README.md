@@ -38,7 +38,10 @@ on another machine (134 minutes of flow, then 61 minutes), gave `SIGNOFF
 OPEN v0f (not signed off): 27 passed; open: rtl`, with `lock` not
 applicable for want of a lock folder beside that clone (run alone with
 one, it passes) and `record` writing its figures. Every own check passed,
-and every figure equals `r5e`'s (record, sections 1.6 and 3.5).
+and every figure equals `r5e`'s (record, sections 1.6 and 3.5). `make
+handoff` and `make handoff-readback` then passed on `r7` with their
+defaults, the release's views against its sign-off (all twelve slacks
+0.00 ps apart).
 
 The `rtl` check, which matches the final netlist to the RTL register by
 register, cannot partner the placement stage's clone of
@@ -159,7 +162,7 @@ the limit, so that run cannot show a change.
   holds release 1.1's outline, so its `lock` check fails against
   `757fd86`'s limits; release 1.0's `make signoff` ran with no lock folder
   beside the clone.
-- The test command is `bash .ci/run` (about 20 to 40 minutes; 22 minutes on a clean clone of `1408405` with an empty HOME, at nice 10 beside a flow run, `3 passed, 0 failed`, with `vertex_norm`, `lower_round` and the nine `LANES = 2` runs passing).
+- The test command is `bash .ci/run` (about 20 to 40 minutes; 21 minutes on a clean clone of `5a275a1` with an empty HOME, at nice 5, `3 passed, 0 failed`, with `vertex_norm`, `lower_round`, `upper_round` and the nine `LANES = 2` runs passing).
 
 ## What is open or weak
 
